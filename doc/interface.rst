@@ -245,13 +245,15 @@ than 2^31. The packet is late when that difference also exceeds WINDOW, and earl
 (modulo 2^32) lies between WINDOW+1 and 2^31-1.
 
 - A carrier that plays nothing starts its oldest waiting packet at its first visit in a rotation in
-  which the packet is due. If the packet is late by then, it is discarded instead, EVENTS.LATE[c] is
-  set and its buffer space is returned.
+  which the packet is due, counting only visits after the one at which the packet became visible to
+  the scheduler (the first word is fetched at that visit). If the packet is late by then, it is
+  discarded instead, EVENTS.LATE[c] is set and its buffer space is returned.
 - When the last sample of the playing packet has entered the interpolator's history and the next
   packet is neither early nor late, the next packet follows without a gap. The rate loop then takes
   tau - T of the next packet as its timing error.
 - When the next packet is early, the carrier stops playing and starts it when it is due. When it is
-  late, it is discarded as above.
+  late, it is discarded as above and the carrier stops, without UNDERFLOW. A packet behind it is
+  judged at the carrier's next visit.
 - When the playing packet ends and no packet waits, the carrier stops playing, and EVENTS.UNDERFLOW[c]
   is set.
 - Until the time counter has been written after a core reset, the scheduler discards every packet
@@ -260,8 +262,9 @@ than 2^31. The packet is late when that difference also exceeds WINDOW, and earl
 Each carrier feeds its samples into a cubic Farrow interpolator at the rate that its step sets. A
 carrier that plays nothing feeds zeros instead, so its output decays to zero within four input
 samples. The Lavenham-MCC specification, section Datapath, gives the arithmetic bit by bit. At a start
-from idle the interpolation phase and the NCO phase are set to zero, so that the output of every
-packet that starts from idle is fixed by its samples and the configuration alone.
+from idle the interpolation phase and the NCO phase are set to zero, while the history, trim and
+integrator keep their values. A packet that starts from idle after its carrier's output has decayed
+to zero therefore gives an output that is fixed by its samples and the configuration alone.
 
 Composite output
 ----------------

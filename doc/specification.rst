@@ -87,8 +87,8 @@ whose time counter reads tau does the following, in this order:
 5. Rotation of the interpolated sample by theta; theta then advances by FREQ modulo 2^32.
 6. Gain.
 
-A carrier that is disabled, or any carrier while the control domain is in reset, contributes zero and
-has its state cleared (history, mu, theta, trim, integrator and playout). So does every slot at or
+A carrier that is disabled, or any carrier while the packet domain or the control domain is in reset or
+announced, contributes zero and has its state cleared (history, mu, theta, trim, integrator and playout). So does every slot at or
 above N_CARRIERS.
 
 Interpolator
@@ -180,3 +180,814 @@ means that the carrier plays late and must speed up. With KP, KI and LOOP_ENABLE
 The trim range of 2^-6 is also why STEP holds at most 1.0 - 2^-6: the effective step then never
 exceeds 1.0, so a visit consumes at most one input sample. While LOOP_ENABLE is 0, trim and the
 integrator are zero and the loop does not update.
+
+Units and pipeline
+------------------
+
+The block is one flat level, ``lavenham_mcc``, built from the units below. Macros, clock gates and
+synchronizers are reached only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contains
+   * - top
+     - ``lavenham_mcc``
+     - all
+     - instances and wiring
+   * - ingress
+     - ``mcc_ingress``
+     - pkt_clk
+     - AXI4-Stream slave, header parser and framing checks, ring write pointer of each carrier, write
+       bus to the channels, packet counters in Gray code
+   * - slot queue (x6)
+     - ``mcc_slot_queue``
+     - pkt_clk, core_clk
+     - two waiting descriptors in flops, their full and free flags, the release pointer
+   * - buffer channel (x6)
+     - ``mcc_buffer_channel``
+     - pkt_clk, core_clk
+     - two macro wrappers, write registers, read address and read data registers, hold delay cells,
+       BIST compare
+   * - scheduler
+     - ``mcc_scheduler``
+     - core_clk
+     - slot counter, time counter, playing packet of each carrier, start, follow and discard
+       decisions, ring read pointer of each carrier, release of ring space
+   * - context
+     - ``mcc_context``
+     - core_clk
+     - history, mu and theta of each carrier, the 6:1 history mux
+   * - rate loop
+     - ``mcc_rate_loop``
+     - core_clk
+     - trim and integrator of each carrier, one update per cycle
+   * - interpolator
+     - ``mcc_farrow``
+     - core_clk
+     - cubic Farrow in Horner form, I and Q
+   * - rotator
+     - ``mcc_rotator``, ``mcc_sine_table``
+     - core_clk
+     - two copies of the quarter-wave table, complex multiply
+   * - gain
+     - ``mcc_gain``
+     - core_clk
+     - gain multiply and rounding
+   * - summer
+     - ``mcc_summer``
+     - core_clk
+     - sum of one rotation, saturation, ``duc_*`` registers
+   * - control
+     - ``mcc_axil_slave``, ``mcc_regs``
+     - axil_clk
+     - AXI4-Lite slave, register bank, events and interrupt
+   * - memory test
+     - ``mcc_mbist``
+     - core_clk
+     - March C- controller for all twelve macros
+   * - multiplier
+     - ``mcc_mult``
+     - core_clk
+     - signed pipelined multiplier, twelve instances
+   * - wrappers
+     - ``mcc_sram_2p256x32``, ``mcc_clock_gate``, ``mcc_sync``, ``mcc_reset_sync``
+     -
+     - the macro, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer
+
+The datapath visits one carrier per cycle. The context selects the carrier of cycle t, the phase step
+and history update follow in cycle t+1 (section The carrier loop), and the Farrow interpolator, the
+rotator, the gain and the summer follow in that order. Every stage carries its slot number with its
+data, and theta and the gain travel beside the samples, so the latency of each unit is a local parameter
+(``LATENCY``) that does not enter the arithmetic. Everything a visit takes from the register bank (STEP,
+FREQ, GAIN and LOOP) is sampled once, in cycle t. A write therefore never takes effect inside a visit.
+The summer adds the slots of a rotation in slot order and strobes duc_valid after slot 5. With fewer
+than six carriers the rotation keeps its six slots, and the spare slots carry zeros.
+
+Playout buffer
+~~~~~~~~~~~~~~
+
+Each carrier's buffer is a ring of 512 words held in its two macros. Macro 2c holds ring addresses 0 to
+255 and macro 2c+1 addresses 256 to 511, so address bit 8 selects the macro. A packet occupies
+consecutive addresses, wraps from 511 to 0, and may span both macros.
+
+- The ingress keeps a write pointer for each carrier. At the first sample beat it admits a packet only
+  when the carrier has a free descriptor and room in the ring for the whole count. Until then
+  s_axis_tready is low.
+- After the last sample has been written, the ingress fills a descriptor (timestamp, start address and
+  length) and marks it full. The slot queue holds two such descriptors.
+- The scheduler takes the oldest descriptor when it starts, follows with or discards a packet, and keeps
+  a copy of the playing packet's descriptor itself. A carrier therefore holds at most three packets,
+  the playing one and two waiting.
+- Space is returned by whole packets, in the order in which they were committed, when a packet has
+  finished playing or has been discarded. The scheduler advances the carrier's release pointer by the
+  packet's length, and the pointer crosses back to the ingress.
+
+An earlier version of the design kept one packet in each macro. The Lavenham-MCC design review showed
+that a carrier of 16-sample packets beside five carriers of 256-sample packets runs dry at the rated
+load. At 100 M samples/s each carrier plays about 16.7 M samples/s, so a 16-sample packet lasts about
+0.96 us. A 256-sample packet of another carrier holds the shared stream for 258 beats, at least 2.06 us
+at 125 MHz, and the next short packet needs about 0.15 us more to arrive. With one packet per macro the
+short carrier holds at most two packets (1.92 us) and underflows behind every long packet. The ring
+holds three (2.88 us). A carrier of 256-sample packets holds the playing packet and one waiting packet,
+as before.
+
+The carrier loop
+----------------
+
+The loop of a carrier runs from the visit that consumes a sample to the visit that needs the next one,
+and it must close within the six cycles of a rotation. The channel's read data register holds the
+carrier's next unplayed sample (the prefetch word). A visit that advances moves the prefetch word into
+the history and requests the following word. Edge k ends cycle k, and carrier c is visited in cycle t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Action
+   * - t
+     - center band
+     - the context and the prefetch word of slot c are selected through the 6:1 mux and registered at
+       edge t
+   * - t+1
+     - center band
+     - mu plus step. On a carry the prefetch word enters the history as h3. The context is written
+       back, and the read request (rd_valid, rd_carrier, rd_addr) is registered at edge t+1
+   * - t+2
+     - channel
+     - the request reaches channel c. Read address, B_REN and B_MEN are registered at the macro pins at
+       edge t+2
+   * - t+3
+     - macro
+     - the macro samples its inputs at edge t+3
+   * - t+4
+     - channel
+     - B_DOUT is captured in the channel's read data register at edge t+4
+   * - t+5
+     - spine
+     - spare
+   * - t+6
+     - center band
+     - next visit of carrier c. The prefetch word is selected and registered at edge t+6
+
+The farthest read data bit lies about 700 um along its channel from the spine and about 1,500 um up the
+spine from the history mux. Both the request and the returning word therefore travel up to about 2,200
+um, which takes about 1.5 ns at slow when buffered on Metal3 and Metal4 (section Timing budgets). We
+time both trips as ordinary single-cycle paths. The return trip in fact has two cycles, because the read
+data register holds its word until the carrier's next read at edge t+8 at the earliest. Timing it as one
+cycle needs no multicycle exception and leaves t+5 free for a register stage in the spine, should placed
+timing ask for one. The loop then uses five of its six cycles.
+
+The scheduler reads only addresses inside packets whose descriptors it has seen. The word after a
+packet's last sample is therefore fetched only when the next packet is visible, and it is that packet's
+first word, read at its start address. When no packet is visible at the boundary, nothing is read and
+the carrier stops. When the next packet is discarded as late at the boundary, nothing is read in that
+visit. A carrier that plays nothing fetches the first word of its oldest waiting packet at the first
+visit that sees it, and can start that packet from its next visit on.
+
+Memories
+--------
+
+The buffers use twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros of 702.83 x 136.97 um (1.155 mm2
+together), two for each carrier. Port A writes on pkt_clk and port B reads on core_clk. The macro has
+no collision handling, so a word is read only after its descriptor has crossed to the core, and written
+only after its space has been released back to the ingress.
+
+The kit's slow Liberty sets the channel design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at slow
+     - Value
+     - Consequence
+   * - B_CLK to B_DOUT
+     - 5.15 to 5.57 ns
+     - read data is registered within about 60 um of its pin, with no logic in between
+   * - load on B_DOUT
+     - at most 0.064 pF
+     - as above
+   * - setup of A_WEN, A_MEN, B_REN and the addresses
+     - up to 0.97 ns
+     - every macro input comes from a register in the channel
+   * - hold of the inputs
+     - up to about 1.4 ns (0.65 ns at fast)
+     - every macro input gets delay cells in the channel
+
+The BIST pins are timed in function as well, so the channels hold-fix them too. To keep that work
+small, the pins that neither function nor March C- uses are tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+   * - A_DLY, B_DLY
+     - 1, as the datasheet requires
+   * - A_BM, B_BM, A_BIST_BM, B_BIST_BM
+     - all ones
+   * - A_REN, A_BIST_REN, B_WEN, B_BIST_WEN
+     - 0
+   * - B_DIN, B_BIST_DIN
+     - 0
+
+The BIST data background of a macro comes from two nets, one for the even and one for the odd bits.
+This leaves about 52 functional and 22 BIST inputs per macro, or 888 in all. At about two delay cells
+each for 1.4 ns of hold, we budget about 2,000 delay cells.
+
+The ingress commits a descriptor only after the packet's last write has been registered at the macro
+pins. The full flag then passes two synchronizer stages, and the scheduler needs at least two more
+cycles before a read reaches the macro. By then the macro has taken the write, so even a one-sample
+packet cannot be read before its last write.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Relation
+   * - core_clk
+     - 7.2727 ns (137.5 MHz)
+     - east edge
+     - reference
+   * - axil_clk
+     - 14.5454 ns
+     - south edge
+     - core_clk divided by 2 in the chip, rising edge 0 to 0.6 ns after core_clk's at the pins
+   * - pkt_clk
+     - 8.0 ns (125 MHz)
+     - west edge
+     - asynchronous to both
+
+The chip's divider makes axil_clk late by 0.11 ns at fast to 0.45 ns at slow. The integration notes
+therefore state a window, in which the rising edge of axil_clk reaches its pin between 0 and 0.6 ns
+after the matching edge of core_clk at every corner. The SDC declares axil_clk as a generated clock of
+the core_clk port, divided by 2, and applies the window as source latency (-early 0, -late 0.6). Paths
+between the two domains are then timed as synchronous paths across the window, setup and hold alike.
+The AXI-Lite port budgets count from axil_clk's own edge, so the window does not enter them.
+
+An axil_clk edge sees only every other core edge. Signals from the core to the control domain are
+therefore levels or toggles, and a strobe from the control domain lasts two core cycles and is taken
+once on the core side by edge detection. The testbench makes both clocks from one time base with
+coincident rising edges, not with a divider flop.
+
+Every signal that crosses pkt_clk uses one of the schemes below. Bits that pass a synchronizer are
+independent of each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - full flag of each descriptor
+     - pkt to core
+     - synchronizer (``mcc_sync``)
+   * - descriptor fields
+     - pkt to core
+     - qualified by the full flag, written before it rises and unchanged until the free flag returns
+   * - free flag of each descriptor
+     - core to pkt
+     - synchronizer
+   * - release pointer of each carrier
+     - core to pkt
+     - qualified by a release toggle through a synchronizer
+   * - announce levels of the core and the packet domain
+     - both ways
+     - synchronizer
+   * - MBIST request and acknowledge
+     - core to pkt and back
+     - synchronizer, levels in a four-phase handshake
+   * - carrier enables
+     - control to pkt
+     - synchronizer, one bit per carrier, sampled at beat 0
+   * - announce levels of the control and the packet domain
+     - both ways
+     - synchronizer
+   * - PACKETS, MALFORMED and DROPPED counters
+     - pkt to control
+     - Gray code through a synchronizer
+   * - reset inputs
+     - asynchronous
+     - the domain's own reset synchronizer
+   * - buffer words
+     - pkt to core, through the macro
+     - ordered by the descriptor flags and the release pointer
+
+The release pointer changes at most once per visit of its carrier, that is once in 43.6 ns. The ingress
+samples it within three packet cycles (24 ns) of the toggle, so the pointer is stable when it is taken.
+
+Every path that crosses pkt_clk is bounded by set_max_delay -ignore_clock_latency of at most 7.0 ns
+and has set_false_path -hold. The bound lies below both the core and the packet period. A qualified
+field thus settles before its flag can pass the first synchronizer stage, and the bits of a Gray
+counter arrive within one packet cycle of each other. No clock groups are declared, because they would
+hide these paths from the bound and from the crossings check.
+
+Resets
+------
+
+Each domain has its own active-low reset input (core_rst_n, pkt_rst_n, axil_rst_n) and its own reset
+synchronizer (u_core_reset, u_pkt_reset and u_axil_reset, all ``mcc_reset_sync``). The synchronizer
+makes two levels on the domain's own clock, and no raw reset input reaches any other flop. Clocks run
+during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - announce_n
+     - rst_n (internal reset)
+   * - reset input falls
+     - falls 2 cycles later
+     - falls HOLD_CYCLES = 8 cycles after announce_n
+   * - reset input rises
+     - rises 1 cycle after rst_n
+     - rises 2 cycles later
+
+Every domain receives the announce levels of the other two. Between core and packet domain and between
+control and packet domain they pass a synchronizer, and between core and control domain a single flop.
+A domain that sees a partner's announce stops every transfer with that partner before the logic behind
+the partner's port enters reset:
+
+- The ingress holds s_axis_tready low after the beat in flight, stops committing and holds its side of
+  every descriptor and ring cleared.
+- The core stops every carrier, releases all its packets and holds its side of every descriptor and
+  ring cleared. A control announce stops the carriers in this way before the registers clear. The core
+  reads the register bank directly, so no copy of the configuration needs reloading afterwards.
+- The control domain shows the core-side fields as the interface document gives for a core reset and
+  ignores the core's event toggles. While the packet domain is announced, it freezes the counters and
+  sets no event from them. It takes their cleared values as its new reference once the packet domain
+  is ready again.
+- The ingress treats every carrier as disabled while the control domain is announced.
+
+The core and the ingress stop within 4 of their own cycles, synchronizer or flop included, plus one
+cycle for the phase of an asynchronous clock. The control domain acts
+on the level in the cycle in which its synchronizer or flop delivers it, because 4 of its cycles would
+take the whole of the core's hold. The worst cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Announcing domain
+     - Internal reset after announce
+     - Partner
+     - Partner stopped after
+     - Margin
+   * - core
+     - 58.2 ns
+     - packet
+     - 40.0 ns (5 cycles)
+     - 18.2 ns
+   * - core
+     - 58.2 ns
+     - control
+     - 15.1 ns (1 cycle and the window)
+     - 43.1 ns
+   * - packet
+     - 64.0 ns
+     - core
+     - 36.4 ns (5 cycles)
+     - 27.6 ns
+   * - packet
+     - 64.0 ns
+     - control
+     - 43.6 ns (3 cycles)
+     - 20.4 ns
+   * - control
+     - 116.4 ns
+     - core
+     - 29.1 ns (4 cycles)
+     - 87.3 ns
+   * - control
+     - 116.4 ns
+     - packet
+     - 40.0 ns (5 cycles)
+     - 76.4 ns
+
+The announce was added after the Lavenham-MCC design review found two faults of the earlier reset
+scheme. Up to three beats were accepted while the core was already in reset, and a control reset cleared
+the configuration before the core had stopped its carriers. What each reset alone does at the ports is
+given in the Lavenham-MCC interface, section Resets.
+
+A core announce during a memory test makes ``mcc_mbist`` leave through its exit sequence (section Memory
+test) within the hold, so BIST_EN never changes while a macro is enabled.
+
+The handshakes restart from matching values only when both the core and the packet domain are out of
+reset and no longer announced. After a reset input rises, the domain is out of reset 2 cycles later and
+stops announcing 3 cycles later. Its partners resume after their synchronizers.
+
+The minimum length of each reset covers the following steps, added in series although several of them
+overlap in practice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, in cycles of the domain's own clock
+     - core_rst_n
+     - pkt_rst_n
+     - axil_rst_n
+   * - reset synchronizer
+     - 2
+     - 2
+     - 2
+   * - announce hold
+     - 8
+     - 8
+     - 8
+   * - slowest partner's synchronizer and stop (up to 4 partner cycles)
+     - 8
+     - 8
+     - 3
+   * - partner's cleared flags through the own synchronizers
+     - 3
+     - 3
+     - 3
+   * - pipeline and handshake restart
+     - 6
+     - 3
+     - 2
+   * - sum
+     - 27
+     - 24
+     - 18
+
+We set every reset's minimum length to 40 cycles of its own clock, about 50% above the largest sum.
+That is 291 ns for core_rst_n, 320 ns for pkt_rst_n and 582 ns for axil_rst_n, with all clocks running.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - scan_en
+     - test_mode
+   * - func
+     - core_clk, axil_clk and pkt_clk at their periods
+     - 0
+     - 0
+   * - shift
+     - all three clock ports at 40 ns (25 MHz), from the tester
+     - 1
+     - 1
+
+test_mode bypasses the reset synchronizers, so that rst_n and announce_n follow the reset input, and
+opens every clock gate through its SCE pin. It also holds A_MEN, B_MEN, A_BIST_EN, B_BIST_EN,
+A_BIST_MEN and B_BIST_MEN low on every macro, so shifting writes nothing through either set of pins.
+In shift, scan_en and test_mode are constants. scan_in is timed with an input delay and scan_out with
+an output delay of 10 ns against the clock of its chain.
+
+Scan
+----
+
+The flow replaces every flop with a scan flop and stitches eight chains by placement. A chain stays in
+one clock domain, so no lockup latch is needed. The chains are shared out by each domain's flop count at
+the first synthesis, and we expect five or six in core_clk and one or two in each other domain. A
+synchronizer's first stage is always followed in its chain by its own second stage, and no chain ends
+on a first stage. The first stage then drives nothing but its second stage, even through the scan path.
+
+The scan ports are declared in the RTL. scan_out is driven low there and scan_in drives nothing until
+the chains are stitched. The macros are not in any chain. A scan shift simulation through every chain
+runs on the final netlist.
+
+Clock gating
+------------
+
+``mcc_clock_gate`` wraps one sg13g2_slgcp_1, whose SCE pin takes test_mode. Registers that change
+rarely are gated to lower the peak power that sizes the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated group
+     - Clock
+     - Enabled when
+   * - context registers of each carrier (history, mu, theta)
+     - core_clk
+     - the carrier's slot, once in six cycles
+   * - register group of each carrier in ``mcc_regs``
+     - axil_clk
+     - a write to that carrier's addresses
+   * - descriptor registers in ``mcc_slot_queue``
+     - pkt_clk
+     - that descriptor is filled
+   * - MBIST logic and A_BIST_CLK
+     - core_clk
+     - a memory test runs
+
+Each enable comes from a register or a simple decode of registers, so that it meets the gate's setup
+at the slow corner.
+
+Memory test
+-----------
+
+``mcc_mbist`` runs March C- on all twelve macros together. It writes through port A's BIST pins, whose
+clock A_BIST_CLK is a gated core_clk, and reads through port B's, because the macro times B_DOUT only
+from B_CLK. B_BIST_CLK shares B_CLK's net. The BIST bus runs up and down the spine with a register stage
+beside each channel, and each channel compares the words of its own two macros.
+
+March C- makes ten accesses per word, 2,560 per macro. The controller makes one access per macro in
+every eighth core cycle, so the test takes 20,480 cycles (149 us). One access a cycle would draw about
+41 mW in the macros, eight times the 5 mW of the peak workload, while the grid is sized for that
+workload. At one access in eight cycles the macros draw about what they draw at the peak workload.
+
+A test starts and ends in this order:
+
+1. Software writes START while ENABLE is zero and no test runs. Otherwise the write is refused.
+2. The core raises the request, which crosses to pkt_clk.
+3. The ingress finishes the packet in flight, holds s_axis_tready and A_MEN low, clears its side of
+   every descriptor and ring, and raises the acknowledge.
+4. The core holds B_MEN low. Once the acknowledge has crossed, A_MEN has been low for at least a full
+   packet cycle, because the synchronizer alone takes two core cycles. One core cycle later BIST_EN
+   rises on both ports.
+5. The test runs.
+6. BIST_MEN falls. Two core cycles later, more than a full cycle of both the port clock and the BIST
+   clock, BIST_EN falls.
+7. The core clears its side of every descriptor and ring and drops the request. The ingress drops the
+   acknowledge and takes packets again, so A_MEN can rise no sooner than two packet cycles after
+   BIST_EN fell.
+
+A packet-domain reset during a test leaves A_MEN low. When the ingress is out of reset it sees the
+request still high and acknowledges again, and the test runs on. The DIAGNOSTIC bit inverts the
+expected data, so a working macro fails every compare. This shows that the compare path of every
+channel can fail.
+
+Floorplan
+---------
+
+The outline is a 3.5:1 rectangle with its long side north-south. Utilization is standard-cell area
+(fill and decap aside) plus macro area, over core area, measured on the routed database by our own
+script. It is fixed at 53% at RTL freeze.
+
+We estimate about 0.95 mm2 of routed cells. That is about 38,000 cells (section Size) with scan flops,
+the clock tree, about 2,000 hold delay cells and repair buffers. With the 1.155 mm2 of macros the
+design needs a core of (0.95 + 1.155) / 0.53 = 3.97 mm2, about 1,065 x 3,730 um at 3.5:1. We take a die
+of about 1,060 x 3,720 um with a 10 um core margin as the trial size. Its core of 1,040 x 3,700 um is
+about 3% smaller than the estimate asks for, which is well inside the estimate's error. At RTL freeze
+the die is fixed from the first routed pass so that the routed design fills 53% of the core, and from
+then on utilization must stay within a point of that.
+
+::
+
+               north
+      +--------+-----------------------+
+      | spine  | pairs C5, C4, C3      |
+      +--------+-----------------------+
+    W | ingress, history mux, context,  | E
+      | datapath, summer, register bank,|
+      | scheduler, MBIST controller     |
+      +--------+-----------------------+
+      | spine  | pairs C2, C1, C0      |
+      +--------+-----------------------+
+      | south band: AXI-Lite, test      |
+      +---------------------------------+
+               south
+
+- The macros sit against the east core edge, unrotated, so their 703 um side runs east-west. The two
+  macros of a carrier face each other across an 80 um channel, the lower one mirrored (MX) with its pins
+  up and the upper one in R0 with its pins down. The channel is a placement region for that carrier's
+  channel cells alone. A pair is 2 x 136.97 + 80 = 354 um tall, and pairs are 30 um apart, so a stack
+  of three pairs is 1,122 um tall. Carriers 0 to 2 lie south of the center band and 3 to 5 north of it.
+- The spine is the strip west of the macros, about 300 um wide. Beside each pair it holds that
+  carrier's slot queue, BIST register stage and channel control. It carries the ingress write bus out
+  to the channels, the read data back to the center band, and the BIST bus.
+- The center band is about 1,300 um tall and runs the full width. The ingress sits at its west edge,
+  then the history mux and context where the read data arrives, the datapath flowing east, and the
+  summer and output registers at the east edge. The register bank, scheduler, rate loop and MBIST
+  controller sit in it too.
+- The south band is about 100 um tall and holds the AXI-Lite slave and the test logic beside their pins.
+- The bands and stacks take 100 + 1,122 + 1,300 + 1,122 = 3,644 um of the core height, and the
+  remaining 56 um are rows above and below the stacks.
+
+Each band is sized from the cells placed in it, so that none exceeds about 65% local density after
+repair. The 53% average would hide a full center band beside empty channels. Our estimates for the trial
+outline are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Cells after repair (estimate)
+     - Local density
+   * - center band
+     - 1.35 mm2
+     - 0.80 mm2
+     - 59%
+   * - spine, both stacks
+     - 0.67 mm2
+     - 0.06 mm2
+     - 9%
+   * - six channels
+     - 0.34 mm2
+     - 0.07 mm2
+     - 21%
+   * - south band
+     - 0.10 mm2
+     - 0.02 mm2
+     - 19%
+
+The spine is sized by its wiring rather than its cells. Up to three channels' read data, the write bus
+and the BIST bus run along it, with repeaters.
+
+Ingress, s_axis_tready and pkt_clk are placed on the west edge, and duc_data, duc_valid and core_clk on
+the east edge, both centered on the center band. The resets lie with their clocks (core_rst_n east,
+pkt_rst_n west). AXI-Lite, irq, axil_clk, axil_rst_n and the test pins are on the south edge. Every data
+input goes straight to a register within about 100 um of its pin, and every output is driven by a
+register.
+
+Power grid
+----------
+
+The chip feeds each rail at five taps on TopMetal2, on the die's north-south center line at 10, 30, 50,
+70 and 90% of its height. At each height the VDD pin lies just north of the VSS pin, and each is at
+least 20 x 20 um. These ten shapes are the block's only supply pins, so the sign-off drop is measured
+from them.
+
+- TopMetal2 carries power only, one strap per tap and rail, 20 um wide, across the full width.
+- TopMetal1 straps run the full height in VDD and VSS pairs and carry current north and south between
+  the tap heights. They share TopMetal1 with signals, so their pitch is set from the drop.
+- Metal5 straps cross the macros' Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS), because
+  the macros block Metal1 to Metal4. VDD! covers the 47 um of a macro next to its pin edge and
+  VDDARRAY! the rest, so every macro gets a Metal5 VDD strap over each part and a VSS strap.
+- Metal1 follow-pins on every row reach TopMetal1 through via stacks in the logic areas.
+
+The limit is 21.6 mV per rail at 1.25 times peak power, so 17.28 mV (1.6% of 1.08 V) at the peak
+workload's power at slow. Current density on every strap and via stays under 70% of the technology
+LEF's DC limit at 1.25 times peak power. The tap vias (TopVia2, 10 mA a cut) and the Metal5 to Metal4
+vias (0.4 mA a cut) are checked first. The center band draws most of the current, so the taps at 50%
+will carry the largest share. The grid report gives every tap's current.
+
+No power figure exists yet, so the grid is planned for an estimated 60 mW at the peak workload, about
+55.6 mA per rail, with 70% of it in the center band. The planned drop budget at peak power is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - Plan
+     - Estimated drop
+     - Budget
+   * - TopMetal2 straps and tap vias
+     - 20 um straps, TopVia2 arrays at every TopMetal1 crossing
+     - 2.6 mV
+     - 3.0 mV
+   * - TopMetal1 straps
+     - 4 um per rail, pairs at a 200 um pitch
+     - 2.2 mV
+     - 6.0 mV
+   * - via stacks to Metal1
+     - full arrays at every crossing
+     - 0.5 mV
+     - 3.0 mV
+   * - Metal1 follow-pins
+     - every row
+     - 0.3 mV
+     - 3.0 mV
+   * - reserve
+     -
+     -
+     - 2.28 mV
+   * - total
+     -
+     - 5.6 mV
+     - 17.28 mV
+
+The TopMetal2 figure takes 40% of a rail's current through the tap at 50%, spread east and west over 520
+um. The TopMetal1 drop takes each section between two tap heights as fed from both ends over half the
+tap spacing (372 um), at the center band's current density. The follow-pin and via figures assume a
+local density three times the band's average, for the multipliers. At a 200 um pitch the straps take
+about 7% of the TopMetal1 tracks. The estimated total stays inside the limit if the real power is up to
+three times the plan, which is the margin we want before any power has been measured. The first routed
+pass replaces these estimates with measured figures, and the pitch is then set again from the drop.
+
+The current density limits leave wide margins at the planned current. A tap at 1.25 times peak power
+carries at most about 28 mA. It spreads over five TopMetal1 crossings of about 20 TopVia2 cuts each,
+where four cuts at 7 mA would do. A macro draws about 0.5 mA per rail
+at 1.25 times peak power and has about 40 Metal4 supply stripes for its Metal5 straps to land on, where
+two cuts at 0.28 mA would do.
+
+Timing budgets
+--------------
+
+The budgets below are for the slow corner. The period is 7.273 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 7.273
+   * - setup uncertainty, 3% of the period
+     - -0.218
+   * - scan flop clock-to-output and setup
+     - about -0.8
+   * - 5% OCV on a data path of about 6 ns
+     - -0.30
+   * - 5% OCV on launch and capture clock paths of about 1.5 ns
+     - -0.15
+   * - left for logic and wire in a stage
+     - about 5.8
+
+- A 16 x 16 multiplier takes longer than a period at slow, and ours are wider (18 x 17 in the Farrow),
+  so ``mcc_mult`` has at least two register stages, for example two half-width partial products and
+  then their sum, and three where placed slack asks for it. IHP has no full-adder cell, so each
+  multiplier costs about 1,300 to 1,500 cells.
+- Read data has about 1.1 ns after the macro's 5.57 ns access time, so it goes straight into its channel
+  register.
+- Each trip of the carrier loop covers up to 2,200 um in one full cycle, about 1.5 ns when buffered on
+  Metal3 and Metal4.
+- Configuration from the register bank reaches the datapath in one core cycle less the 0.6 ns window.
+  Status reaches the control domain with hold closed across the same window, so those paths need about
+  0.65 ns from the launching edge at every corner.
+
+The port budgets follow from the external delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock period
+     - External delay
+     - Uncertainty
+     - Left inside the block
+   * - ingress (s_axis_*)
+     - 8.0 ns
+     - 3.6 ns
+     - 0.24 ns
+     - 4.16 ns pin to register, and clock to pin for s_axis_tready
+   * - composite (duc_*)
+     - 7.273 ns
+     - 2.9 ns
+     - 0.218 ns
+     - 4.15 ns clock to pin
+   * - AXI4-Lite (s_axil_*, irq)
+     - 14.545 ns
+     - 7.3 ns
+     - 0.437 ns
+     - 6.8 ns either way
+
+Until RTL freeze long paths are fixed in the RTL, until placed timing at slow, with scan flops, clock
+gates, OCV and uncertainty in, is within about 5% of the period.
+
+Size
+----
+
+The requirements plan about 33,000 cells with N_CARRIERS = 6. Our own estimate by unit is about 38,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - twelve multipliers
+     - 17,000
+   * - sine tables
+     - 5,000
+   * - context and its muxes
+     - 3,000
+   * - channels
+     - 3,000
+   * - hold delay cells on the macro inputs
+     - 2,000
+   * - scheduler, slot queues and rate loop
+     - 2,500
+   * - register bank and AXI-Lite
+     - 2,500
+   * - MBIST
+     - 1,500
+   * - ingress, summer and crossings
+     - 1,500
+   * - total
+     - 38,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+   * - first synthesis, N_CARRIERS = 6
+     - not yet run, recorded here from the first synthesis
+
+The locked ``cells`` setting (66,000) is a ceiling for synthesis variation, not the planned size. The
+outline is held by the die area fixed at RTL freeze and by the routed utilization check.
+
+Carrier count
+-------------
+
+N_CARRIERS stays at 6. It is the only value in the accepted range of 5 to 8 that gives both the twelve
+macros and a composite sample every six cycles. Each further carrier adds two macros and one cycle per
+composite sample, and five carriers leave a slot of the rotation idle. A trial synthesis at 5, 6 and 8
+is planned to record the cost of a carrier. If the count at 6 lies more than 15% from 33,000, the
+planned size is corrected in the documents, and nothing is padded or cut.

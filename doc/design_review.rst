@@ -1,0 +1,165 @@
+Lavenham-MCC design review
+==========================
+
+The architecture was reviewed before design work by readers who had only the requirements and the
+architecture. They worked concrete cases through it and reported only faults they could show. The
+changes to the playout buffer, the disabling of carriers, the time counter and the resets were
+reviewed in the same way. Every fix below is part of the design. A covering test is a run of the
+top-level testbench (``test=NAME``) or a sign-off check, and "planned:" marks one that has not run yet.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A carrier at step 0.727 reaches a phase of 0.75, whose top 16 bits (0xC000) a signed multiplier
+       reads as -0.25. Full-scale samples also push Farrow terms to 2.25 FS and rotated samples to
+       1.77 FS, which wrap in 16 bits.
+     - serious
+     - The phase enters the multipliers as a 17-bit operand with a zero sign bit. Farrow terms carry
+       18 bits (18 x 17 multipliers), guard bits run to the summer, and the sum saturates once.
+     - planned: test=formats, with the model's width checks over the whole phase range
+   * - The chip's divider makes axil_clk 0.11 ns (fast) to 0.45 ns (slow) late, so short core to
+       control paths fail hold, and the block's Liberty model hides them from the chip.
+     - serious
+     - axil_clk lies 0 to 0.6 ns after core_clk at every corner. The SDC applies the window as source
+       latency and the integration notes state it.
+     - planned: timing in func at slow and fast. The window is stated in the Lavenham-MCC
+       integration notes, section Clocks
+   * - core_rst_n alone clears the core's half of a slot handshake, so the core sees a phantom full
+       slot and replays a stale packet. pkt_rst_n in mid-playout lets the ingress overwrite a slot
+       that is being read.
+     - serious
+     - Resets are synchronized with clocks running and passed to the other domains as levels. Both
+       sides hold every slot cleared while either is in reset, tready stays low until both are out,
+       and the core copies a descriptor when it takes it.
+     - planned: test=reset_core, test=reset_pkt, test=reset_all
+   * - MBIST started 16 packet cycles into a 256-sample packet raises BIST_EN while port A writes, and
+       the slot then counts as full with March data in it.
+     - serious
+     - START is refused unless every carrier is disabled. A request and acknowledge cross to pkt_clk,
+       the ingress finishes its packet and holds tready and A_MEN low, BIST_EN changes only after a
+       full idle cycle of both clocks, and every slot is empty after the test.
+     - planned: test=mbist, started in mid-packet and followed by traffic
+   * - March C- at one access a cycle draws about 41 mW in the macros, eight times the 5 mW of the peak
+       workload for which the grid is signed off.
+     - serious
+     - One access per macro in every eighth cycle. The test takes about 150 us.
+     - planned: test=mbist (access count), grid report (current per macro)
+   * - axil_rst_n asserted 50 ps before a core edge changes enables and gains on paths that the core
+       captures as synchronous, so flops that share an enable can resolve differently.
+     - serious
+     - Every reset is asserted and released on its own domain's clock, and the receiving side
+       ignores a domain that is in reset.
+     - planned: test=reset_axil, crossings check
+   * - 0.62 mm2 of datapath cells in an 800 x 1,000 um band is 78% local density at placement and
+       about 90% after repair, while the channels sit near 18% and the spine is nearly empty.
+     - serious
+     - Channels narrowed to 80 um, per-carrier logic moved into the spine, the center band made about
+       1,300 um tall, and every band sized for at most 65% local density.
+     - planned: floorplan check in CI, congestion map at global route
+   * - Sizing the core from synthesized cells leaves out scan flops, the tree, hold and repair cells,
+       so the routed design lands near 57 to 60% and the macro stack may not fit.
+     - serious
+     - The outline is fixed at RTL freeze from the first full pass's routed cell area, and routed
+       utilization must stay within a point of 53%.
+     - planned: utilization script on the routed database
+   * - The farthest read data bit was taken as 1,450 um from the history mux. It lies about 2,200 um
+       away.
+     - minor
+     - The loop table and the budgets use 2,200 um.
+     - planned: timing in func at slow
+   * - The loop table did not show which cycle is spare or how long each trip may take.
+     - minor
+     - t+5 is the spare cycle, and each trip is one cycle.
+     - planned: test=workload (composite every six cycles), timing in func at slow
+   * - At a nominal step of 1.0 the rate loop's trim pushes the step above 1.0, so a visit would need
+       two samples.
+     - minor
+     - STEP is held at 1.0 less the trim range, the integrator holds while the step is clamped, and a
+       sticky bit reports the clamp.
+     - planned: test=boundary, with a fast source
+   * - March C- read through port A, whose BIST read data the macro does not time.
+     - minor
+     - Reads go through port B, and B_BIST_CLK shares B_CLK's net.
+     - planned: test=mbist, timing in func at slow
+   * - The full flag of a short packet could cross before its last word was written.
+     - minor
+     - The descriptor is committed only after the last write has reached the macro pins.
+     - planned: test=boundary, with a one-sample packet
+   * - Scan shift could write the macros through their BIST pins.
+     - minor
+     - test_mode also holds BIST_EN and BIST_MEN low.
+     - planned: scan shift simulation through every chain
+   * - The carrier enables reached the ingress without a stated crossing.
+     - minor
+     - Each enable passes a synchronizer into pkt_clk and is sampled at the header beat.
+     - planned: crossings check, test=axil
+   * - Hold on the macro inputs is up to about 1.4 ns at slow and 0.65 ns at fast, on functional and
+       BIST pins alike, and was not budgeted.
+     - minor
+     - Unused BIST pins are tied and the data background uses two nets. About 2,000 delay cells are
+       budgeted.
+     - planned: timing in func at slow and fast
+   * - The cell estimate assumed full-adder cells, which IHP lacks.
+     - minor
+     - Each multiplier is counted at 1,300 to 1,500 cells, and the estimate is now about 38,000.
+     - planned: size check on the synthesized netlist
+   * - The logic budget of a stage was given as 6.2 ns.
+     - minor
+     - With uncertainty, scan flops and OCV a stage has about 5.8 ns for logic and wire.
+     - planned: timing in func at slow
+   * - The locked ``cells`` setting (66,000) is too kind, since sign-off allows 1.5 times it.
+     - minor
+     - Not changed. It is a ceiling for synthesis variation, which can move the count by half. The
+       outline is held by the die area fixed at RTL freeze and by the routed utilization check, and
+       the documents keep the planned size.
+     - planned: size check, utilization script on the routed database
+
+Buffer, carrier control and resets
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With one packet per macro, a carrier of 16-sample packets beside five carriers of 256-sample
+       packets at 100 M samples/s runs dry behind every long packet.
+     - serious
+     - The two macros form one 512-word ring with two waiting descriptors besides the playing packet,
+       and space is released by whole packets.
+     - planned: test=workload, with one carrier on 16-sample packets
+   * - A carrier disabled while the ingress waits for its room blocked every carrier and MBIST.
+     - serious
+     - Disabling releases the carrier's playing and waiting packets through the normal handshake, so
+       the waiting packet gets its room, is received in full and is then discarded by the scheduler.
+       The ingress never stalls for good.
+     - planned: test=boundary, test=mbist
+   * - After a core reset there was no way to match timestamps to the local time counter.
+     - serious
+     - TIME can be read and loaded over AXI4-Lite, in rotations. After a core reset every packet is
+       discarded as late until TIME has been written.
+     - planned: test=reset_core, test=axil
+   * - Other domains learned of a reset only after it had taken effect. Up to three beats were accepted
+       while the core was in reset, and a control reset cleared the configuration before the core had
+       stopped its carriers.
+     - serious
+     - Each domain announces its reset as a level and enters reset 8 cycles later. A control announce
+       stops the carriers before the registers clear, and the core reads the register bank directly,
+       so no copy needs reloading.
+     - planned: test=reset_core, test=reset_axil, test=reset_all, crossings check
+   * - After a packet-domain reset in mid-packet, a sample beat could be taken as a header.
+     - serious
+     - After its reset the ingress discards every beat up to and including the first one with tlast
+       high, as the interface document specifies.
+     - planned: test=reset_pkt, test=malformed
