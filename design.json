@@ -15,29 +15,57 @@
     "rtl/mcc_slot_queue.v",
     "rtl/mcc_ingress.v",
     "rtl/mcc_mbist.v",
+    "rtl/mcc_axil_slave.v",
+    "rtl/mcc_regs.v",
     "rtl/mcc_scheduler.v",
     "rtl/mcc_context.v",
     "rtl/mcc_rate_loop.v",
-    "rtl/mcc_axil_slave.v",
-    "rtl/mcc_regs.v",
     "rtl/lavenham_mcc.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "axil_clk", "period_ns": 14.5454, "target_ns": 14.5454},
-    {"port": "pkt_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 14.5454,
+      "target_ns": 14.5454
+    },
+    {
+      "port": "pkt_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pkt_rst_n", "active": "low", "sync": false},
-    {"port": "axil_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pkt_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lavenham_mcc_tb",
-    "files": ["tb/lavenham_mcc_tb.sv"],
+    "files": [
+      "tb/lavenham_mcc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,9 +83,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mcc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lavenham_mcc/setup.tcl", "sdc": ["constraints/lavenham_mcc_func.sdc"]},
-  "goal": {"figure": "bench_composite_cycles", "claimed": 6.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lavenham_mcc/setup.tcl",
+    "sdc": [
+      "constraints/lavenham_mcc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_composite_cycles",
+    "claimed": 6.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

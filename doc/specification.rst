@@ -87,9 +87,10 @@ whose time counter reads tau does the following, in this order:
 5. Rotation of the interpolated sample by theta; theta then advances by FREQ modulo 2^32.
 6. Gain.
 
-A carrier that is disabled, or any carrier while the packet domain or the control domain is in reset or
-announced, contributes zero and has its state cleared (history, mu, theta, trim, integrator and playout). So does every slot at or
-above N_CARRIERS.
+A carrier that is disabled, or any carrier while the control domain is in reset or announced,
+contributes zero and has its state cleared (history, mu, theta, trim, integrator and playout). So does every slot at or
+above N_CARRIERS. While the packet domain is in reset or announced, every carrier stops playing as at
+an underflow, without the event, and its history decays to zero through the zeros that it takes in.
 
 Interpolator
 ~~~~~~~~~~~~
