@@ -396,7 +396,8 @@ since the last core reset.
 
 A write of a STEP value above 0xFC0000 (1.0 less the trim range of 2^-6) stores 0xFC0000.
 
-While the core is in reset, STATUS.TIME_VALID and MBIST_BUSY, TIME, TRIM and STATE read as zero.
+While the core is in reset, STATUS.TIME_VALID and MBIST_BUSY, TIME, MBIST_STATUS, TRIM and STATE read as
+zero.
 
 Events and interrupt
 --------------------

@@ -91,7 +91,7 @@ module mcc_regs #(
     localparam [31:0] CARRIER_BITS = (32'd1 << N_CARRIERS) - 32'd1;
     localparam [31:0] EVENT_MASK = (32'h1F << EVENT_MALFORMED) | (CARRIER_BITS << EVENT_CLAMP) | (CARRIER_BITS << EVENT_LATE) | (CARRIER_BITS << EVENT_UNDERFLOW);
 
-    // BYTE MERGE
+    // FUNCTIONS
     function [31:0] merge;
         input [31:0] old_value;
         input [31:0] new_value;
@@ -153,8 +153,9 @@ module mcc_regs #(
         end
     end
 
-    // Packet-domain levels and Gray counters cross through one synchronizer. pkt_ready travels with the
-    // counters, so its delayed copy gates their events until the synchronized counts are settled.
+    // PACKET-DOMAIN STATUS
+    // Counter events wait for pkt_ready to have been high for a cycle after the synchronizer. A counter
+    // that clears in a packet reset, or a synchronizer that fills after our own reset, then raises none.
     wire [48:0] pkt_sync;
     reg pkt_ready_q;
     reg [15:0] malformed_previous;
@@ -205,6 +206,7 @@ module mcc_regs #(
     wire [31:0] window_merged = merge({16'd0, cfg_window}, bus_write_data, bus_write_strobe);
 
     // EVENT SOURCES
+    // Core toggles count only while the core is ready, because they return to zero in a core reset.
     reg [31:0] events_set;
 
     always @(*) begin
@@ -290,6 +292,7 @@ module mcc_regs #(
             wire [31:0] gain_merged = merge({16'd0, gain}, bus_write_data, bus_write_strobe);
             wire [31:0] loop_merged = merge({15'd0, loop_enable, 4'd0, ki, 4'd0, kp}, bus_write_data, bus_write_strobe);
 
+            // These registers have no load enable of their own. The gate opens only for a write to this carrier.
             always @(posedge group_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     freq <= 32'd0;
@@ -322,8 +325,7 @@ module mcc_regs #(
     endgenerate
 
     // READ MULTIPLEXER
-    wire [11:2] read_address = bus_read_address;
-    wire [3:0] read_carrier = read_address[7:4];
+    wire [3:0] read_carrier = bus_read_address[7:4];
     reg [31:0] config_value;
     reg [31:0] status_value;
     reg [31:0] global_value;
@@ -344,14 +346,14 @@ module mcc_regs #(
         status_value = 32'd0;
         for (k = 0; k < N_CARRIERS; k = k + 1) begin
             if (read_carrier == k[3:0]) begin
-                case (read_address[3:2])
+                case (bus_read_address[3:2])
                     2'd0: config_value = cfg_freq[k*32 +: 32];
                     2'd1: config_value = {7'd0, cfg_step[k*25 +: 25]};
                     2'd2: config_value = {16'd0, cfg_gain[k*16 +: 16]};
                     default: config_value = {15'd0, cfg_loop_enable[k], 4'd0, cfg_ki[k*4 +: 4], 4'd0, cfg_kp[k*4 +: 4]};
                 endcase
 
-                if (!read_address[2]) begin
+                if (!bus_read_address[2]) begin
                     status_value = carrier_trim[k*32 +: 32];
                 end else begin
                     status_value = {29'd0, carrier_waiting[k*2 +: 2], carrier_playing[k]};
@@ -361,7 +363,7 @@ module mcc_regs #(
     end
 
     always @(*) begin
-        case (read_address[7:2])
+        case (bus_read_address[7:2])
             ADDRESS_ID[7:2]:            global_value = BLOCK_ID;
             ADDRESS_BUILD[7:2]:         global_value = N_CARRIERS;
             ADDRESS_ENABLE[7:2]:        global_value = {{(32-N_CARRIERS){1'b0}}, cfg_enable};
@@ -379,12 +381,11 @@ module mcc_regs #(
         endcase
     end
 
-    // Core-side fields read as zero while the core is not ready.
     always @(*) begin
-        case (read_address[11:8])
+        case (bus_read_address[11:8])
             PAGE_GLOBAL: read_value = global_value;
             PAGE_CONFIG: read_value = config_value;
-            PAGE_STATUS: read_value = status_value & {32{core_ready_q & ~read_address[3]}};
+            PAGE_STATUS: read_value = status_value & {32{core_ready_q & ~bus_read_address[3]}};
             default:     read_value = 32'd0;
         endcase
     end
