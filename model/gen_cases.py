@@ -29,7 +29,7 @@ class Plan:
     sources: list = None
 
 
-# HELPERS
+# PACKET AND FILE ROUTINES
 
 def pacing(count):
     return max(0, math.ceil(1.25 * count) - count - 2)

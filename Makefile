@@ -1,0 +1,112 @@
+DESIGN := lavenham_mcc
+NUM_THREADS ?= 8
+BUILD ?= build/$(DESIGN)
+RTL_LIST ?= rtl/files.f
+
+export BUILD_DIR := $(BUILD)
+export RTL_LIST
+export NUM_THREADS
+# Yosys's ABC hangs under a long TMPDIR.
+export TMPDIR := /tmp
+
+SETUP := flow/lavenham_mcc/setup.tcl
+SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+RTL := $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+HASHES := $(BUILD)/hashes
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+# A stage depends on the content hashes of its inputs, so a touched file with the same content reruns nothing.
+hashes = $(patsubst %,$(HASHES)/%.md5,$(1))
+
+# Runs a stage into its log and keeps its wall time.
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
+endef
+
+.PHONY: carriers all synth floorplan place cts route finish check_floorplan check_floorplan_bad clean FORCE
+all: place
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(call hashes,$(RTL_LIST) $(RTL) $(SETUP) flow/lib/synth.tcl flow/lib/abc_delay.script)
+	$(call run_stage,1_synth,yosys -c flow/lib/synth.tcl)
+	@grep -h "SYNTH cells\|Warning\|^End of script" $(LOGS)/1_synth.log | sort | uniq -c > $(REPORTS)/1_synth_summary.txt
+	@grep -h "SYNTH cells" $(LOGS)/1_synth.log
+
+# FLOORPLAN
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_1_floorplan.odb: $(call hashes,$(BUILD)/1_synth.v $(SETUP) $(SDC) flow/lib/floorplan.tcl \
+    flow/lib/views.tcl flow/lavenham_mcc/floorplan.tcl)
+	$(call run_stage,2_1_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(BUILD)/2_floorplan.odb: $(call hashes,$(BUILD)/2_1_floorplan.odb $(SETUP) $(SDC) flow/lib/pdn.tcl)
+	$(call run_stage,2_2_pdn,$(OPENROAD) flow/lib/pdn.tcl)
+
+# PLACEMENT
+place: $(BUILD)/3_place.odb $(REPORTS)/3_place.png
+
+$(BUILD)/3_place.odb: $(call hashes,$(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl \
+    flow/lib/scan_chains.tcl flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl)
+	$(call run_stage,3_place,$(OPENROAD) flow/lib/place.tcl)
+	@grep -h "GPL-1001\|GPL-1002\|GPL-1004\|GPL-1014\|^scan chain\|RSZ-00\|DPL-0020\|PSM-0040\|^worst slack\|^tns\|^Design area" \
+	  $(LOGS)/3_place.log > $(REPORTS)/3_place_summary.txt
+	@grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/3_place.log
+
+$(REPORTS)/3_place.png: $(call hashes,$(BUILD)/3_place.odb flow/lib/image.tcl)
+	$(call run_stage,3_place_image,env QT_QPA_PLATFORM=offscreen IMAGE_DB=3_place.odb IMAGE=$@ \
+	  openroad -no_init -gui -exit flow/lib/image.tcl)
+
+# LATER STAGES
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(call hashes,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/cts.tcl flow/lavenham_mcc/clock.tcl)
+	$(call run_stage,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(call hashes,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/lib/route.tcl)
+	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)
+
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/lib/finish.tcl)
+	$(call run_stage,6_finish,$(OPENROAD) flow/lib/finish.tcl)
+
+# CHECKS
+check_floorplan: $(BUILD)/3_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a square die with pins on the wrong edges.
+check_floorplan_bad:
+	@mkdir -p $(BUILD)
+	@if CHECK_DB=tests/flow/square_die.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "^FAIL die aspect 1.0000" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; exit 1; }
+	@grep -q "^FAIL ingress pin s_axis_tvalid is on the east edge" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; exit 1; }
+	@echo "check_floorplan rejected tests/flow/square_die.def as expected"
+
+# CARRIER COST
+# Synthesizes at 5, 6 and 8 carriers to record what a carrier costs.
+carriers:
+	@for n in 5 6 8; do \
+	  mkdir -p build/carriers_$$n/reports; \
+	  BUILD_DIR=build/carriers_$$n N_CARRIERS=$$n yosys -c flow/lib/synth.tcl > build/carriers_$$n/synth.log 2>&1 || { tail -20 build/carriers_$$n/synth.log; exit 1; }; \
+	  echo "N_CARRIERS $$n: $$(tr '\n' ' ' < build/carriers_$$n/reports/synth_cells.txt)"; \
+	done
+
+clean:
+	rm -rf $(BUILD)
+
+$(HASHES)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+FORCE:

@@ -1,0 +1,1 @@
+error "lavenham_mcc has no ECO yet: flow/lavenham_mcc/eco.tcl"

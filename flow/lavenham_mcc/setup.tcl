@@ -1,0 +1,65 @@
+set design lavenham_mcc
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lef $sram_dir/lef/$macro_cell.lef
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${macro_cell}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${macro_cell}_fast_1p32V_m55C.lib]
+set rc_script $platform_dir/setRC.tcl
+
+# CONSTRAINTS
+set sdc_func constraints/lavenham_mcc_func.sdc
+set sdc_shift constraints/lavenham_mcc_shift.sdc
+
+# SYNTHESIS
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set synth_target_ps 7272                 ;# core_clk
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_1 A X}
+
+# FLOORPLAN
+set site CoreSite
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# POWER GRID
+set supply_layer TopMetal2
+set tap_fractions {0.1 0.3 0.5 0.7 0.9}
+set tap_strap_width 24.0
+set tap_strap_gap 6.0
+set tap_pin_size 20.0
+set column_width 6.0
+set column_spacing 4.0
+# A TopMetal1 column feeds a strip one pitch p wide over the 376 um from a tap strap to the midpoint before the next,
+# so it drops J p R L^2 / 2w, and the Metal1 rails between columns add J h R1 p^2 / 8 w1. The pitch is the widest
+# that keeps these, the tap straps and the via stacks well inside the drop budget at the peak current density.
+set column_pitch 109.44
+set macro_strap_width 4.0
+set macro_strap_pitch 34.0
+
+# PLACEMENT
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_density 0.55
+set place_timing_driven 1
+set cell_padding 1
+
+# SCAN
+# Chains by clock domain, in scan port order. The SDCs time each scan port on its chain's clock.
+set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk pkt_clk axil_clk}
+set scan_chains [llength $scan_chain_clocks]
+
+# ROUTING
+set signal_layers {Metal2 TopMetal1}
+set clock_layers {Metal3 TopMetal1}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

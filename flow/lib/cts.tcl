@@ -1,0 +1,1 @@
+error "the clock tree stage is not written yet: flow/lib/cts.tcl"

@@ -1,0 +1,1 @@
+error "the ECO stage is not written yet: flow/lib/eco.tcl"

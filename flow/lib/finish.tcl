@@ -1,0 +1,1 @@
+error "the finishing stage is not written yet: flow/lib/finish.tcl"

@@ -1,0 +1,7 @@
+read_db $::env(BUILD_DIR)/$::env(IMAGE_DB)
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/TopMetal2" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_heatmap Placement rebuild
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -area [ord::get_die_area] -resolution 6.0 $::env(IMAGE)

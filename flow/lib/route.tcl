@@ -1,0 +1,1 @@
+error "the routing stage is not written yet: flow/lib/route.tcl"
