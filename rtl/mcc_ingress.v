@@ -102,51 +102,151 @@ always @(posedge pkt_clk) begin
     in_last_q <= s_axis_tlast;
 end
 
-// BEAT QUEUE
-reg [31:0] queue_data [0:3];
-reg [3:0]  queue_last;
-reg [1:0]  queue_write_q;
-reg [1:0]  queue_read_q;
-reg [2:0]  queue_count_q;
+// HEADER FIELDS
+wire [3:0] header_code = in_data_q[31:28];
+wire [2:0] header_carrier = in_data_q[18:16];
+wire       header_reserved = (in_data_q[27:19] != 9'd0) || (in_data_q[15:8] != 8'd0);
+wire       header_malformed = (header_code != 4'hA) || header_reserved || (header_carrier > LAST_CARRIER) || in_last_q;
+reg  [7:0] enable_padded;
 
-wire        beat = queue_count_q != 3'd0;
-wire [31:0] beat_data = queue_data[queue_read_q];
-wire        beat_last = queue_last[queue_read_q];
-reg         pop;
+always @(*) begin
+    enable_padded = 8'd0;
+    enable_padded[N_CARRIERS-1:0] = enable_sync;
+end
 
-wire [2:0] queue_count_next = queue_count_q + {2'b00, in_valid_q} - {2'b00, pop};
+wire       header_enabled = enable_padded[header_carrier];
 
-always @(posedge pkt_clk) begin
-    if (in_valid_q) begin
-        queue_data[queue_write_q] <= in_data_q;
-        queue_last[queue_write_q] <= in_last_q;
-    end
+// ADMISSION
+reg [2:0]            state_q;
+reg [2:0]            carrier_q;
+reg [8:0]            length_q;
+reg [31:0]           timestamp_q;
+reg [8:0]            address_q;
+reg [8:0]            index_q;
+reg [N_CARRIERS-1:0] outstanding_q;    // admitted, and not yet shown by the slot queue
+
+wire       selected_free = descriptor_free[carrier_q];
+wire [9:0] selected_space = space[carrier_q*10 +: 10];
+wire [8:0] selected_pointer = write_pointer[carrier_q*9 +: 9];
+wire       selected_outstanding = outstanding_q[carrier_q];
+wire       room = core_ready && selected_free && (selected_space >= {1'b0, length_q}) && !selected_outstanding;
+
+// PARSER
+// Each beat is parsed straight from the input register and never waits there. A packet without room waits in
+// STATE_ADMIT with tready low, before any of its samples is taken.
+reg        write_q;
+reg        commit_stage1_q;
+reg [2:0]  commit_carrier_q;
+reg [31:0] commit_timestamp_q;
+reg [8:0]  commit_length_q;
+reg        write_beat;
+reg        count_packet;
+reg        count_malformed;
+reg        count_dropped;
+reg [2:0]  state_next;
+
+wire       last_sample = (index_q + 1'b1) == length_q;
+wire [2:0] state_dropped = (in_valid_q && in_last_q) ? STATE_HEADER : STATE_DISCARD;
+
+always @(*) begin
+    write_beat = 1'b0;
+    count_packet = 1'b0;
+    count_malformed = 1'b0;
+    count_dropped = 1'b0;
+    state_next = state_q;
+
+    case (state_q)
+        STATE_RESYNC: begin
+            if (in_valid_q && in_last_q) begin
+                state_next = STATE_HEADER;
+            end
+        end
+
+        STATE_HEADER: begin
+            if (in_valid_q) begin
+                if (header_malformed) begin
+                    count_malformed = 1'b1;
+                    state_next = in_last_q ? STATE_HEADER : STATE_DISCARD;
+                end else if (!header_enabled || request_seen_q || !core_ready) begin
+                    count_dropped = 1'b1;
+                    state_next = STATE_DISCARD;
+                end else begin
+                    state_next = STATE_TIMESTAMP;
+                end
+            end
+        end
+
+        STATE_TIMESTAMP: begin
+            if (!core_ready) begin
+                count_dropped = 1'b1;
+                state_next = state_dropped;
+            end else if (in_valid_q) begin
+                if (in_last_q) begin
+                    count_malformed = 1'b1;
+                    state_next = STATE_HEADER;
+                end else begin
+                    state_next = room ? STATE_SAMPLES : STATE_ADMIT;
+                end
+            end
+        end
+
+        STATE_ADMIT: begin
+            if (!core_ready) begin
+                count_dropped = 1'b1;
+                state_next = state_dropped;
+            end else if (room) begin
+                state_next = STATE_SAMPLES;
+            end
+        end
+
+        STATE_SAMPLES: begin
+            if (!core_ready) begin
+                count_dropped = 1'b1;
+                state_next = state_dropped;
+            end else if (in_valid_q) begin
+                write_beat = 1'b1;
+                if (in_last_q && last_sample) begin
+                    count_packet = 1'b1;
+                    state_next = STATE_HEADER;
+                end else if (in_last_q) begin
+                    count_malformed = 1'b1;
+                    state_next = STATE_HEADER;
+                end else if (last_sample) begin
+                    count_malformed = 1'b1;
+                    state_next = STATE_DISCARD;
+                end
+            end
+        end
+
+        default: begin
+            if (in_valid_q && in_last_q) begin
+                state_next = STATE_HEADER;
+            end
+        end
+    endcase
 end
 
 always @(posedge pkt_clk or negedge pkt_rst_n) begin
     if (!pkt_rst_n) begin
-        queue_write_q <= 2'd0;
-        queue_read_q <= 2'd0;
-        queue_count_q <= 3'd0;
+        state_q <= STATE_RESYNC;
+        write_q <= 1'b0;
+        commit_stage1_q <= 1'b0;
     end else begin
-        if (in_valid_q) begin
-            queue_write_q <= queue_write_q + 1'b1;
-        end
-        if (pop) begin
-            queue_read_q <= queue_read_q + 1'b1;
-        end
-        queue_count_q <= queue_count_next;
+        state_q <= state_next;
+        write_q <= write_beat;
+        commit_stage1_q <= count_packet;
     end
 end
 
 // READY
-// tready is a register, so a beat may arrive in the cycle after it falls. The queue keeps room for that beat.
+// tready is a register and cannot see whether the current edge takes a beat. It falls when a header is parsed while
+// the timestamp may still arrive, and stays low after the timestamp until the packet is admitted.
 // While a memory test waits, tready is raised only after a low cycle, so that no beat of a new packet is taken.
 reg  request_seen_q;
 wire input_in_packet_next = in_valid_q ? !in_last_q : input_in_packet_q;
-wire room = ({1'b0, queue_count_next} + {3'b000, tready_q}) <= 4'd3;
 wire finishing = !tready_q && input_in_packet_next;
-wire tready_next = !stop && room && (!request_seen_q || finishing);
+wire waiting = (state_next == STATE_ADMIT) || ((state_next == STATE_TIMESTAMP) && tready_q);
+wire tready_next = !stop && !waiting && (!request_seen_q || finishing);
 
 always @(posedge pkt_clk or negedge pkt_rst_n) begin
     if (!pkt_rst_n) begin
@@ -162,159 +262,6 @@ end
 
 assign s_axis_tready = tready_q;
 
-// HEADER FIELDS
-wire [3:0] header_code = beat_data[31:28];
-wire [2:0] header_carrier = beat_data[18:16];
-wire       header_reserved = (beat_data[27:19] != 9'd0) || (beat_data[15:8] != 8'd0);
-wire       header_malformed = (header_code != 4'hA) || header_reserved || (header_carrier > LAST_CARRIER) || beat_last;
-reg  [7:0] enable_padded;
-
-always @(*) begin
-    enable_padded = 8'd0;
-    enable_padded[N_CARRIERS-1:0] = enable_sync;
-end
-
-wire       header_enabled = enable_padded[header_carrier];
-
-// ADMISSION
-reg [2:0]  state_q;
-reg [2:0]  carrier_q;
-reg [8:0]  length_q;
-reg [31:0] timestamp_q;
-reg [8:0]  address_q;
-reg [8:0]  index_q;
-reg        admission_q;
-reg [2:0]  pending_q;           // cycles until a commit shows in the slot queue
-reg [2:0]  pending_carrier_q;
-
-wire       selected_free = descriptor_free[carrier_q];
-wire [9:0] selected_space = space[carrier_q*10 +: 10];
-wire [8:0] selected_pointer = write_pointer[carrier_q*9 +: 9];
-wire       pending_here = (pending_q != 3'd0) && (pending_carrier_q == carrier_q);
-
-always @(posedge pkt_clk or negedge pkt_rst_n) begin
-    if (!pkt_rst_n) begin
-        admission_q <= 1'b0;
-    end else begin
-        admission_q <= core_ready && selected_free && (selected_space >= {1'b0, length_q}) && !pending_here;
-    end
-end
-
-// PARSER
-reg        write_q;
-reg        commit_stage1_q;
-reg [2:0]  commit_carrier_q;
-reg [31:0] commit_timestamp_q;
-reg [8:0]  commit_length_q;
-reg        count_packet;
-reg        count_malformed;
-reg        count_dropped;
-reg [2:0]  state_next;
-
-wire last_sample = (index_q + 1'b1) == length_q;
-wire write_beat = (state_q == STATE_SAMPLES) && pop;
-
-always @(*) begin
-    pop = 1'b0;
-    count_packet = 1'b0;
-    count_malformed = 1'b0;
-    count_dropped = 1'b0;
-    state_next = state_q;
-
-    case (state_q)
-        STATE_RESYNC: begin
-            pop = beat;
-            if (beat && beat_last) begin
-                state_next = STATE_HEADER;
-            end
-        end
-
-        STATE_HEADER: begin
-            pop = beat;
-            if (beat) begin
-                if (header_malformed) begin
-                    count_malformed = 1'b1;
-                    state_next = beat_last ? STATE_HEADER : STATE_DISCARD;
-                end else if (!header_enabled || request_seen_q || !core_ready) begin
-                    count_dropped = 1'b1;
-                    state_next = STATE_DISCARD;
-                end else begin
-                    state_next = STATE_TIMESTAMP;
-                end
-            end
-        end
-
-        STATE_TIMESTAMP: begin
-            if (!core_ready) begin
-                count_dropped = 1'b1;
-                state_next = STATE_DISCARD;
-            end else if (beat) begin
-                pop = 1'b1;
-                if (beat_last) begin
-                    count_malformed = 1'b1;
-                    state_next = STATE_HEADER;
-                end else begin
-                    state_next = STATE_ADMIT;
-                end
-            end
-        end
-
-        STATE_ADMIT: begin
-            if (!core_ready) begin
-                count_dropped = 1'b1;
-                state_next = STATE_DISCARD;
-            end else if (admission_q) begin
-                state_next = STATE_SAMPLES;
-            end
-        end
-
-        STATE_SAMPLES: begin
-            if (!core_ready) begin
-                count_dropped = 1'b1;
-                state_next = STATE_DISCARD;
-            end else if (beat) begin
-                pop = 1'b1;
-                if (beat_last && last_sample) begin
-                    count_packet = 1'b1;
-                    state_next = STATE_HEADER;
-                end else if (beat_last) begin
-                    count_malformed = 1'b1;
-                    state_next = STATE_HEADER;
-                end else if (last_sample) begin
-                    count_malformed = 1'b1;
-                    state_next = STATE_DISCARD;
-                end
-            end
-        end
-
-        default: begin
-            pop = beat;
-            if (beat && beat_last) begin
-                state_next = STATE_HEADER;
-            end
-        end
-    endcase
-end
-
-always @(posedge pkt_clk or negedge pkt_rst_n) begin
-    if (!pkt_rst_n) begin
-        state_q <= STATE_RESYNC;
-        write_q <= 1'b0;
-        commit_stage1_q <= 1'b0;
-        pending_q <= 3'd0;
-    end else begin
-        state_q <= state_next;
-        write_q <= write_beat;
-        commit_stage1_q <= count_packet;
-        // The slot queue shows a commit in its flags four cycles later, so the same carrier waits five.
-        if (count_packet) begin
-            pending_q <= 3'd5;
-        end else if (pending_q != 3'd0) begin
-            pending_q <= pending_q - 1'b1;
-        end
-    end
-end
-
 // Packet fields and write address
 reg [2:0]  wr_carrier_q;
 reg [8:0]  wr_addr_q;
@@ -326,15 +273,15 @@ always @(posedge pkt_clk or negedge pkt_rst_n) begin
         length_q <= 9'd1;
     end else if ((state_q == STATE_HEADER) && (state_next == STATE_TIMESTAMP)) begin
         carrier_q <= header_carrier;
-        length_q <= {1'b0, beat_data[7:0]} + 1'b1;
+        length_q <= {1'b0, in_data_q[7:0]} + 1'b1;
     end
 end
 
 always @(posedge pkt_clk) begin
-    if (state_q == STATE_TIMESTAMP) begin
-        timestamp_q <= beat_data;
+    if ((state_q == STATE_TIMESTAMP) && in_valid_q) begin
+        timestamp_q <= in_data_q;
     end
-    if (state_q == STATE_ADMIT) begin
+    if ((state_q == STATE_TIMESTAMP) || (state_q == STATE_ADMIT)) begin
         address_q <= selected_pointer;
         index_q <= 9'd0;
     end
@@ -343,13 +290,12 @@ always @(posedge pkt_clk) begin
         index_q <= index_q + 1'b1;
         wr_carrier_q <= carrier_q;
         wr_addr_q <= address_q;
-        wr_data_q <= beat_data;
+        wr_data_q <= in_data_q;
     end
     if (count_packet) begin
         commit_carrier_q <= carrier_q;
         commit_timestamp_q <= timestamp_q;
         commit_length_q <= length_q;
-        pending_carrier_q <= carrier_q;
     end
 end
 
@@ -381,13 +327,38 @@ assign commit = commit_q;
 assign commit_timestamp = commit_timestamp_q;
 assign commit_length = commit_length_q;
 
+// OUTSTANDING PACKETS
+// The slot queue shows a commit in its flags four cycles after the last sample is parsed, and the carrier admits no
+// further packet for five. A packet that ends without a commit frees its carrier at once.
+reg [N_CARRIERS-1:0] commit_delay1_q;
+reg [N_CARRIERS-1:0] commit_delay2_q;
+
+wire admit = (state_next == STATE_SAMPLES) && (state_q != STATE_SAMPLES);
+wire abandon = (state_q == STATE_SAMPLES) && (state_next != STATE_SAMPLES) && !count_packet;
+
+wire [N_CARRIERS-1:0] carrier_select = {{(N_CARRIERS-1){1'b0}}, 1'b1} << carrier_q;
+wire [N_CARRIERS-1:0] outstanding_set = admit ? carrier_select : {N_CARRIERS{1'b0}};
+wire [N_CARRIERS-1:0] outstanding_clear = commit_delay2_q | (abandon ? carrier_select : {N_CARRIERS{1'b0}});
+
+always @(posedge pkt_clk or negedge pkt_rst_n) begin
+    if (!pkt_rst_n) begin
+        commit_delay1_q <= {N_CARRIERS{1'b0}};
+        commit_delay2_q <= {N_CARRIERS{1'b0}};
+        outstanding_q <= {N_CARRIERS{1'b0}};
+    end else begin
+        commit_delay1_q <= commit_q;
+        commit_delay2_q <= commit_delay1_q;
+        outstanding_q <= (outstanding_q & ~outstanding_clear) | outstanding_set;
+    end
+end
+
 // MEMORY TEST HANDSHAKE
 reg       acknowledge_q;
 reg [1:0] idle_count_q;
 reg       slot_hold_q;
 reg       slot_clear_q;
 
-wire idle = ((state_q == STATE_HEADER) || (state_q == STATE_RESYNC)) && !beat && !in_valid_q && !tready_q
+wire idle = ((state_q == STATE_HEADER) || (state_q == STATE_RESYNC)) && !in_valid_q && !tready_q
           && !input_in_packet_q && !write_q && !commit_stage1_q && !commit_stage2_q && (commit_q == {N_CARRIERS{1'b0}});
 
 always @(posedge pkt_clk or negedge pkt_rst_n) begin

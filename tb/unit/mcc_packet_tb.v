@@ -249,10 +249,19 @@ always @(posedge pkt_clk) begin
     end
 end
 
-// The beat queue of the ingress must never overflow.
+// No beat reaches the parser while a packet waits for admission.
 always @(posedge pkt_clk) begin
-    if (u_ingress.in_valid_q && (u_ingress.queue_count_q == 3'd4) && !u_ingress.pop) begin
-        fail("ingress beat queue overflow");
+    if (u_ingress.in_valid_q && (u_ingress.state_q == u_ingress.STATE_ADMIT)) begin
+        fail("ingress took a beat while a packet waits for admission");
+    end
+end
+
+// Beats taken by the ingress
+integer beats_taken = 0;
+
+always @(posedge pkt_clk) begin
+    if (tvalid && tready) begin
+        beats_taken <= beats_taken + 1;
     end
 end
 
@@ -618,6 +627,7 @@ reg [15:0] packets_expected;
 reg [15:0] malformed_expected;
 reg [15:0] dropped_expected;
 time       stall_start;
+integer    beats_before;
 
 initial begin
     #200000000;
@@ -694,12 +704,14 @@ initial begin
     send_packet(3'd1, 9'd256, 32'h0000_7000, 8'd7, 3'd0);
     send_packet(3'd1, 9'd256, 32'h0000_7100, 8'd8, 3'd0);
     wait_waiting(3'd1, 2'd2, 2000);
+    beats_before = beats_taken;
     fork
         send_packet(3'd1, 9'd100, 32'h0000_7200, 8'd9, 3'd0);
         begin
             core_cycles(300);
             if (q_waiting[3:2] != 2'd2) fail("packet accepted without room");
             if (tready) fail("tready high while waiting for room");
+            if (beats_taken - beats_before != 2) fail("beats other than the header taken while waiting for room");
             check_head(3'd1, 32'h0000_7000, 9'd0, 9'd256);
             check_words(3'd1, 9'd0, 9'd256, 8'd7);
             pop(3'd1);
@@ -720,12 +732,14 @@ initial begin
     $display("test: waiting for a descriptor");
     send_packet(3'd5, 9'd10, 32'h0000_8000, 8'd10, 3'd0);
     send_packet(3'd5, 9'd10, 32'h0000_8100, 8'd11, 3'd0);
+    beats_before = beats_taken;
     fork
         send_packet(3'd5, 9'd10, 32'h0000_8200, 8'd12, 3'd0);
         begin
             wait_waiting(3'd5, 2'd2, 2000);
             core_cycles(100);
             if (tready) fail("tready high while waiting for a descriptor");
+            if (beats_taken - beats_before != 2) fail("beats other than the header taken while waiting for a descriptor");
             check_head(3'd5, 32'h0000_8000, 9'd0, 9'd10);
             check_words(3'd5, 9'd0, 9'd10, 8'd10);
             pop(3'd5);
