@@ -262,8 +262,8 @@ synchronizers are reached only through their wrappers.
 The datapath visits one carrier per cycle. The context selects the carrier of cycle t, the phase step
 and history update follow in cycle t+1 (section The carrier loop), and the Farrow interpolator, the
 rotator, the gain and the summer follow in that order. Every stage carries its slot number with its
-data, and theta and the gain travel beside the samples, so the latency of each unit is a local parameter
-(``LATENCY``) that does not enter the arithmetic. Everything a visit takes from the register bank (STEP,
+data, and theta and the gain travel beside the samples, so the latency of each tagged unit is a local
+parameter (``LATENCY``) that does not enter the arithmetic. Everything a visit takes from the register bank (STEP,
 FREQ, GAIN and LOOP) is sampled once, in cycle t. A write therefore never takes effect inside a visit.
 The summer adds the slots of a rotation in slot order and strobes duc_valid after slot 5. With fewer
 than six carriers the rotation keeps its six slots, and the spare slots carry zeros.
@@ -945,50 +945,71 @@ gates, OCV and uncertainty in, is within about 5% of the period.
 Size
 ----
 
-The requirements plan about 33,000 cells with N_CARRIERS = 6. Our own estimate by unit is about 38,000:
+The requirements plan about 33,000 cells with N_CARRIERS = 6, and the plan's own estimate by unit was
+about 38,000. The first synthesis of the full RTL gave 47,302 cells at six carriers, 43% above the
+planned 33,000, so the planned size is now 47,300 cells. The counts below are from ``make carriers``
+(Yosys with the flow's synthesis script, ABC's buffers left out, ties shared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_CARRIERS
+     - Cells
+     - Flops
+     - Macros
+   * - 5
+     - 45,302
+     - 9,696
+     - 10
+   * - 6
+     - 47,302
+     - 10,420
+     - 12
+   * - 8
+     - 51,538
+     - 11,868
+     - 16
+
+A carrier therefore costs about 2,100 cells and two macros. The difference from the plan lies in the
+datapath. The estimate counted the multipliers and tables but not the pipeline registers beside them:
+the delay lines that carry the tag, the Farrow terms and mu past three multiplier stages hold about
+2,500 flops in the interpolator alone. A hierarchical synthesis of the same RTL splits the count as
+follows (approximate, since flat synthesis shares logic across units):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
-   * - twelve multipliers
-     - 17,000
-   * - sine tables
-     - 5,000
-   * - context and its muxes
-     - 3,000
-   * - channels
-     - 3,000
-   * - hold delay cells on the macro inputs
-     - 2,000
-   * - scheduler, slot queues and rate loop
-     - 2,500
-   * - register bank and AXI-Lite
-     - 2,500
-   * - MBIST
-     - 1,500
-   * - ingress, summer and crossings
-     - 1,500
-   * - total
-     - 38,000
-
-.. list-table::
-   :header-rows: 1
-
-   * - Count
      - Cells
-   * - first synthesis, N_CARRIERS = 6
-     - not yet run, recorded here from the first synthesis
+   * - interpolator (six multipliers)
+     - 14,500
+   * - rotator with both sine tables (four multipliers)
+     - 9,600
+   * - context
+     - 3,800
+   * - slot queues (six)
+     - 3,500
+   * - register bank and AXI4-Lite slave
+     - 3,300
+   * - gain (two multipliers)
+     - 2,800
+   * - scheduler and rate loop
+     - 3,600
+   * - buffer channels (six)
+     - 1,800
+   * - ingress, summer, memory test and synchronizers
+     - 2,300
 
-The locked ``cells`` setting (66,000) is a ceiling for synthesis variation, not the planned size. The
-outline is held by the die area fixed at RTL freeze and by the routed utilization check.
+Placement, the clock trees and hold repair add buffers and delay cells on top, about 2,000 of them on
+the macro inputs alone. The locked ``cells`` setting (66,000) is a ceiling for synthesis variation,
+and the synthesized count stays below it. The outline is held by the die area fixed at RTL freeze and
+by the routed utilization check.
 
 Carrier count
 -------------
 
 N_CARRIERS stays at 6. It is the only value in the accepted range of 5 to 8 that gives both the twelve
 macros and a composite sample every six cycles. Each further carrier adds two macros and one cycle per
-composite sample, and five carriers leave a slot of the rotation idle. A trial synthesis at 5, 6 and 8
-is planned to record the cost of a carrier. If the count at 6 lies more than 15% from 33,000, the
-planned size is corrected in the documents, and nothing is padded or cut.
+composite sample, and five carriers leave a slot of the rotation idle. The trial synthesis at 5, 6 and 8
+carriers (section Size) records the cost of a carrier. Because the count at 6 lay more than 15% from
+33,000, the planned size was corrected in the documents, and nothing was padded or cut.

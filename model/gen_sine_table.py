@@ -5,6 +5,7 @@ import pathlib
 import sys
 
 WORDS = 1024
+WORDS_PER_LINE = 16
 SCALE = 65535
 
 
@@ -25,13 +26,19 @@ def verilog(values):
         "  output reg [15:0] value",
         ");",
         "",
-        "  always @(posedge clk) begin",
-        "    case (index)",
+        f"  // Word k is TABLE[k*16 +: 16], so the last line holds words {WORDS_PER_LINE - 1} to 0.",
+        f"  localparam [{WORDS * 16 - 1}:0] TABLE = {{",
     ]
-    for k, word in enumerate(values):
-        lines.append(f"      10'd{k}: value <= 16'd{word};")
+    for first in range(WORDS - WORDS_PER_LINE, -1, -WORDS_PER_LINE):
+        words = values[first:first + WORDS_PER_LINE]
+        digits = "_".join(f"{word:04x}" for word in reversed(words))
+        separator = "," if first > 0 else ""
+        lines.append(f"    {WORDS_PER_LINE * 16}'h{digits}{separator}")
     lines += [
-        "    endcase",
+        "  };",
+        "",
+        "  always @(posedge clk) begin",
+        "    value <= TABLE[index*16 +: 16];",
         "  end",
         "",
         "endmodule",

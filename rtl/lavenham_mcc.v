@@ -47,7 +47,7 @@ module lavenham_mcc #(
 );
 
 localparam SLOTS = (N_CARRIERS > 6) ? N_CARRIERS : 6;
-localparam TAG_WIDTH = 51;  // {slot, theta, gain}
+localparam TAG_WIDTH = 31;  // {slot, theta[31:20], gain}
 
 genvar c;
 
@@ -546,10 +546,10 @@ mcc_rotator #(
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .in_valid  (farrow_valid),
-    .in_tag    ({farrow_tag[50:48], farrow_tag[15:0]}),
+    .in_tag    ({farrow_tag[30:28], farrow_tag[15:0]}),
     .in_y_i    (farrow_y_i),
     .in_y_q    (farrow_y_q),
-    .in_theta  (farrow_tag[47:16]),
+    .in_theta  (farrow_tag[27:16]),
     .out_valid (rotator_valid),
     .out_tag   (rotator_tag),
     .out_r_i   (rotator_r_i),

@@ -26,7 +26,7 @@ module mcc_context #(
 
     // DATAPATH INPUT
     output reg                                  dp_valid,
-    output reg [50:0]                           dp_tag,      // {slot, theta, gain}
+    output reg [30:0]                           dp_tag,      // {slot, theta[31:20], gain}
     output reg [15:0]                           dp_h0_i,
     output reg [15:0]                           dp_h0_q,
     output reg [15:0]                           dp_h1_i,
@@ -256,7 +256,7 @@ always @(*) begin
     end
 end
 
-wire [31:0] theta_used = (step_clear || step_start) ? 32'd0 : step_theta;
+wire [11:0] theta_used = (step_clear || step_start) ? 12'd0 : step_theta[31:20];
 wire [15:0] gain_used = step_clear ? 16'd0 : step_gain;
 
 // ============================================================

@@ -63,8 +63,9 @@ module mcc_farrow #(
       wire signed [15:0] h3 = rail ? in_h3_q : in_h3_i;
 
       // Differences and c2
-      wire signed [16:0] h0_plus_h2 = h0 + h2;
-      wire signed [17:0] c2 = (h0_plus_h2 >>> 1) - h1;
+      // The bit 0 of h0 + h2 that the shift drops is not formed, only its carry.
+      wire signed [15:0] h0_h2_half = {h0[15], h0[15:1]} + {h2[15], h2[15:1]} + {15'd0, h0[0] & h2[0]};
+      wire signed [17:0] c2 = {{2{h0_h2_half[15]}}, h0_h2_half} - {{2{h1[15]}}, h1};
 
       reg signed [16:0] diff_30;
       reg signed [16:0] diff_12;
@@ -118,14 +119,13 @@ module mcc_farrow #(
       end
 
       // c3 low and high halves
-      wire [16:0] c3_low = {1'b0, c3_sum_row[15:0]} + {1'b0, c3_carry_row[15:0]};
-
+      // Only the carry of the low half is kept. x + y carries out of 16 bits when ~x < y.
       reg        c3_low_carry;
       reg [17:0] c3_high_sum;
       reg [17:0] c3_high_carry;
 
       always @(posedge clk) begin
-        c3_low_carry <= c3_low[16];
+        c3_low_carry <= ~c3_sum_row[15:0] < c3_carry_row[15:0];
         c3_high_sum <= c3_sum_row[33:16];
         c3_high_carry <= c3_carry_row[33:16];
       end
@@ -148,9 +148,10 @@ module mcc_farrow #(
       wire signed [17:0] c1_last = c1_pipe[(S1_STAGE-C3_STAGE-1)*18-1 -: 18];
 
       // Horner step for s2
-      wire signed [34:0] c3_m;
+      // Each product keeps its bits from the rounding bit 15 up to the width of the sum it feeds.
+      wire signed [18:0] c3_m;  // product bits 33 to 15
 
-      mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_c3 (
+      mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_LOW(15), .P_HIGH(33)) u_mult_c3 (
         .clk (clk),
         .a   (c3),
         .b   (m_c3),
@@ -160,13 +161,13 @@ module mcc_farrow #(
       reg signed [17:0] s2;
 
       always @(posedge clk) begin
-        s2 <= c2_last + c3_m[33:16] + {17'd0, c3_m[15]};
+        s2 <= c2_last + c3_m[18:1] + {17'd0, c3_m[0]};
       end
 
       // Horner step for s1
-      wire signed [34:0] s2_m;
+      wire signed [18:0] s2_m;  // product bits 33 to 15
 
-      mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_s2 (
+      mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_LOW(15), .P_HIGH(33)) u_mult_s2 (
         .clk (clk),
         .a   (s2),
         .b   (m_s2),
@@ -176,13 +177,13 @@ module mcc_farrow #(
       reg signed [17:0] s1;
 
       always @(posedge clk) begin
-        s1 <= c1_last + s2_m[33:16] + {17'd0, s2_m[15]};
+        s1 <= c1_last + s2_m[18:1] + {17'd0, s2_m[0]};
       end
 
       // Horner step for y
-      wire signed [34:0] s1_m;
+      wire signed [17:0] s1_m;  // product bits 32 to 15
 
-      mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_s1 (
+      mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_LOW(15), .P_HIGH(32)) u_mult_s1 (
         .clk (clk),
         .a   (s1),
         .b   (m_s1),
@@ -192,7 +193,7 @@ module mcc_farrow #(
       reg signed [16:0] y;
 
       always @(posedge clk) begin
-        y <= {c0_last[15], c0_last} + s1_m[32:16] + {16'd0, s1_m[15]};
+        y <= {c0_last[15], c0_last} + s1_m[17:1] + {16'd0, s1_m[0]};
       end
     end
   endgenerate

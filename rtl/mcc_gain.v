@@ -19,17 +19,17 @@ module mcc_gain #(
   localparam LATENCY = MULT_STAGES + 1;  // in_valid to out_valid
 
   // PRODUCTS
-  wire signed [33:0] product_i;
-  wire signed [33:0] product_q;
+  wire signed [18:0] product_i;  // product bits 32 to 14
+  wire signed [18:0] product_q;
 
-  mcc_mult #(.A_WIDTH(18), .B_WIDTH(16), .STAGES(MULT_STAGES)) u_mult_i (
+  mcc_mult #(.A_WIDTH(18), .B_WIDTH(16), .STAGES(MULT_STAGES), .P_LOW(14), .P_HIGH(32)) u_mult_i (
     .clk (clk),
     .a   (in_r_i),
     .b   (in_gain),
     .p   (product_i)
   );
 
-  mcc_mult #(.A_WIDTH(18), .B_WIDTH(16), .STAGES(MULT_STAGES)) u_mult_q (
+  mcc_mult #(.A_WIDTH(18), .B_WIDTH(16), .STAGES(MULT_STAGES), .P_LOW(14), .P_HIGH(32)) u_mult_q (
     .clk (clk),
     .a   (in_r_q),
     .b   (in_gain),
@@ -41,8 +41,8 @@ module mcc_gain #(
   reg [17:0] z_q;
 
   always @(posedge clk) begin
-    z_i <= product_i[32:15] + {17'd0, product_i[14]};
-    z_q <= product_q[32:15] + {17'd0, product_q[14]};
+    z_i <= product_i[18:1] + {17'd0, product_i[0]};
+    z_q <= product_q[18:1] + {17'd0, product_q[0]};
   end
 
   assign out_z_i = z_i;

@@ -2,20 +2,24 @@
 module mcc_mult #(
   parameter A_WIDTH = 18,
   parameter B_WIDTH = 17,
-  parameter STAGES = 2  // 2 or 3
+  parameter STAGES = 2,                     // register stages from a and b to p, 2 or 3
+  parameter P_LOW = 0,                      // lowest product bit on p
+  parameter P_HIGH = A_WIDTH + B_WIDTH - 1  // highest product bit on p
 ) (
-  input                                clk,
-  input  signed [A_WIDTH-1:0]          a,
-  input  signed [B_WIDTH-1:0]          b,
-  output signed [A_WIDTH+B_WIDTH-1:0]  p
+  input                          clk,
+  input  signed [A_WIDTH-1:0]    a,
+  input  signed [B_WIDTH-1:0]    b,
+  output signed [P_HIGH-P_LOW:0] p          // product bits P_HIGH down to P_LOW
 );
 
-  localparam LATENCY = STAGES;  // a and b to p
-  localparam P_WIDTH = A_WIDTH + B_WIDTH;
+  // Bits above P_HIGH are never formed, because the tree works modulo 2^(P_HIGH+1).
+  // Bits below P_LOW only give their carry. P_HIGH must be at least A_WIDTH + 1.
+  localparam P_WIDTH = P_HIGH + 1;
+  localparam OUT_WIDTH = P_HIGH - P_LOW + 1;
   localparam GROUPS = (B_WIDTH + 1) / 2;
   localparam ROWS = GROUPS + 2;
   localparam LEVELS = tree_levels(ROWS);
-  localparam LOW_WIDTH = P_WIDTH / 2;
+  localparam LOW_WIDTH = ((A_WIDTH + B_WIDTH) / 2 > P_LOW) ? (A_WIDTH + B_WIDTH) / 2 : P_LOW + 1;
   localparam HIGH_WIDTH = P_WIDTH - LOW_WIDTH;
 
   // TREE SIZE
@@ -69,14 +73,19 @@ module mcc_mult #(
   localparam TREE_ROWS = row_offset(ROWS, LEVELS + 1);
 
   wire [TREE_ROWS*P_WIDTH-1:0] tree;
-  wire signed [2*GROUPS-1:0]   b_wide = b;
-  wire [2*GROUPS:0]            b_ext = {b_wide, 1'b0};
+  wire [2*GROUPS:0]            b_ext;
   wire [A_WIDTH+1:0]           a_ext = {a[A_WIDTH-1], a, 1'b0};
   wire [P_WIDTH-1:0]           negate_row;
 
   // BOOTH ROWS
   genvar g, i, level, t;
   generate
+    if (2 * GROUPS > B_WIDTH) begin : g_b_odd
+      assign b_ext = {b[B_WIDTH-1], b, 1'b0};
+    end else begin : g_b_even
+      assign b_ext = {b, 1'b0};
+    end
+
     for (g = 0; g < GROUPS; g = g + 1) begin : g_booth
       wire [2:0]       digit = b_ext[2*g+2:2*g];
       wire             one = digit[1] ^ digit[0];
@@ -141,36 +150,50 @@ module mcc_mult #(
     carry_row <= tree[LAST_BASE+P_WIDTH +: P_WIDTH];
   end
 
+  // CARRY OUT OF THE DROPPED BITS
+  // x + y carries out of n bits when ~x < y, so no sum bit below P_LOW is formed. The compare
+  // is kept in this order because synthesis then drops row bits that cannot carry.
+  wire below_carry;
+
+  generate
+    if (P_LOW > 0) begin : g_below
+      assign below_carry = ~sum_row[P_LOW-1:0] < carry_row[P_LOW-1:0];
+    end else begin : g_none
+      assign below_carry = 1'b0;
+    end
+  endgenerate
+
   // CARRY-PROPAGATE ADD
   generate
     if (STAGES == 3) begin : g_split
 
       // The add is cut in two halves so that no carry chain in a stage exceeds
       // about 18 bits, which holds even where synthesis maps adders as ripple.
-      reg [LOW_WIDTH:0]    low_sum;
-      reg [HIGH_WIDTH-1:0] high_sum_row;
-      reg [HIGH_WIDTH-1:0] high_carry_row;
-      reg [P_WIDTH-1:0]    product;
+      reg [LOW_WIDTH-P_LOW:0] low_sum;
+      reg [HIGH_WIDTH-1:0]    high_sum_row;
+      reg [HIGH_WIDTH-1:0]    high_carry_row;
+      reg [OUT_WIDTH-1:0]     product;
 
       always @(posedge clk) begin
-        low_sum <= {1'b0, sum_row[LOW_WIDTH-1:0]} + {1'b0, carry_row[LOW_WIDTH-1:0]};
+        low_sum <= {1'b0, sum_row[LOW_WIDTH-1:P_LOW]} + {1'b0, carry_row[LOW_WIDTH-1:P_LOW]}
+                   + {{(LOW_WIDTH-P_LOW){1'b0}}, below_carry};
         high_sum_row <= sum_row[P_WIDTH-1:LOW_WIDTH];
         high_carry_row <= carry_row[P_WIDTH-1:LOW_WIDTH];
       end
 
       always @(posedge clk) begin
-        product[LOW_WIDTH-1:0] <= low_sum[LOW_WIDTH-1:0];
-        product[P_WIDTH-1:LOW_WIDTH] <= high_sum_row + high_carry_row + {{(HIGH_WIDTH-1){1'b0}}, low_sum[LOW_WIDTH]};
+        product[LOW_WIDTH-P_LOW-1:0] <= low_sum[LOW_WIDTH-P_LOW-1:0];
+        product[OUT_WIDTH-1:LOW_WIDTH-P_LOW] <= high_sum_row + high_carry_row + {{(HIGH_WIDTH-1){1'b0}}, low_sum[LOW_WIDTH-P_LOW]};
       end
 
       assign p = product;
 
     end else begin : g_whole
 
-      reg [P_WIDTH-1:0] product;
+      reg [OUT_WIDTH-1:0] product;
 
       always @(posedge clk) begin
-        product <= sum_row + carry_row;
+        product <= sum_row[P_HIGH:P_LOW] + carry_row[P_HIGH:P_LOW] + {{(OUT_WIDTH-1){1'b0}}, below_carry};
       end
 
       assign p = product;

@@ -202,8 +202,9 @@ module mcc_regs #(
     wire [31:0] byte_mask = {{8{bus_write_strobe[3]}}, {8{bus_write_strobe[2]}}, {8{bus_write_strobe[1]}}, {8{bus_write_strobe[0]}}};
     wire [31:0] events_clear = write_events ? (bus_write_data & byte_mask) : 32'd0;
     wire [31:0] time_read = core_ready_q ? time_value : 32'd0;
-    wire [31:0] enable_merged = merge({{(32-N_CARRIERS){1'b0}}, cfg_enable}, bus_write_data, bus_write_strobe);
-    wire [31:0] window_merged = merge({16'd0, cfg_window}, bus_write_data, bus_write_strobe);
+    wire [N_CARRIERS-1:0] enable_merged = bus_write_strobe[0] ? bus_write_data[N_CARRIERS-1:0] : cfg_enable;
+    wire [15:0] window_merged = {bus_write_strobe[1] ? bus_write_data[15:8] : cfg_window[15:8],
+                                 bus_write_strobe[0] ? bus_write_data[7:0] : cfg_window[7:0]};
 
     // EVENT SOURCES
     // Core toggles count only while the core is ready, because they return to zero in a core reset.
@@ -238,7 +239,7 @@ module mcc_regs #(
             irq <= 1'b0;
         end else begin
             if (write_enable) begin
-                cfg_enable <= enable_merged[N_CARRIERS-1:0];
+                cfg_enable <= enable_merged;
             end
 
             // A hardware set wins over a clear in the same cycle, so no event is lost.
@@ -249,7 +250,7 @@ module mcc_regs #(
             end
 
             if (write_window) begin
-                cfg_window <= window_merged[15:0];
+                cfg_window <= window_merged;
             end
 
             time_load <= write_time;
@@ -288,9 +289,15 @@ module mcc_regs #(
             );
 
             wire [31:0] freq_merged = merge(freq, bus_write_data, bus_write_strobe);
-            wire [31:0] step_merged = merge({7'd0, step}, bus_write_data, bus_write_strobe);
-            wire [31:0] gain_merged = merge({16'd0, gain}, bus_write_data, bus_write_strobe);
-            wire [31:0] loop_merged = merge({15'd0, loop_enable, 4'd0, ki, 4'd0, kp}, bus_write_data, bus_write_strobe);
+            wire [24:0] step_merged = {bus_write_strobe[3] ? bus_write_data[24] : step[24],
+                                       bus_write_strobe[2] ? bus_write_data[23:16] : step[23:16],
+                                       bus_write_strobe[1] ? bus_write_data[15:8] : step[15:8],
+                                       bus_write_strobe[0] ? bus_write_data[7:0] : step[7:0]};
+            wire [15:0] gain_merged = {bus_write_strobe[1] ? bus_write_data[15:8] : gain[15:8],
+                                       bus_write_strobe[0] ? bus_write_data[7:0] : gain[7:0]};
+            wire [3:0] kp_merged = bus_write_strobe[0] ? bus_write_data[3:0] : kp;
+            wire [3:0] ki_merged = bus_write_strobe[1] ? bus_write_data[11:8] : ki;
+            wire loop_enable_merged = bus_write_strobe[2] ? bus_write_data[16] : loop_enable;
 
             // These registers have no load enable of their own. The gate opens only for a write to this carrier.
             always @(posedge group_clk or negedge rst_n) begin
@@ -304,12 +311,12 @@ module mcc_regs #(
                 end else begin
                     case (bus_write_address[3:2])
                         2'd0: freq <= freq_merged;
-                        2'd1: step <= (step_merged[24:0] > STEP_LIMIT) ? STEP_LIMIT : step_merged[24:0];
-                        2'd2: gain <= gain_merged[15:0];
+                        2'd1: step <= (step_merged > STEP_LIMIT) ? STEP_LIMIT : step_merged;
+                        2'd2: gain <= gain_merged;
                         default: begin
-                            kp <= loop_merged[3:0];
-                            ki <= loop_merged[11:8];
-                            loop_enable <= loop_merged[16];
+                            kp <= kp_merged;
+                            ki <= ki_merged;
+                            loop_enable <= loop_enable_merged;
                         end
                     endcase
                 end

@@ -9,7 +9,7 @@ module mcc_rotator #(
   input      [TAG_WIDTH-1:0]    in_tag,
   input      [16:0]             in_y_i,
   input      [16:0]             in_y_q,
-  input      [31:0]             in_theta,
+  input      [11:0]             in_theta,  // theta[31:20]
   output                        out_valid,
   output     [TAG_WIDTH-1:0]    out_tag,
   output     [17:0]             out_r_i,
@@ -19,8 +19,8 @@ module mcc_rotator #(
   localparam LATENCY = MULT_STAGES + 3;  // in_valid to out_valid
 
   // TABLE READ
-  wire [1:0]  quadrant = in_theta[31:30];
-  wire [9:0]  index = in_theta[29:20];
+  wire [1:0]  quadrant = in_theta[11:10];
+  wire [9:0]  index = in_theta[9:0];
   wire [15:0] table_k;
   wire [15:0] table_mirror;
 
@@ -81,33 +81,33 @@ module mcc_rotator #(
   // PRODUCTS
   wire signed [16:0] word_k = {1'b0, table_k};
   wire signed [16:0] word_mirror = {1'b0, table_mirror};
-  wire signed [34:0] i_product_k;
-  wire signed [34:0] i_product_mirror;
-  wire signed [34:0] q_product_k;
-  wire signed [34:0] q_product_mirror;
+  wire signed [33:0] i_product_k;
+  wire signed [33:0] i_product_mirror;
+  wire signed [33:0] q_product_k;
+  wire signed [33:0] q_product_mirror;
 
-  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_i_k (
+  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_HIGH(33)) u_mult_i_k (
     .clk (clk),
     .a   (i_rail_k),
     .b   (word_k),
     .p   (i_product_k)
   );
 
-  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_i_mirror (
+  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_HIGH(33)) u_mult_i_mirror (
     .clk (clk),
     .a   (i_rail_mirror),
     .b   (word_mirror),
     .p   (i_product_mirror)
   );
 
-  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_q_k (
+  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_HIGH(33)) u_mult_q_k (
     .clk (clk),
     .a   (q_rail_k),
     .b   (word_k),
     .p   (q_product_k)
   );
 
-  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES)) u_mult_q_mirror (
+  mcc_mult #(.A_WIDTH(18), .B_WIDTH(17), .STAGES(MULT_STAGES), .P_HIGH(33)) u_mult_q_mirror (
     .clk (clk),
     .a   (q_rail_mirror),
     .b   (word_mirror),
@@ -115,9 +115,12 @@ module mcc_rotator #(
   );
 
   // ROUNDED SUM, LOW HALF
-  // The low 16 bits and the rounding constant can carry 0, 1 or 2 into bit 16.
-  wire [17:0] low_i = {2'b0, i_product_k[15:0]} + {2'b0, i_product_mirror[15:0]} + 18'h08000;
-  wire [17:0] low_q = {2'b0, q_product_k[15:0]} + {2'b0, q_product_mirror[15:0]} + 18'h08000;
+  // The low halves and the rounding constant carry 0, 1 or 2 into bit 16, which is
+  // bit 16 plus bit 15 of the low halves' sum. Bits 14 to 0 of that sum are not formed.
+  wire       below_i = ~i_product_k[14:0] < i_product_mirror[14:0];
+  wire       below_q = ~q_product_k[14:0] < q_product_mirror[14:0];
+  wire [1:0] low_i = {1'b0, i_product_k[15]} + {1'b0, i_product_mirror[15]} + {1'b0, below_i};
+  wire [1:0] low_q = {1'b0, q_product_k[15]} + {1'b0, q_product_mirror[15]} + {1'b0, below_q};
 
   reg [1:0]  carry_i;
   reg [1:0]  carry_q;
@@ -127,8 +130,8 @@ module mcc_rotator #(
   reg [17:0] high_q_mirror;
 
   always @(posedge clk) begin
-    carry_i <= low_i[17:16];
-    carry_q <= low_q[17:16];
+    carry_i <= {1'b0, low_i[1]} + {1'b0, low_i[0]};
+    carry_q <= {1'b0, low_q[1]} + {1'b0, low_q[0]};
     high_i_k <= i_product_k[33:16];
     high_i_mirror <= i_product_mirror[33:16];
     high_q_k <= q_product_k[33:16];

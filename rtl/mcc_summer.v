@@ -11,8 +11,6 @@ module mcc_summer (
   output reg        saturated_toggle
 );
 
-  localparam LATENCY = 2;  // in_valid of slot 5 to duc_valid
-
   // ACCUMULATION
   wire signed [20:0] z_i = {{3{in_z_i[17]}}, in_z_i};
   wire signed [20:0] z_q = {{3{in_z_q[17]}}, in_z_q};
@@ -28,7 +26,7 @@ module mcc_summer (
     end
   end
 
-  reg sum_done;
+  reg sum_done;  // duc_valid follows slot 5 by two cycles
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

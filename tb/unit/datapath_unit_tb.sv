@@ -13,7 +13,7 @@ module datapath_unit_tb;
   integer errors = 0;
   integer seed = 1;
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic longint pick_signed(input integer width, input integer mode);
     longint full_scale;
     begin
@@ -197,7 +197,7 @@ module datapath_unit_tb;
         .in_tag    (rotator_tag),
         .in_y_i    (rotator_y_i),
         .in_y_q    (rotator_y_q),
-        .in_theta  (rotator_theta),
+        .in_theta  (rotator_theta[31:20]),
         .out_valid (rotator_out_valid[variant]),
         .out_tag   (rotator_out_tag[variant]),
         .out_r_i   (rotator_r_i[variant]),

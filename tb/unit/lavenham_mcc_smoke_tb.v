@@ -222,7 +222,7 @@ always @(posedge core_clk) begin
         playing_seen <= playing_seen + 1;
     end
     // The datapath input registers load at the end of the step cycle, one cycle after the visit.
-    if (visit_cycle < 0 && dut.dp_valid && dut.dp_tag[50:48] == 3'd0 && {dut.dp_h3_i, dut.dp_h3_q} != 32'd0) begin
+    if (visit_cycle < 0 && dut.dp_valid && dut.dp_tag[30:28] == 3'd0 && {dut.dp_h3_i, dut.dp_h3_q} != 32'd0) begin
         visit_cycle <= cycle - 2;
     end
 end

@@ -59,7 +59,7 @@ wire [N-1:0]    late_toggle;
 wire [N-1:0]    clamp_toggle;
 wire [N*32-1:0] carrier_trim;
 wire            dp_valid;
-wire [50:0]     dp_tag;
+wire [30:0]     dp_tag;
 wire [15:0]     dp_h0_i, dp_h0_q, dp_h1_i, dp_h1_q, dp_h2_i, dp_h2_q, dp_h3_i, dp_h3_q;
 wire [15:0]     dp_mu;
 
@@ -478,7 +478,7 @@ always @(posedge clk) begin
         #0.1;
         if (expect_valid && dp_valid) begin
             checks = checks + 1;
-            if (dp_tag != {expect_slot, expect_theta, expect_gain}) fail("tag");
+            if (dp_tag != {expect_slot, expect_theta[31:20], expect_gain}) fail("tag");
             if (dp_mu != expect_mu[23:8]) fail("mu");
             if ({dp_h0_i, dp_h0_q} != expect_h[0]) fail("h0");
             if ({dp_h1_i, dp_h1_q} != expect_h[1]) fail("h1");
