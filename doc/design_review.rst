@@ -24,7 +24,7 @@ Architecture
      - serious
      - The phase enters the multipliers as a 17-bit operand with a zero sign bit. Farrow terms carry
        18 bits (18 x 17 multipliers), guard bits run to the summer, and the sum saturates once.
-     - planned: test=formats, with the model's width checks over the whole phase range
+     - test=formats, with the model's width checks over the whole phase range
    * - The chip's divider makes axil_clk 0.11 ns (fast) to 0.45 ns (slow) late, so short core to
        control paths fail hold, and the block's Liberty model hides them from the chip.
      - serious
@@ -39,25 +39,25 @@ Architecture
      - Resets are synchronized with clocks running and passed to the other domains as levels. Both
        sides hold every slot cleared while either is in reset, tready stays low until both are out,
        and the core copies a descriptor when it takes it.
-     - planned: test=reset_core, test=reset_pkt, test=reset_all
+     - test=reset_core, test=reset_pkt, test=reset_all
    * - MBIST started 16 packet cycles into a 256-sample packet raises BIST_EN while port A writes, and
        the slot then counts as full with March data in it.
      - serious
      - START is refused unless every carrier is disabled. A request and acknowledge cross to pkt_clk,
        the ingress finishes its packet and holds tready and A_MEN low, BIST_EN changes only after a
        full idle cycle of both clocks, and every slot is empty after the test.
-     - planned: test=mbist, started in mid-packet and followed by traffic
+     - test=mbist, started in mid-packet and followed by traffic
    * - March C- at one access a cycle draws about 41 mW in the macros, eight times the 5 mW of the peak
        workload for which the grid is signed off.
      - serious
      - One access per macro in every eighth cycle. The test takes about 150 us.
-     - planned: test=mbist (access count), grid report (current per macro)
+     - test=mbist (access count); planned: grid report (current per macro)
    * - axil_rst_n asserted 50 ps before a core edge changes enables and gains on paths that the core
        captures as synchronous, so flops that share an enable can resolve differently.
      - serious
      - Every reset is asserted and released on its own domain's clock, and the receiving side
        ignores a domain that is in reset.
-     - planned: test=reset_axil, crossings check
+     - test=reset_axil; planned: crossings check
    * - 0.62 mm2 of datapath cells in an 800 x 1,000 um band is 78% local density at placement and
        about 90% after repair, while the channels sit near 18% and the spine is nearly empty.
      - serious
@@ -78,21 +78,21 @@ Architecture
    * - The loop table did not show which cycle is spare or how long each trip may take.
      - minor
      - t+5 is the spare cycle, and each trip is one cycle.
-     - planned: test=workload (composite every six cycles), timing in func at slow
+     - test=workload (composite every six cycles); planned: timing in func at slow
    * - At a nominal step of 1.0 the rate loop's trim pushes the step above 1.0, so a visit would need
        two samples.
      - minor
      - STEP is held at 1.0 less the trim range, the integrator holds while the step is clamped, and a
        sticky bit reports the clamp.
-     - planned: test=boundary, with a fast source
+     - test=boundary, with a fast source
    * - March C- read through port A, whose BIST read data the macro does not time.
      - minor
      - Reads go through port B, and B_BIST_CLK shares B_CLK's net.
-     - planned: test=mbist, timing in func at slow
+     - test=mbist; planned: timing in func at slow
    * - The full flag of a short packet could cross before its last word was written.
      - minor
      - The descriptor is committed only after the last write has reached the macro pins.
-     - planned: test=boundary, with a one-sample packet
+     - test=boundary, with a one-sample packet
    * - Scan shift could write the macros through their BIST pins.
      - minor
      - test_mode also holds BIST_EN and BIST_MEN low.
@@ -100,7 +100,7 @@ Architecture
    * - The carrier enables reached the ingress without a stated crossing.
      - minor
      - Each enable passes a synchronizer into pkt_clk and is sampled at the header beat.
-     - planned: crossings check, test=axil
+     - test=axil; planned: crossings check
    * - Hold on the macro inputs is up to about 1.4 ns at slow and 0.65 ns at fast, on functional and
        BIST pins alike, and was not budgeted.
      - minor
@@ -138,18 +138,18 @@ Buffer, carrier control and resets
      - serious
      - The two macros form one 512-word ring with two waiting descriptors besides the playing packet,
        and space is released by whole packets.
-     - planned: test=workload, with one carrier on 16-sample packets
+     - test=boundary, with carrier 5 on 16-sample packets beside 256-sample ones
    * - A carrier disabled while the ingress waits for its room blocked every carrier and MBIST.
      - serious
      - Disabling releases the carrier's playing and waiting packets through the normal handshake, so
        the waiting packet gets its room, is received in full and is then discarded by the scheduler.
        The ingress never stalls for good.
-     - planned: test=boundary, test=mbist
+     - test=malformed, test=mbist
    * - After a core reset there was no way to match timestamps to the local time counter.
      - serious
      - TIME can be read and loaded over AXI4-Lite, in rotations. After a core reset every packet is
        discarded as late until TIME has been written.
-     - planned: test=reset_core, test=axil
+     - test=reset_core, test=axil
    * - Other domains learned of a reset only after it had taken effect. Up to three beats were accepted
        while the core was in reset, and a control reset cleared the configuration before the core had
        stopped its carriers.
@@ -157,9 +157,9 @@ Buffer, carrier control and resets
      - Each domain announces its reset as a level and enters reset 8 cycles later. A control announce
        stops the carriers before the registers clear, and the core reads the register bank directly,
        so no copy needs reloading.
-     - planned: test=reset_core, test=reset_axil, test=reset_all, crossings check
+     - test=reset_core, test=reset_axil, test=reset_all; planned: crossings check
    * - After a packet-domain reset in mid-packet, a sample beat could be taken as a header.
      - serious
      - After its reset the ingress discards every beat up to and including the first one with tlast
        high, as the interface document specifies.
-     - planned: test=reset_pkt, test=malformed
+     - test=reset_pkt, test=malformed
