@@ -78,7 +78,9 @@
       "+test=reset_axil",
       "+test=reset_all",
       "+test=mbist",
-      "+test=axil"
+      "+test=axil",
+      "+test=ring",
+      "+test=step_one"
     ]
   },
   "spec": "doc/specification.rst",

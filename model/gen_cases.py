@@ -43,6 +43,80 @@ def extreme_samples(rng, count):
     return [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(count)]
 
 
+def composite(y_i, y_q, theta, gain_value):
+    r_i, r_q = model.rotate(y_i, y_q, theta)
+    z_i, z_q = model.gain(r_i, r_q, gain_value)
+    return model.summer([(z_i, z_q)])[:2]
+
+
+def rounding_samples(rng, count, step, freq, gain_value):
+    """Samples for a carrier that starts from idle with a clear history. In every visit that takes a
+    sample, one Horner product of each rail drops bits that lie as near the rounding point as the
+    new sample allows, and a rounding one LSB the other way would change the composite sample."""
+    history = [[0] * 4, [0] * 4]
+    mu = 0
+    theta = 0
+    target = 0
+    samples = []
+
+    def rounded(value, m):
+        return (value * m + (1 << 15)) >> 16
+
+    def third(d):
+        return (d * 10923 + (1 << 15)) >> 16
+
+    def moved_output(rail, chosen, y_moved):
+        pair = [model.farrow(*history[k][1:], chosen[k], mu) for k in (0, 1)]
+        before = composite(*pair, theta, gain_value)
+        pair[rail] = y_moved
+        return before != composite(*pair, theta, gain_value)
+
+    while len(samples) < count:
+        total = mu + step
+        advance = total >= model.STEP_ONE
+        mu = total - model.STEP_ONE if advance else total
+        m = mu >> 8
+        if advance:
+            chosen = [rng.randint(-32768, 32767), rng.randint(-32768, 32767)]
+            for rail in (1, 0, 1):
+                h0, h1, h2 = history[rail][1:]
+                offset = h0 - 3 * (h1 - h2)
+                c2 = ((h0 + h2) >> 1) - h1
+                ranked = []
+                # Only d/6 reaches the products, so each value of c3 stands for its samples.
+                for c3 in range(third(-32768 - offset), third(32767 - offset) + 1):
+                    s2 = c2 + rounded(c3, m)
+                    s1 = (h2 - h1) - c2 - c3 + rounded(s2, m)
+                    operand = (c3, s2, s1)[target]
+                    point = (operand * m + (1 << 15)) & 0xFFFF
+                    ranked.append((min(point, 0xFFFF - point), c3, s2, s1, point < 0x8000))
+                ranked.sort()
+                for _, c3, s2, s1, low in ranked[:200]:
+                    d = (c3 * 65536 - (1 << 15)) // 10923
+                    while third(d) < c3:
+                        d += 1
+                    value = d + offset
+                    if not -32768 <= value <= 32767:
+                        continue
+                    shift = -1 if low else 1
+                    if target == 0:
+                        s1 = s1 + rounded(s2 + shift, m) - rounded(s2, m)
+                    elif target == 1:
+                        s1 = s1 + shift
+                    y_moved = h1 + rounded(s1, m) + (shift if target == 2 else 0)
+                    trial = list(chosen)
+                    trial[rail] = value
+                    if moved_output(rail, trial, y_moved):
+                        chosen = trial
+                        break
+            target = (target + 1) % 3
+            for rail in (0, 1):
+                history[rail] = history[rail][1:] + [chosen[rail]]
+            samples.append(tuple(chosen))
+        theta = (theta + freq) & 0xFFFFFFFF
+    return samples
+
+
 def playout(count, step):
     return math.ceil(count * model.STEP_ONE / step)
 
@@ -390,6 +464,10 @@ def formats():
     chains.add(5, extreme_samples(rng, 1), "follow", settings[5][0])
     chains.add(5, half_scale(128), "follow", settings[5][0])
 
+    # products of the interpolator at their rounding points, after every other carrier has stopped
+    step, freq, gain_value = settings[2]
+    chains.add(2, rounding_samples(rng, 256, step, freq, gain_value), "start", step, after=400)
+
     writes = [(model.TIME, start), (model.WINDOW, 0x40)]
     for c, (step, freq, gain_value) in enumerate(settings):
         writes += carrier_writes(c, freq, step, gain_value)
@@ -436,6 +514,9 @@ def boundary():
     for k in range(18):
         chains.add(5, random_samples(rng, 16), "start" if k == 0 else "follow", short_step, base=40)
 
+    # a start at a step of exactly 1.0, which the clamped trim gives, so the first sample enters at once
+    chains.add(4, random_samples(rng, 2), "start", top_step, after=window + 30)
+
     writes = [(model.TIME, start), (model.WINDOW, window)]
     for c in range(4):
         writes += carrier_writes(c, 0x0C000000 + c * 0x21000000, step, 0x2000, kp=10, ki=8, loop=True)
@@ -445,7 +526,57 @@ def boundary():
     return chains.plan("boundary", seed, writes, required=("UNDERFLOW", "LATE", "CLAMP"))
 
 
-CASES = {"workload": workload, "formats": formats, "boundary": boundary}
+def ring():
+    seed = 4
+    rng = random.Random(seed)
+    start = 0x3FFFFC00
+    chains = Chains(start)
+
+    # Each carrier repeats three packets that fill its ring exactly, the middle one short. The third
+    # is taken only while the first still plays, so any space or descriptor that is not returned in
+    # full delays it past the end of the short packet. One or two packets of random length move the
+    # ring address and the descriptor at which the next three begin. They are long enough for the
+    # packet after each to arrive while it plays.
+    shapes = [(256, 9, 247), (255, 7, 250), (250, 11, 251), (251, 5, 256), (244, 13, 255), (253, 3, 256)]
+    steps = [0x7A3C51, 0x6D1234, 0x83E0F1, 0x5F00AB, 0x8C4D2E, 0x71FEDC]
+    for c, shape in enumerate(shapes):
+        lengths = []
+        for repeat in range(4):
+            lengths += list(shape) + [rng.randint(150, 256) for _ in range(1 + repeat % 2)]
+        for k, length in enumerate(lengths):
+            fate = "start" if k == 0 else "follow"
+            chains.add(c, random_samples(rng, length), fate, steps[c], base=60 + 40 * c)
+
+    writes = [(model.TIME, start), (model.WINDOW, 0x40)]
+    for c in range(model.N_CARRIERS):
+        writes += carrier_writes(c, rng.getrandbits(32), steps[c], 0x1400)
+    writes.append((model.ENABLE, 0x3F))
+    return chains.plan("ring", seed, writes)
+
+
+def step_one():
+    seed = 5
+    rng = random.Random(seed)
+    start = 0x00FFFF00
+    window = 0x30
+    top_step = 0xFC0000
+    chains = Chains(start)
+
+    # The clamped trim takes the step to exactly 1.0, so a packet's first sample enters the history
+    # in the visit that starts it. A one-sample packet then ends in that visit, and the packet behind
+    # it must follow.
+    chains.add(2, random_samples(rng, 64), "start", top_step, base=60)
+    chains.add(2, random_samples(rng, 64), "follow", top_step, after=-10)
+    chains.add(2, random_samples(rng, 1), "start", top_step, after=window + 30)
+    chains.add(2, random_samples(rng, 48), "follow", top_step, after=-8)
+
+    writes = [(model.TIME, start), (model.WINDOW, window)]
+    writes += carrier_writes(2, 0x13572468, top_step, 0x4000, kp=15, ki=12, loop=True)
+    writes.append((model.ENABLE, 0x04))
+    return chains.plan("step_one", seed, writes, required=("CLAMP",))
+
+
+CASES = {"workload": workload, "formats": formats, "boundary": boundary, "ring": ring, "step_one": step_one}
 
 
 def main():

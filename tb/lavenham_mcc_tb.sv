@@ -1339,6 +1339,7 @@ module lavenham_mcc_tb;
     int from;
     int beats;
     int playing_from;
+    int waiting;
 
     bring_up();
     write_register(REG_TIME, 32'h0000_1000);
@@ -1470,6 +1471,33 @@ module lavenham_mcc_tb;
     expect_register(REG_PACKETS, 32'hFFFF, 12, "PACKETS at the end");
     expect_register(REG_MALFORMED, 32'hFFFF, 9, "MALFORMED at the end");
     expect_register(REG_DROPPED, 32'hFFFF, 1, "DROPPED at the end");
+
+    // two waiting packets on every carrier
+    // The single packet between the two pairs makes the second pair start at the other descriptor.
+    // Beats are queued without waiting for them, so that a pair the ingress refuses shows in STATE.
+    write_register(REG_ENABLE, 32'h3F);
+    wait_rotations(4);
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int round = 0; round < 3; round++) begin
+        waiting = round == 1 ? 1 : 2;
+        read_time(tau);
+        for (int k = 0; k < waiting; k++)
+          queue_packet(c, tau + 20000 + 500 * k, 4, PATTERN_CONSTANT, k);
+        repeat (6 * waiting + 40) @(posedge pkt_clk);
+        wait_rotations(4);
+        expect_register(state_address(c), 32'h7, 32'(waiting << 1),
+                        $sformatf("STATE[%0d] with %0d early packets sent", c, waiting));
+        write_register(REG_ENABLE, 32'h3F & ~(32'h1 << c));
+        wait_stream_idle();
+        wait_rotations(4);
+        expect_register(state_address(c), 32'h7, 0,
+                        $sformatf("STATE[%0d] after its early packets were discarded", c));
+        write_register(REG_ENABLE, 32'h3F);
+        wait_rotations(4);
+      end
+    end
+    expect_register(REG_PACKETS, 32'hFFFF, 42, "PACKETS after the waiting packets");
+    expect_register(REG_DROPPED, 32'hFFFF, 1, "DROPPED after the waiting packets");
   endtask
 
   // RUN: RESET_CORE
@@ -2031,6 +2059,25 @@ module lavenham_mcc_tb;
     end
   endtask
 
+  task automatic check_strobes(input logic [11:0] address, input logic [31:0] base,
+                               input logic [31:0] data, input logic [31:0] fields,
+                               input string name);
+    logic [31:0] lanes;
+    logic [3:0] strobes;
+    logic [1:0] response;
+    for (int b = -1; b < 4; b++) begin
+      strobes = b < 0 ? 4'b0000 : 4'(1 << b);
+      for (int k = 0; k < 4; k++)
+        lanes[8 * k +: 8] = {8{strobes[k]}};
+      write_register(address, base);
+      axil_write_timed(address, data, strobes, 0, 0, 0, response);
+      if (response != 2'b00)
+        error($sformatf("%s: write with strobes %b got response %b", name, strobes, response));
+      expect_register(address, 32'hFFFF_FFFF, ((data & lanes) | (base & ~lanes)) & fields,
+                      $sformatf("%s after a write with strobes %b", name, strobes));
+    end
+  endtask
+
   task automatic check_read_only(input logic [11:0] address, input string name);
     logic [31:0] original;
     read_register(address, original);
@@ -2140,13 +2187,28 @@ module lavenham_mcc_tb;
     expect_register(REG_WINDOW, 32'hFFFF_FFFF, 32'h123, "WINDOW written at address 01E");
 
     // byte strobes
-    write_register(freq_address(1), 32'h1234_5678);
-    for (int b = 0; b < 4; b++) begin
-      axil_write_timed(freq_address(1), 32'hFFFF_FFFF, 4'(1 << b), 0, 0, 0, response);
-      expect_register(freq_address(1), 32'hFFFF_FFFF, 32'h1234_5678 | (32'hFF << (8 * b)),
-                      $sformatf("FREQ[1] after a write with strobes %b", 4'(1 << b)));
-      write_register(freq_address(1), 32'h1234_5678);
+    // Every lane is written alone with data that differs from the old value in every bit, so a lane
+    // that is written without its strobe shows as well as one that is not written.
+    for (int c = 0; c < CARRIERS; c++) begin
+      check_strobes(freq_address(c), 32'h1234_5678 + c, 32'hEDCB_A987 - c, 32'hFFFF_FFFF,
+                    $sformatf("FREQ[%0d]", c));
+      check_strobes(step_address(c), 32'h0012_3456 + c, 32'h00ED_CBA9 - c, 32'h01FF_FFFF,
+                    $sformatf("STEP[%0d]", c));
+      check_strobes(gain_address(c), 32'h0000_1234 + c, 32'hFFFF_EDCB - c, 32'hFFFF,
+                    $sformatf("GAIN[%0d]", c));
+      check_strobes(loop_address(c), 32'h0000_0A05, 32'hFFFF_F5FA, 32'h0001_0F0F,
+                    $sformatf("LOOP[%0d]", c));
+
+      // bit 24 alone takes STEP above the limit
+      write_register(step_address(c), 32'h0012_3456);
+      axil_write_timed(step_address(c), 32'hFF00_0000, 4'b1000, 0, 0, 0, response);
+      expect_register(step_address(c), 32'hFFFF_FFFF, STEP_LIMIT,
+                      $sformatf("STEP[%0d] after setting bit 24 alone", c));
     end
+    check_strobes(REG_ENABLE, 32'h0000_0015, 32'hFFFF_FFEA, 32'h3F, "ENABLE");
+    check_strobes(REG_IRQ_MASK, 32'h0A15_2A05, 32'hF5EA_D5FA, EVENT_FIELDS, "IRQ_MASK");
+    write_register(REG_ENABLE, 0);
+    write_register(REG_IRQ_MASK, 0);
     write_register(REG_WINDOW, 32'h1234);
     axil_write_timed(REG_WINDOW, 32'hABCD, 4'b0010, 0, 0, 0, response);
     expect_register(REG_WINDOW, 32'hFFFF_FFFF, 32'hAB34, "WINDOW after a write of byte 1");
@@ -2386,6 +2448,8 @@ module lavenham_mcc_tb;
       "reset_axil": offset_ps = 7530;
       "reset_all": offset_ps = 4070;
       "mbist": offset_ps = 890;
+      "ring": offset_ps = 6190;
+      "step_one": offset_ps = 2750;
       default: offset_ps = 5830;
     endcase
     if ($value$plusargs("pkt_offset_ps=%d", offset_ps))
@@ -2393,7 +2457,7 @@ module lavenham_mcc_tb;
     pkt_offset = real'(offset_ps) / 1000.0;
 
     case (test_name)
-      "workload", "formats", "boundary": watchdog_ns = 3_000_000;
+      "workload", "formats", "boundary", "ring", "step_one": watchdog_ns = 3_000_000;
       "mbist": watchdog_ns = 600_000;
       "reset_all": watchdog_ns = 500_000;
       default: watchdog_ns = 300_000;
@@ -2414,7 +2478,7 @@ module lavenham_mcc_tb;
     join_none
 
     case (test_name)
-      "workload", "formats", "boundary": begin
+      "workload", "formats", "boundary", "ring", "step_one": begin
         bring_up();
         run_case(test_name);
       end

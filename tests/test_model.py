@@ -278,7 +278,7 @@ def replay(folder):
     return subprocess.run(command, capture_output=True, text=True)
 
 
-@pytest.mark.parametrize("case", ["workload", "formats", "boundary"])
+@pytest.mark.parametrize("case", ["workload", "formats", "boundary", "ring", "step_one"])
 def test_generated_case_replays(case):
     result = replay(os.path.join(ROOT, "tests", "cases", case))
     assert result.returncode == 0, result.stdout + result.stderr
