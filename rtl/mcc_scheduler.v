@@ -30,6 +30,9 @@ module mcc_scheduler #(
     input      [N_CARRIERS*32-1:0]  q_timestamp,
     input      [N_CARRIERS*9-1:0]   q_start,
     input      [N_CARRIERS*9-1:0]   q_length,
+    input      [N_CARRIERS*32-1:0]  q_second_timestamp,
+    input      [N_CARRIERS*9-1:0]   q_second_start,
+    input      [N_CARRIERS*9-1:0]   q_second_length,
     output reg [N_CARRIERS-1:0]     q_pop,
     output reg [N_CARRIERS-1:0]     q_release,
     output reg [8:0]                q_release_length,
@@ -253,6 +256,9 @@ reg [1:0]  head_waiting;
 reg [31:0] head_timestamp;
 reg [8:0]  head_first;
 reg [8:0]  head_length;
+reg [31:0] head_second_timestamp;
+reg [8:0]  head_second_first;
+reg [8:0]  head_second_length;
 reg        head_playing;
 reg        head_first_fetched;
 reg        head_pending;
@@ -266,6 +272,9 @@ always @(*) begin
     head_timestamp = 32'd0;
     head_first = 9'd0;
     head_length = 9'd0;
+    head_second_timestamp = 32'd0;
+    head_second_first = 9'd0;
+    head_second_length = 9'd0;
     head_playing = 1'b0;
     head_first_fetched = 1'b0;
     head_pending = 1'b0;
@@ -278,6 +287,9 @@ always @(*) begin
         head_timestamp = head_timestamp | ({32{head_select[i]}} & q_timestamp[i*32 +: 32]);
         head_first = head_first | ({9{head_select[i]}} & q_start[i*9 +: 9]);
         head_length = head_length | ({9{head_select[i]}} & q_length[i*9 +: 9]);
+        head_second_timestamp = head_second_timestamp | ({32{head_select[i]}} & q_second_timestamp[i*32 +: 32]);
+        head_second_first = head_second_first | ({9{head_select[i]}} & q_second_start[i*9 +: 9]);
+        head_second_length = head_second_length | ({9{head_select[i]}} & q_second_length[i*9 +: 9]);
         head_playing = head_playing | (head_select[i] & playing_all[i]);
         head_first_fetched = head_first_fetched | (head_select[i] & first_fetched_all[i]);
         head_pending = head_pending | (head_select[i] & pending_all[i]);
@@ -292,6 +304,9 @@ reg [1:0]  visit_waiting;
 reg [31:0] visit_timestamp;
 reg [8:0]  visit_first;
 reg [8:0]  visit_head_length;
+reg [31:0] visit_second_timestamp;
+reg [8:0]  visit_second_first;
+reg [8:0]  visit_second_length;
 reg        visit_playing;
 reg        visit_first_fetched;
 reg        visit_pending;
@@ -306,6 +321,9 @@ always @(posedge clk or negedge rst_n) begin
         visit_timestamp <= 32'd0;
         visit_first <= 9'd0;
         visit_head_length <= 9'd0;
+        visit_second_timestamp <= 32'd0;
+        visit_second_first <= 9'd0;
+        visit_second_length <= 9'd0;
         visit_playing <= 1'b0;
         visit_first_fetched <= 1'b0;
         visit_pending <= 1'b0;
@@ -318,6 +336,9 @@ always @(posedge clk or negedge rst_n) begin
         visit_timestamp <= head_timestamp;
         visit_first <= head_first;
         visit_head_length <= head_length;
+        visit_second_timestamp <= head_second_timestamp;
+        visit_second_first <= head_second_first;
+        visit_second_length <= head_second_length;
         visit_playing <= head_playing;
         visit_first_fetched <= head_first_fetched;
         visit_pending <= head_pending;
@@ -348,6 +369,21 @@ wire        due = !behind[31];
 wire        late = due && ((behind[30:16] != 15'd0) || (behind[15:0] > window));
 wire        early = !ahead[31] && ((ahead[30:16] != 15'd0) || (ahead[15:0] > window));
 
+// Second waiting packet against the time counter
+// A one-sample packet that starts at a step of 1.0 ends in the same visit, so the packet behind it is judged there
+// too. Its early test reads tau - T, which then lies from 2^31 + 1 to 2^32 - WINDOW - 1, to save a second set of
+// subtractors.
+wire [16:0] second_behind_low = {1'b0, time_value[15:0]} - {1'b0, visit_second_timestamp[15:0]};
+wire [15:0] second_behind_high = time_value[31:16] - visit_second_timestamp[31:16];
+wire [15:0] second_behind_high_less = time_value[31:16] + ~visit_second_timestamp[31:16];
+
+wire [15:0] second_behind_upper = second_behind_low[16] ? second_behind_high_less : second_behind_high;
+wire [31:0] second_behind = {second_behind_upper, second_behind_low[15:0]};
+wire        second_ahead = second_behind[31] && (second_behind[30:0] != 31'd0);
+wire        second_beyond_window = (second_behind[30:16] != 15'h7FFF) || (second_behind[15:0] <= ~window);
+wire        second_late = !second_behind[31] && ((second_behind[30:16] != 15'd0) || (second_behind[15:0] > window));
+wire        second_early = second_ahead && second_beyond_window;
+
 reg        step_has_head;
 reg        step_due;
 reg        step_early;
@@ -360,6 +396,12 @@ reg [8:0]  step_first_plus_one;
 reg [8:0]  step_first_plus_two;
 reg [8:0]  step_head_length;
 reg [8:0]  step_head_length_less_one;
+reg        step_has_second;
+reg        step_second_early;
+reg        step_second_refuse;
+reg [8:0]  step_second_first;
+reg [8:0]  step_second_first_plus_one;
+reg [8:0]  step_second_length;
 reg        step_playing;
 reg        step_first_fetched;
 reg        step_pending;
@@ -384,6 +426,12 @@ always @(posedge clk or negedge rst_n) begin
         step_first_plus_two <= 9'd0;
         step_head_length <= 9'd0;
         step_head_length_less_one <= 9'd0;
+        step_has_second <= 1'b0;
+        step_second_early <= 1'b0;
+        step_second_refuse <= 1'b0;
+        step_second_first <= 9'd0;
+        step_second_first_plus_one <= 9'd0;
+        step_second_length <= 9'd0;
         step_playing <= 1'b0;
         step_first_fetched <= 1'b0;
         step_pending <= 1'b0;
@@ -398,7 +446,8 @@ always @(posedge clk or negedge rst_n) begin
         step_due <= due;
         step_early <= early;
         step_refuse <= late || !time_valid;
-        step_behind <= behind;
+        // An idle carrier follows only behind a one-sample packet that it starts, so its error is the second packet's.
+        step_behind <= visit_playing ? behind : second_behind;
         step_last <= visit_remaining == 9'd1;
         step_single <= visit_head_length == 9'd1;
         step_first <= visit_first;
@@ -406,6 +455,12 @@ always @(posedge clk or negedge rst_n) begin
         step_first_plus_two <= visit_first + 9'd2;
         step_head_length <= visit_head_length;
         step_head_length_less_one <= visit_head_length - 9'd1;
+        step_has_second <= visit_waiting == 2'd2;
+        step_second_early <= second_early;
+        step_second_refuse <= second_late || !time_valid;
+        step_second_first <= visit_second_first;
+        step_second_first_plus_one <= visit_second_first + 9'd1;
+        step_second_length <= visit_second_length;
         step_playing <= visit_playing;
         step_first_fetched <= visit_first_fetched;
         step_pending <= visit_pending;
@@ -427,9 +482,11 @@ wire enabled = step_enable && ctrl_ready;
 reg        fetch;
 reg [8:0]  fetch_address;
 reg        pop;
+reg        pop_second;
 reg        release_first;
 reg [8:0]  release_first_length;
 reg        release_second;
+reg [8:0]  release_second_length;
 reg        follow;
 reg        underflow;
 reg        discard_late;
@@ -444,9 +501,11 @@ always @(*) begin
     fetch = 1'b0;
     fetch_address = step_address;
     pop = 1'b0;
+    pop_second = 1'b0;
     release_first = 1'b0;
     release_first_length = step_length;
     release_second = 1'b0;
+    release_second_length = step_head_length;
     follow = 1'b0;
     underflow = 1'b0;
     discard_late = 1'b0;
@@ -491,18 +550,39 @@ always @(*) begin
                 fetch = 1'b1;
                 fetch_address = step_first;
             end else if (advance_start) begin
-                // The first sample enters the history at once. The packet after a one-sample packet is
-                // not shown yet, and that case ends as an underflow.
+                // The first sample enters the history at once
                 next_remaining = step_head_length_less_one;
-                if (step_single) begin
-                    next_playing = 1'b0;
-                    release_first = 1'b1;
-                    release_first_length = step_head_length;
-                    underflow = 1'b1;
-                end else begin
+                if (!step_single) begin
                     fetch = 1'b1;
                     fetch_address = step_first_plus_one;
                     next_address = step_first_plus_two;
+                end else begin
+                    // Boundary of a one-sample packet
+                    release_first = 1'b1;
+                    release_first_length = step_head_length;
+                    if (!step_has_second) begin
+                        next_playing = 1'b0;
+                        underflow = 1'b1;
+                    end else if (step_second_early) begin
+                        next_playing = 1'b0;
+                        fetch = 1'b1;
+                        fetch_address = step_second_first;
+                        next_first_fetched = 1'b1;
+                    end else if (step_second_refuse) begin
+                        next_playing = 1'b0;
+                        pop_second = 1'b1;
+                        release_second = 1'b1;
+                        release_second_length = step_second_length;
+                        discard_late = 1'b1;
+                    end else begin
+                        follow = 1'b1;
+                        pop_second = 1'b1;
+                        fetch = 1'b1;
+                        fetch_address = step_second_first;
+                        next_length = step_second_length;
+                        next_remaining = step_second_length;
+                        next_address = step_second_first_plus_one;
+                    end
                 end
             end
         end else if (!step_first_fetched) begin
@@ -555,7 +635,7 @@ wire [8:0] release_length = step_pending ? step_pending_length : release_first_l
 
 always @(*) begin
     next_pending = pkt_ready && (release_second || (step_pending && release_first));
-    next_pending_length = release_second ? step_head_length : release_first_length;
+    next_pending_length = release_second ? release_second_length : release_first_length;
 end
 
 assign loop_error = step_behind;
@@ -564,9 +644,14 @@ assign loop_error = step_behind;
 // OUTPUT REGISTERS
 // ============================================================
 
+// The queue shows its second packet at the head one edge after a pop, so the second pop of a visit follows a cycle
+// later.
+reg [N_CARRIERS-1:0] pop_again;
+
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         q_pop <= {N_CARRIERS{1'b0}};
+        pop_again <= {N_CARRIERS{1'b0}};
         q_release <= {N_CARRIERS{1'b0}};
         q_release_length <= 9'd0;
         rd_valid <= 1'b0;
@@ -577,7 +662,8 @@ always @(posedge clk or negedge rst_n) begin
         underflow_toggle <= {N_CARRIERS{1'b0}};
         late_toggle <= {N_CARRIERS{1'b0}};
     end else begin
-        q_pop <= step_select[N_CARRIERS-1:0] & {N_CARRIERS{pop}};
+        q_pop <= (step_select[N_CARRIERS-1:0] & {N_CARRIERS{pop}}) | pop_again;
+        pop_again <= step_select[N_CARRIERS-1:0] & {N_CARRIERS{pop_second}};
         q_release <= step_select[N_CARRIERS-1:0] & {N_CARRIERS{release_now}};
         q_release_length <= release_length;
         rd_valid <= fetch;

@@ -22,6 +22,9 @@ module mcc_slot_queue (
     output [31:0] q_timestamp,
     output [8:0]  q_start,
     output [8:0]  q_length,
+    output [31:0] q_second_timestamp,
+    output [8:0]  q_second_start,
+    output [8:0]  q_second_length,
     input         q_pop,
     input         q_release,
     input  [8:0]  q_release_length
@@ -234,10 +237,18 @@ always @(posedge core_clk or negedge core_rst_n) begin
 end
 
 wire other_full = slot_full[~read_index_q];
+wire second_shown = head_valid_q && other_full;
 
-assign q_waiting = {head_valid_q && other_full, head_valid_q && !other_full};
+assign q_waiting = {second_shown, head_valid_q && !other_full};
 assign q_timestamp = head_timestamp_q;
 assign q_start = head_start_q;
 assign q_length = head_length_q;
+
+// Second waiting descriptor
+// The other slot is shown straight from the packet side's registers, without a core copy. Its fields are forced to
+// zero until the synchronized full flag shows that they are held, so a slot being written never reaches the core.
+assign q_second_timestamp = {32{second_shown}} & (read_index_q ? slot0_timestamp_q : slot1_timestamp_q);
+assign q_second_start = {9{second_shown}} & (read_index_q ? slot0_start_q : slot1_start_q);
+assign q_second_length = {9{second_shown}} & (read_index_q ? slot0_length_q : slot1_length_q);
 
 endmodule
