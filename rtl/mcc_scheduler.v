@@ -300,11 +300,15 @@ always @(*) begin
     end
 end
 
+// A playing carrier follows with its head packet, and an idle one only with its second packet, behind a one-sample
+// packet that it starts. The pick is made here, one gate behind the multiplexer, to keep it out of the visit compare.
+wire [31:0] head_follow_timestamp = head_playing ? head_timestamp : head_second_timestamp;
+
 reg [1:0]  visit_waiting;
 reg [31:0] visit_timestamp;
 reg [8:0]  visit_first;
 reg [8:0]  visit_head_length;
-reg [31:0] visit_second_timestamp;
+reg [31:0] visit_follow_timestamp;
 reg [8:0]  visit_second_first;
 reg [8:0]  visit_second_length;
 reg        visit_playing;
@@ -321,7 +325,7 @@ always @(posedge clk or negedge rst_n) begin
         visit_timestamp <= 32'd0;
         visit_first <= 9'd0;
         visit_head_length <= 9'd0;
-        visit_second_timestamp <= 32'd0;
+        visit_follow_timestamp <= 32'd0;
         visit_second_first <= 9'd0;
         visit_second_length <= 9'd0;
         visit_playing <= 1'b0;
@@ -336,7 +340,7 @@ always @(posedge clk or negedge rst_n) begin
         visit_timestamp <= head_timestamp;
         visit_first <= head_first;
         visit_head_length <= head_length;
-        visit_second_timestamp <= head_second_timestamp;
+        visit_follow_timestamp <= head_follow_timestamp;
         visit_second_first <= head_second_first;
         visit_second_length <= head_second_length;
         visit_playing <= head_playing;
@@ -355,7 +359,9 @@ end
 
 // Timestamp against the time counter
 // A 32-bit subtraction and its compares do not fit in one cycle. Each difference is formed as a low half
-// and both possible high halves, and the low borrow picks one.
+// and both possible high halves, and the low borrow picks one. The pick is made with gates, not a multiplexer,
+// because synthesis shares one adder between the inputs of a multiplexer and so puts the borrow back at the start
+// of a 32-bit carry chain.
 wire [16:0] behind_low = {1'b0, time_value[15:0]} - {1'b0, visit_timestamp[15:0]};
 wire [15:0] behind_high = time_value[31:16] - visit_timestamp[31:16];
 wire [15:0] behind_high_less = time_value[31:16] + ~visit_timestamp[31:16];
@@ -363,26 +369,29 @@ wire [16:0] ahead_low = {1'b0, visit_timestamp[15:0]} - {1'b0, time_value[15:0]}
 wire [15:0] ahead_high = visit_timestamp[31:16] - time_value[31:16];
 wire [15:0] ahead_high_less = visit_timestamp[31:16] + ~time_value[31:16];
 
-wire [31:0] behind = {(behind_low[16] ? behind_high_less : behind_high), behind_low[15:0]};
-wire [31:0] ahead = {(ahead_low[16] ? ahead_high_less : ahead_high), ahead_low[15:0]};
+wire [15:0] behind_upper = ({16{behind_low[16]}} & behind_high_less) | ({16{!behind_low[16]}} & behind_high);
+wire [15:0] ahead_upper = ({16{ahead_low[16]}} & ahead_high_less) | ({16{!ahead_low[16]}} & ahead_high);
+wire [31:0] behind = {behind_upper, behind_low[15:0]};
+wire [31:0] ahead = {ahead_upper, ahead_low[15:0]};
 wire        due = !behind[31];
 wire        late = due && ((behind[30:16] != 15'd0) || (behind[15:0] > window));
 wire        early = !ahead[31] && ((ahead[30:16] != 15'd0) || (ahead[15:0] > window));
 
-// Second waiting packet against the time counter
-// A one-sample packet that starts at a step of 1.0 ends in the same visit, so the packet behind it is judged there
-// too. Its early test reads tau - T, which then lies from 2^31 + 1 to 2^32 - WINDOW - 1, to save a second set of
-// subtractors.
-wire [16:0] second_behind_low = {1'b0, time_value[15:0]} - {1'b0, visit_second_timestamp[15:0]};
-wire [15:0] second_behind_high = time_value[31:16] - visit_second_timestamp[31:16];
-wire [15:0] second_behind_high_less = time_value[31:16] + ~visit_second_timestamp[31:16];
+// Following packet against the time counter
+// A one-sample packet that starts at a step of 1.0 ends in the same visit, so the second waiting packet is judged
+// there too. Its early test reads tau - T, which then lies from 2^31 + 1 to 2^32 - WINDOW - 1, to save a second set
+// of subtractors.
+wire [16:0] follow_behind_low = {1'b0, time_value[15:0]} - {1'b0, visit_follow_timestamp[15:0]};
+wire [15:0] follow_behind_high = time_value[31:16] - visit_follow_timestamp[31:16];
+wire [15:0] follow_behind_high_less = time_value[31:16] + ~visit_follow_timestamp[31:16];
 
-wire [15:0] second_behind_upper = second_behind_low[16] ? second_behind_high_less : second_behind_high;
-wire [31:0] second_behind = {second_behind_upper, second_behind_low[15:0]};
-wire        second_ahead = second_behind[31] && (second_behind[30:0] != 31'd0);
-wire        second_beyond_window = (second_behind[30:16] != 15'h7FFF) || (second_behind[15:0] <= ~window);
-wire        second_late = !second_behind[31] && ((second_behind[30:16] != 15'd0) || (second_behind[15:0] > window));
-wire        second_early = second_ahead && second_beyond_window;
+wire [15:0] follow_behind_upper = ({16{follow_behind_low[16]}} & follow_behind_high_less)
+                                | ({16{!follow_behind_low[16]}} & follow_behind_high);
+wire [31:0] follow_behind = {follow_behind_upper, follow_behind_low[15:0]};
+wire        follow_ahead = follow_behind[31] && (follow_behind[30:0] != 31'd0);
+wire        follow_beyond_window = (follow_behind[30:16] != 15'h7FFF) || (follow_behind[15:0] <= ~window);
+wire        follow_late = !follow_behind[31] && ((follow_behind[30:16] != 15'd0) || (follow_behind[15:0] > window));
+wire        follow_early = follow_ahead && follow_beyond_window;
 
 reg        step_has_head;
 reg        step_due;
@@ -446,8 +455,7 @@ always @(posedge clk or negedge rst_n) begin
         step_due <= due;
         step_early <= early;
         step_refuse <= late || !time_valid;
-        // An idle carrier follows only behind a one-sample packet that it starts, so its error is the second packet's.
-        step_behind <= visit_playing ? behind : second_behind;
+        step_behind <= follow_behind;
         step_last <= visit_remaining == 9'd1;
         step_single <= visit_head_length == 9'd1;
         step_first <= visit_first;
@@ -456,8 +464,8 @@ always @(posedge clk or negedge rst_n) begin
         step_head_length <= visit_head_length;
         step_head_length_less_one <= visit_head_length - 9'd1;
         step_has_second <= visit_waiting == 2'd2;
-        step_second_early <= second_early;
-        step_second_refuse <= second_late || !time_valid;
+        step_second_early <= follow_early;
+        step_second_refuse <= follow_late || !time_valid;
         step_second_first <= visit_second_first;
         step_second_first_plus_one <= visit_second_first + 9'd1;
         step_second_length <= visit_second_length;
