@@ -29,7 +29,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
 
-.PHONY: carriers all synth floorplan place cts route finish check_floorplan check_floorplan_bad clean FORCE
+.PHONY: ci carriers all synth floorplan place cts grt route finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
 all: place
 
 # SYNTHESIS
@@ -64,21 +64,88 @@ $(REPORTS)/3_place.png: $(call hashes,$(BUILD)/3_place.odb flow/lib/image.tcl)
 	$(call run_stage,3_place_image,env QT_QPA_PLATFORM=offscreen IMAGE_DB=3_place.odb IMAGE=$@ \
 	  openroad -no_init -gui -exit flow/lib/image.tcl)
 
-# LATER STAGES
+# CLOCK TREE
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(call hashes,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/cts.tcl flow/lavenham_mcc/clock.tcl)
-	$(call run_stage,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+$(BUILD)/4_1_cts.odb: $(call hashes,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/cts.tcl flow/lavenham_mcc/clock.tcl \
+    flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl flow/lib/reports.tcl)
+	$(call run_stage,4_1_cts,$(OPENROAD) flow/lib/cts.tcl)
+	@grep -h "^SUMMARY" $(LOGS)/4_1_cts.log
 
+# Shift-mode hold is repaired in a session of its own, on the functional repair's database.
+$(BUILD)/4_cts.odb: $(call hashes,$(BUILD)/4_1_cts.odb $(SETUP) $(SDC) flow/lib/cts_shift.tcl flow/lib/reports.tcl)
+	$(call run_stage,4_2_cts_shift,$(OPENROAD) flow/lib/cts_shift.tcl)
+	@grep -h "^SUMMARY" $(LOGS)/4_2_cts_shift.log
+
+# ROUTING
+# Global routing fails on any overflow, so a finished 5_1_grt.odb is the point at which to judge timing and
+# congestion before the detailed route is started.
+grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_route.odb: $(call hashes,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/lib/route.tcl)
-	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)
+$(BUILD)/5_1_grt.odb: $(call hashes,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/lib/route.tcl flow/lib/reports.tcl)
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/lib/route.tcl)
+	@grep -h "^SUMMARY" $(LOGS)/5_1_grt.log
 
-finish: $(BUILD)/6_final.odb
+$(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/lib/detail_route.tcl \
+    flow/lib/extract.tcl flow/lib/reports.tcl)
+	$(call run_stage,5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
+	@grep -h "^SUMMARY\|DRT-0199\|Total wire length =" $(LOGS)/5_2_route.log | tail -n 12
 
-$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/lib/finish.tcl)
+# FINISHING
+# The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.
+finish gds: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py)
 	$(call run_stage,6_finish,$(OPENROAD) flow/lib/finish.tcl)
+	@grep -h "^wrote" $(LOGS)/6_finish.log
+
+# HAND-OFF VIEWS
+# Each Liberty view comes from a session that loads only its own corner. The slow session also writes the abstract
+# and the functional SDC as built.
+VIEWS := $(BUILD)/views
+CORNERS := slow typ fast
+LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+views: lef lib spef sdc netlist gds
+lef: $(VIEWS)/$(DESIGN).lef
+lib: $(LIBS)
+spef: $(SPEFS)
+sdc: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+netlist: $(VIEWS)/$(DESIGN).v
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/lib/handoff.tcl
+	$(call run_stage,7_view_$*,env VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/lib/handoff.tcl)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/6_final.odb flow/lib/handoff.tcl
+	$(call run_stage,7_view_shift,env VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/lib/handoff.tcl)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final_$*.spef $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+# SIGN-OFF
+# Rebuilds every stage that is out of date, runs the sign-off command, and then the project's own checks. Both run
+# even when the first fails, and the target fails if either does.
+SIGNOFF_CHECKS :=
+
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory signoff_checks || status=1; \
+	exit $$status
+
+# The project's own checks, each a make target named in SIGNOFF_CHECKS.
+signoff_checks:
+	@if [ -z "$(strip $(SIGNOFF_CHECKS))" ]; then echo "no project sign-off checks are listed in SIGNOFF_CHECKS"; exit 1; fi
+	@status=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # CHECKS
 check_floorplan: $(BUILD)/3_place.odb
@@ -92,6 +159,10 @@ check_floorplan_bad:
 	@grep -q "^FAIL die aspect 1.0000" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@grep -q "^FAIL ingress pin s_axis_tvalid is on the east edge" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan rejected tests/flow/square_die.def as expected"
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
 
 # CARRIER COST
 # Synthesizes at 5, 6 and 8 carriers to record what a carrier costs.

@@ -107,7 +107,7 @@ set_max_delay 7.0 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 set descriptors [get_cells -hierarchical {g_carrier*.u_slot_queue.slot0_* g_carrier*.u_slot_queue.slot1_*}]
-# Descriptors are held by the packet side while their slot is full, and the core copies them only after the full
+# Descriptors are held by the packet side while their slot is full, and the core reads them only after the full
 # flag has passed its synchronizer.
 set_max_delay 7.0 -ignore_clock_latency -from $descriptors -to [get_clocks core_clk]
 # Hold on the same descriptor paths.

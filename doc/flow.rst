@@ -2,8 +2,8 @@ Lavenham-MCC flow
 =================
 
 The block is built by our own Tcl flow, driven by make from the repository's root. Yosys synthesizes with the
-kit's slow Liberty, OpenROAD floorplans, builds the grid and places, and each stage reads the database that the
-previous one wrote under ``build/lavenham_mcc/``.
+kit's slow Liberty, OpenROAD floorplans, builds the grid, places, builds the clock trees and routes, and KLayout
+writes the GDS. Each stage reads the database that the previous one wrote under ``build/lavenham_mcc/``.
 
 Stages
 ------
@@ -27,10 +27,30 @@ Stages
      - ``flow/lib/place.tcl``
      - ``2_floorplan.odb``
      - ``3_1_global.odb``, ``3_place.odb``, ``reports/3_place.png``
-   * - ``cts``, ``route``, ``finish``
-     - ``flow/lib/cts.tcl``, ``route.tcl``, ``finish.tcl``
-     - the previous stage
-     - not written yet, so these targets stop with an error
+   * - ``cts``
+     - ``flow/lib/cts.tcl``, ``flow/lib/cts_shift.tcl``
+     - ``3_place.odb``
+     - ``4_1_cts.odb`` (func repair), ``4_cts.odb`` (shift hold repair)
+   * - ``grt``
+     - ``flow/lib/route.tcl``
+     - ``4_cts.odb``
+     - ``5_1_grt.odb``
+   * - ``route``
+     - ``flow/lib/detail_route.tcl``, ``flow/lib/extract.tcl``
+     - ``5_1_grt.odb``
+     - ``5_route.odb``, ``5_route_*.spef``
+   * - ``finish`` (also ``gds``)
+     - ``flow/lib/finish.tcl``, ``flow/lib/extract.tcl``, ``flow/lib/gds.py``
+     - ``5_route.odb``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.gds``, ``6_final_*.spef``
+   * - ``views`` (``lef``, ``lib``, ``spef``, ``sdc``, ``netlist``)
+     - ``flow/lib/handoff.tcl``
+     - ``6_final.odb``, ``6_final_*.spef``
+     - ``views/``
+   * - ``signoff``
+     - the sign-off command, then the targets in ``SIGNOFF_CHECKS``
+     - everything above
+     - ``build/signoff/lavenham_mcc/``
 
 The block's own settings are in ``flow/lavenham_mcc/setup.tcl``, grouped by stage. Its floorplan, clock tree
 settings and ECO steps are in ``floorplan.tcl``, ``clock.tcl`` and ``eco.tcl`` beside it. The functional SDC
@@ -48,6 +68,13 @@ rejects it for its aspect ratio and a pin on the wrong edge.
 
 Floorplan
 ---------
+
+The die is 1,168.80 x 4,090.80 um (exactly 3.5:1) with a core of 1,148.64 x 4,067.28 um (4.672 mm2). We sized it
+for the 53% that the first routed pass must reach, from the first placement's 1.176 mm2 of cells and an expected
+12% more by routing (tree 1.5%, about 2,000 hold delay cells 3%, setup and slew repair 6%, antenna diodes 1%),
+which with the macros' 1.155 mm2 asks for a 4.665 mm2 core. The width is a whole number of sites chosen so that a
+fifth of the height, the tap pitch, falls on the 5 nm grid. ``make check_floorplan`` holds the placed design to at
+most 54% and a routed one to 52 to 54%.
 
 The floorplan script places the twelve macros by their instance names and checks from the LEF that their signal
 pins lie on the bottom edge. Rows stop 2 um beside each macro and 4 um from its top and bottom edges. The channels
@@ -94,6 +121,70 @@ The total of about 4 mV leaves room for hot spots and for a power figure above t
 about 2 mA, against 63 mA at 70% of the TopMetal1 DC limit. The macros' Metal5 straps are 4 um wide at a 34 um
 pitch, four pairs over each macro.
 
+Clock tree
+----------
+
+Each of core_clk, axil_clk and pkt_clk gets its own tree from its port (east, south and west edge). The tree
+builder puts each clock's macro pins and clock gates on a tree of their own and the registers on another, and the
+gated branches (carrier contexts, register groups, descriptors, MBIST and each channel's A_BIST_CLK) hang below
+their gates. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters hold at most 8 sinks within
+50 um, and the trunk is buffered every 200 um.
+
+The paths between core_clk and axil_clk are timed as synchronous across the 0 to 0.6 ns window, but core_clk's
+6,000 registers sit about 1.2 ns deeper in their tree than axil_clk's 400. ``clock.tcl`` therefore adds delay cells
+at the axil_clk root until the two mean register arrivals at slow, the window's mean included, lie within 60 ps.
+pkt_clk is asynchronous to both and is not balanced against them.
+
+After the tree the functional SDC is read again with ``::clock_tree_built`` set, so that the port budgets count
+from the registers' mean arrival. Setup is repaired with a margin of 0.1 ns and then hold with 0.05 ns, with the
+slow and fast corners loaded together (the macro's fast view is its ``fast_1p32V_m55C`` Liberty). Shift hold is
+repaired afterwards in a session of its own with the shift SDC, because one SDC's input delays with reference pins
+cannot be replaced by the other's. The hold delay cells land mostly on the macro inputs in the channels.
+
+Routing
+-------
+
+Global routing uses Metal2 to TopMetal1 for signals and Metal3 to TopMetal1 for clocks, with layer adjustments of
+0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5 and 0.3 on TopMetal1. TopMetal1's tracks are 2.28 um
+apart, but its width and spacing of 1.64 um need 3.28 um, so 0.3 of its tracks cannot be used at all. It gets no
+margin beyond that, because it is the only upright layer over the macros, and at 0.45 the global route overflowed
+(72 gcells on Metal3 to TopMetal1). TopMetal2 carries the supply only. It fails on any overflow, so a
+finished ``5_1_grt.odb`` is where we judge congestion and timing before the detailed route starts. Setup and hold
+are repaired again on global-route parasitics, then antennas with ``repair_antennas`` at a ratio margin of 30%.
+While both routers run, a Metal4 obstruction covers each macro. The macro's own Metal4 is all obstruction and
+supply bars, but the first detailed route kept taking nets to Metal4 inside a macro's edge, where a gcell of the
+guides straddles it, and stalled on shorts with the macro's supply bars. The obstructions are removed before
+``5_route.odb`` is written. After the detailed route, antennas are checked again, with at most two rounds of diodes
+and rerouting.
+
+Timing after routing comes from an OpenRCX extraction with the kit's ``IHP_rcx_patterns.rules``. The rules are
+nominal, so the capacitance is written scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off
+scales it, and each corner reads its own SPEF.
+
+Finishing and hand-off views
+----------------------------
+
+The finishing stage fills the rows with fill cells only, because the kit's decap cells break rule M1.b, connects
+every supply pin, and writes ``6_final.odb``, the DEF, the netlist without fill, the SPEF of each corner and the
+GDS. ``flow/lib/gds.py`` reads the DEF in KLayout with the technology, cell and SRAM LEFs given by absolute path,
+so the vias do not depend on the folder it runs in, replaces every cell by its layout from the kit's cell and SRAM
+GDS, and fails on a cell without layout or a layout without vias. Pins come out on the drawing datatype and the
+pin datatype of each metal through the kit's layer map, with their names as text.
+
+``make views`` writes the hand-off views to ``build/lavenham_mcc/views/``: the abstract LEF, a Liberty model for
+each of slow, typ and fast, the SPEF of each corner, the netlist and the SDC of each mode with the reference pins
+resolved. Each Liberty model comes from an OpenROAD session that loads only its own corner, because with several
+corners loaded the fast model takes the slow clock-to-output. The models carry no source latency, since the chip
+brings its own, axil_clk's window included.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds whatever is out of date up to the GDS and the views, runs
+``signoff run signoff/lavenham_mcc.toml``, and then every make target listed in ``SIGNOFF_CHECKS``, the project's
+own checks. Both parts run even when the first fails, and the target fails if either does or if no check is
+listed.
+
 Closing notes
 -------------
 
@@ -119,3 +210,16 @@ These kit and tool behaviours shaped the scripts.
   ``buffer_ports`` then stops with EST-0104. Placement takes none between global placement and stitching.
 - A generated clock's source latency replaces the latency measured from its master, so the window of axil_clk
   would be lost. axil_clk is declared on its port with core_clk's phase instead.
+- The tree builder stops with CTS-0118 when it reaches for sg13g2_inv_8 as a dummy load, so the tree is built with
+  ``-dont_use_dummy_load``. ``-balance_levels`` is obsolete in this OpenROAD.
+- With buffers every 100 um the core_clk register tree over the 4 mm die was 19 buffers deep. At 200 um it is 14.
+- The tree builder uses the root buffer (sg13g2_buf_16) for the leaf clusters too, so the clock buffers take about
+  110,000 um2.
+- ``detailed_route`` no longer takes ``-bottom_routing_layer`` (DRT-0509). It follows ``set_routing_layers``.
+- A region adjustment of 1.0 on Metal4 over the macros barely changed the global route, so the routing stage uses
+  obstructions instead.
+- Setup reads up to 1.9 ns worse on global-route parasitics than after the tree, and a few hundred endpoints fail
+  there. The repair at global route mends them in a few minutes.
+- The technology LEF gives TopMetal1 a pitch of 2.28 um with a width and spacing of 1.64 um. The global router
+  counts the pitch, and the second detailed route stalled at 103 markers where nets climb over a macro on
+  TopMetal1 tracks 2.28 um apart.

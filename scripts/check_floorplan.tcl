@@ -176,13 +176,23 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed && abs($utilization - 53.0) > 1.0} {
-  fail [format "routed utilization %.1f%%, outside 53%% by more than a point" $utilization]
-} elseif {!$routed && $utilization > 54.0} {
-  fail [format "placed utilization %.1f%% already exceeds the routed target of 53%% plus a point" $utilization]
+# A routed database must lie within a point of 53%. Placement holds at most 54%, because the tree, hold and repair
+# cells still to come only add area.
+set areas [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+if {$routed} {
+  set line [format "routed utilization %.1f%% (%s), limit 52 to 54%%" $utilization $areas]
+  if {abs($utilization - 53.0) > 1.0} {
+    fail $line
+  } else {
+    pass $line
+  }
 } else {
-  pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+  set line [format "placed utilization %.1f%% (%s), limit at most 54%%" $utilization $areas]
+  if {$utilization > 54.0} {
+    fail $line
+  } else {
+    pass $line
+  }
 }
 foreach {band low high} $bands {
   set free [dict get $band_free $band]

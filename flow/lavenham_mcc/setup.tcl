@@ -13,6 +13,9 @@ set corner_libs(slow) [list \
 set corner_libs(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${macro_cell}_fast_1p32V_m55C.lib]
+set corner_libs(typ) [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${macro_cell}_typ_1p20V_25C.lib]
 set rc_script $platform_dir/setRC.tcl
 
 # CONSTRAINTS
@@ -59,7 +62,28 @@ set cell_padding 1
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk pkt_clk axil_clk}
 set scan_chains [llength $scan_chain_clocks]
 
+# TIMING REPAIR
+set setup_margin 0.1
+set hold_margin 0.05
+
 # ROUTING
 set signal_layers {Metal2 TopMetal1}
 set clock_layers {Metal3 TopMetal1}
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# TopMetal1's tracks are 2.28 um apart, but its 1.64 um width and spacing need 3.28, so 0.3 of its tracks are
+# unusable. No margin is added there, because TopMetal1 is the only upright layer over the macros, and at 0.45 the
+# global route overflowed.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30              ;# percent below the LEF's ratio
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+# The kit's rules are nominal. Sign-off scales their capacitance by the spread of the kit's other rule sets.
+set rcx_capacitance_scale(slow) 1.12
+set rcx_capacitance_scale(fast) 0.88
+set rcx_capacitance_scale(typ) 1.0
+
+# FINISHING
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds $sram_dir/gds/$macro_cell.gds
+set klayout_tech $platform_dir/sg13g2.lyt
+set klayout_map $platform_dir/sg13g2.map

@@ -1,1 +1,55 @@
-error "the clock tree stage is not written yet: flow/lib/cts.tcl"
+source flow/lavenham_mcc/setup.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+read_db $build/3_place.odb
+source flow/lib/views.tcl
+source flow/lib/constraints.tcl
+source flow/lib/reports.tcl
+read_constraints $sdc_func
+source flow/lib/parasitics.tcl
+set_dont_use $dont_use
+
+# CLOCK TREE
+source flow/lavenham_mcc/clock.tcl
+report_cts
+estimate_parasitics -placement
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The port budgets count from the registers' mean clock arrival, which the SDC reads only once the tree is built.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_constraints
+report_clock_arrivals
+report_timing_summary "tree, before repair"
+
+# SLEW AND CAPACITANCE
+repair_design
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+estimate_parasitics -placement
+report_timing_summary "after setup repair"
+
+# HOLD REPAIR
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_cell_usage
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_timing_summary "func after repair"
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+report_checks -path_delay min -digits 3 -fields {slew cap fanout}
+
+write_db $build/4_1_cts.odb

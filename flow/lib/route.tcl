@@ -1,1 +1,93 @@
-error "the routing stage is not written yet: flow/lib/route.tcl"
+source flow/lavenham_mcc/setup.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_THREADS)
+
+read_db $build/4_cts.odb
+source flow/lib/views.tcl
+source flow/lib/constraints.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+source flow/lib/parasitics.tcl
+set_dont_use $dont_use
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
+# REBUFFER CHAINS
+# Setup repair after the tree can leave chains of sg13g2_buf_1 rebuffers on a side path, 14 in a row (1.6 ns) on
+# the worst one, which it then cannot repair. Every rebuffer that drives or is driven by another goes, and the
+# repair below starts again from the gates. remove_buffers strips every buffer when given no names, so it runs
+# only on a list that is not empty.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend neighbours [[$other getInst] getName]
+      }
+    }
+  }
+  if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
+    lappend chained [$inst getName]
+  }
+}
+puts "rebuffer chains: [llength $chained] buffers removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
+# METAL4 OVER THE MACROS
+# Each macro's Metal4 is covered by its obstructions and supply bars, yet the first detailed route stalled at 60
+# Metal4 shorts against VDD! and VSS! inside a macro's edge, where the guides' gcells reach over it. An obstruction
+# on Metal4 over each macro keeps global and detailed routing off it, and the detailed route removes it again, so
+# the final database holds none.
+set block [ord::get_db_block]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary "global route"
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_cell_usage
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_timing_summary "global route repaired"
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+
+write_db $build/5_1_grt.odb

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and ends with the count of steps passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED"
+  fi
+}
+
+# MODEL
+step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# SIGN-OFF ON THE SOURCES
+step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step check_floorplan make check_floorplan
+step check_floorplan_bad make check_floorplan_bad
+step early signoff run signoff/lavenham_mcc.toml --early build/lavenham_mcc/3_place.odb
+
+echo
+for name in "${failures[@]:-}"; do
+  [ -n "$name" ] && echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
