@@ -570,9 +570,19 @@ def step_one():
     chains.add(2, random_samples(rng, 1), "start", top_step, after=window + 30)
     chains.add(2, random_samples(rng, 48), "follow", top_step, after=-8)
 
+    # The same follow with the packet behind at an even ring address, at the macro boundary on
+    # carrier 0 and across the ring's wrap on carrier 4. The packet behind above starts at 129.
+    for c, first, second in ((0, 127, 128), (4, 255, 256)):
+        chains.add(c, random_samples(rng, first), "start", top_step, base=60)
+        chains.add(c, random_samples(rng, second), "follow", top_step, after=-10)
+        chains.add(c, random_samples(rng, 1), "start", top_step, after=window + 30)
+        chains.add(c, random_samples(rng, 40), "follow", top_step, after=-8)
+
     writes = [(model.TIME, start), (model.WINDOW, window)]
+    writes += carrier_writes(0, 0x6B1D0E35, top_step, 0x2000, kp=15, ki=12, loop=True)
     writes += carrier_writes(2, 0x13572468, top_step, 0x4000, kp=15, ki=12, loop=True)
-    writes.append((model.ENABLE, 0x04))
+    writes += carrier_writes(4, 0xA4C3F217, top_step, 0x2000, kp=15, ki=12, loop=True)
+    writes.append((model.ENABLE, 0x15))
     return chains.plan("step_one", seed, writes, required=("CLAMP",))
 
 
