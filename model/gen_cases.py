@@ -578,12 +578,22 @@ def step_one():
         chains.add(c, random_samples(rng, 1), "start", top_step, after=window + 30)
         chains.add(c, random_samples(rng, 40), "follow", top_step, after=-8)
 
+    # Carrier 3 starts after the others have stopped. The packet behind its first one-sample start is
+    # early, so the carrier must stop and start it when due, and the packet behind the second is late.
+    chains.add(3, random_samples(rng, 64), "start", top_step, base=900)
+    chains.add(3, random_samples(rng, 64), "follow", top_step, after=-10)
+    chains.add(3, random_samples(rng, 1), "start", top_step, after=window + 30)
+    chains.add(3, random_samples(rng, 48), "start", top_step, after=window + 20)
+    chains.add(3, random_samples(rng, 1), "start", top_step, after=window + 30)
+    chains.add(3, random_samples(rng, 32), "late", top_step, after=-(window + 100))
+
     writes = [(model.TIME, start), (model.WINDOW, window)]
     writes += carrier_writes(0, 0x6B1D0E35, top_step, 0x2000, kp=15, ki=12, loop=True)
     writes += carrier_writes(2, 0x13572468, top_step, 0x4000, kp=15, ki=12, loop=True)
+    writes += carrier_writes(3, 0x2E8F5C91, top_step, 0x2000, kp=15, ki=12, loop=True)
     writes += carrier_writes(4, 0xA4C3F217, top_step, 0x2000, kp=15, ki=12, loop=True)
-    writes.append((model.ENABLE, 0x15))
-    return chains.plan("step_one", seed, writes, required=("CLAMP",))
+    writes.append((model.ENABLE, 0x1D))
+    return chains.plan("step_one", seed, writes, required=("CLAMP", "LATE"))
 
 
 CASES = {"workload": workload, "formats": formats, "boundary": boundary, "ring": ring, "step_one": step_one}
