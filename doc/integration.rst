@@ -93,25 +93,24 @@ least 20 x 20 um. TopMetal2 inside the block carries power only.
 
    * - Tap
      - Height (share of die height)
-     - Height in the trial outline
+     - Height in the present outline
    * - 1
      - 10%
-     - 372 um
+     - 409.1 um
    * - 2
      - 30%
-     - 1,116 um
+     - 1,227.2 um
    * - 3
      - 50%
-     - 1,860 um
+     - 2,045.4 um
    * - 4
      - 70%
-     - 2,604 um
+     - 2,863.6 um
    * - 5
      - 90%
-     - 3,348 um
+     - 3,681.7 um
 
-The trial outline is about 1,060 x 3,720 um, so the center line lies at about 530 um from the west
-edge. The die size is fixed at RTL freeze from the first routed pass, and the tap positions then move
+The present outline is 1,168.8 x 4,090.8 um, so the center line lies 584.4 um from the west edge. The die size is fixed at RTL freeze from the first routed pass, and the tap positions then move
 with it. The tap at 50% will carry the largest current. The block's IR-drop limit of 21.6 mV per rail
 at 1.25 times peak power is measured from these taps. The chip's own drop from its supply to the taps
 adds to it.

@@ -730,13 +730,15 @@ The outline is a 3.5:1 rectangle with its long side north-south. Utilization is 
 (fill and decap aside) plus macro area, over core area, measured on the routed database by our own
 script. It is fixed at 53% at RTL freeze.
 
-We estimate about 0.95 mm2 of routed cells. That is about 38,000 cells (section Size) with scan flops,
-the clock tree, about 2,000 hold delay cells and repair buffers. With the 1.155 mm2 of macros the
-design needs a core of (0.95 + 1.155) / 0.53 = 3.97 mm2, about 1,065 x 3,730 um at 3.5:1. We take a die
-of about 1,060 x 3,720 um with a 10 um core margin as the trial size. Its core of 1,040 x 3,700 um is
-about 3% smaller than the estimate asks for, which is well inside the estimate's error. At RTL freeze
-the die is fixed from the first routed pass so that the routed design fills 53% of the core, and from
-then on utilization must stay within a point of that.
+The plan estimated about 0.95 mm2 of routed cells and a die of about 1,060 x 3,720 um. The first
+synthesis gave 48,000 cells instead of 38,000 (section Size), and placement on that die reached 59%
+before the clock tree and hold repair. We therefore sized the die from the placed design. Placement
+takes 1.18 mm2 of cells, and we expect the trees, about 2,000 hold delay cells and repair buffers to add
+10 to 15%, so about 1.32 mm2 routed. With the 1.155 mm2 of macros the core must be
+(1.32 + 1.155) / 0.53 = 4.67 mm2. The die is 1,168.8 x 4,090.8 um (exactly 3.5:1, 2,435 sites wide)
+with a core of 1,148.6 x 4,067.3 um (4.672 mm2). Placement fills 50% of it (runs, Trial placement).
+At RTL freeze the die is fixed from the first routed pass so that the routed design fills 53% of the
+core, and from then on utilization must stay within a point of that.
 
 ::
 
@@ -762,13 +764,14 @@ then on utilization must stay within a point of that.
 - The spine is the strip west of the macros, about 300 um wide. Beside each pair it holds that
   carrier's slot queue, BIST register stage and channel control. It carries the ingress write bus out
   to the channels, the read data back to the center band, and the BIST bus.
-- The center band is about 1,300 um tall and runs the full width. The ingress sits at its west edge,
+- The center band lies between the stacks and runs the full width. It is about 1,300 um tall in the
+  plan's outline and 1,724 um in the present one. The ingress sits at its west edge,
   then the history mux and context where the read data arrives, the datapath flowing east, and the
   summer and output registers at the east edge. The register bank, scheduler, rate loop and MBIST
   controller sit in it too.
 - The south band is about 100 um tall and holds the AXI-Lite slave and the test logic beside their pins.
-- The bands and stacks take 100 + 1,122 + 1,300 + 1,122 = 3,644 um of the core height, and the
-  remaining 56 um are rows above and below the stacks.
+- In the present outline the south band, the two stacks and the center band take
+  100 + 1,122 + 1,724 + 1,122 = 4,068 um, the core's height.
 
 Each band is sized from the cells placed in it, so that none exceeds about 65% local density after
 repair. The 53% average would hide a full center band beside empty channels. Our estimates for the trial

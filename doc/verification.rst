@@ -1,0 +1,274 @@
+Lavenham-MCC verification
+=========================
+
+We verify the block at three levels. A bit-exact reference model, written from the interface document
+and the specification, gives the expected composite samples. A self-checking top-level testbench,
+written from the same documents by an engineer who did not write the RTL, compares the RTL against
+the model's cases and checks every rule seen at the ports. Unit benches under ``tb/unit/`` check each
+group of units against its own golden arithmetic and protocol. The sign-off command then runs the
+testbench on the RTL and on netlists, with coverage and mutants, and the project's own scripts cover
+what it does not measure.
+
+Reference model and test cases
+------------------------------
+
+The reference model (model/mcc_model.py) is written from the Lavenham-MCC interface document and the
+specification, section Datapath, and never from the RTL. It works one carrier visit at a time and
+follows the arithmetic bit for bit: scheduling, phase step, history, Farrow, rotator, gain and the
+saturating summer, with the rate loop at each boundary where a packet follows. Every quantity is
+checked against its width on every visit, and a value that leaves it raises an error instead of
+wrapping. The functions farrow(), rotate(), gain() and sine_table() can be used on their own.
+
+The model also paces the ingress stream at the level of beats and rotations, so that it knows when
+each packet reaches its carrier's queue and when buffer space and descriptors come back. We run it
+with three arrival timings: the stream starting one rotation before the time counter is loaded, and
+2 us and 5 us after it, with up to 8 cycles of tready low per packet and up to 300 ns for each
+crossing. model/gen_cases.py writes a case only when all three give the same composite samples,
+events and registers, and every packet waits in its queue at least 30 rotations before it is needed
+(at its start, or at the boundary of the packet before it). It prints the least margin of each case.
+The testbench must therefore start the stream no later than 5 us after the TIME write.
+
+Each case lives in tests/cases/<case>/ and every file opens with a line naming the generator, case
+and seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - setup.hex
+     - AXI4-Lite writes as address and data lines, ENABLE last, ended by the address FFFFFFFF
+   * - stream.hex
+     - the beat count, then one 48-bit line per beat: idle pkt_clk cycles before it in [47:40],
+       tlast in [32] and tdata in [31:0]
+   * - expect.hex
+     - the count, then the composite samples {I, Q} from the first nonzero one on
+   * - final.hex
+     - address, mask and value of each register read at the end, ended by FFFFFFFF
+
+The comparison starts at the first nonzero sample because the rotation in which TIME is loaded is
+not known to the testbench. ``python3 model/gen_cases.py`` rewrites every case, and
+``python3 model/mcc_model.py tests/cases/<case> --check`` replays one through the model.
+``python3 -m pytest tests/test_model.py`` checks the model itself, including
+tests/bad/model_mismatch, whose wrong sample the replay must reject.
+
+Top-level testbench
+-------------------
+
+The testbench ``tb/lavenham_mcc_tb.sv`` (top ``lavenham_mcc_tb``) was written from the
+Lavenham-MCC interface document and the Lavenham-MCC specification, by an engineer who did not write
+the RTL. It instantiates the block once as ``dut`` with its default parameters and reaches nothing
+inside it. It runs in Verilator with ``--binary --timing`` from the project root, and each run is
+selected with ``+test=NAME``. The sign-off command appends ``+period_ns`` with the core_clk period.
+``+seed=N`` changes the random start state of ``test=reset_all``, and ``+pkt_offset_ps=N`` moves the
+first pkt_clk edge. Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the first error,
+and a watchdog in simulated time ends a run that stalls.
+
+We make core_clk and axil_clk from one time base, so every rising edge of axil_clk falls on a rising
+edge of core_clk in the same time step. pkt_clk runs at 8.0 ns from an offset that differs between
+runs. All three clocks run through every reset. Inputs change 1 ns after the edge that samples them.
+
+The testbench holds these rules in every run:
+
+- No port accepts a transfer while the logic behind it is in reset. s_axis_tready must be low from
+  12 cycles into a packet-domain reset and from 12 core cycles into a core reset, and at the first
+  edge after either ends. The AXI4-Lite readies and valids obey the same rule for axil_rst_n, and
+  duc_valid for core_rst_n. The 12 cycles are the 10 after which the specification puts the internal
+  reset, plus the port register and a margin.
+- While the core is out of reset, duc_valid is high once in every six core cycles and duc_data holds
+  between strobes. The first strobe after a core reset carries zero and comes only once the packet
+  domain is out of reset as well.
+- AXI4-Lite responses hold until they are taken, and no write response comes before both its address
+  and its data have been accepted.
+
+After every packet-domain reset, the power-up reset included, the testbench sends a one-beat packet
+with tlast unless the interrupted packet ends the discard itself.
+
+Runs
+~~~~
+
+Together the twelve runs take about 4 s of simulation on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - What it checks
+     - Design review case
+   * - workload
+     - The workload case from the model: setup writes, the stream at its recorded pacing, every
+       composite sample from the first nonzero one against the model, and the final registers. It
+       prints ``FIGURE composite_cycles``, the mean count of core cycles between strobes over the
+       compared samples.
+     - loop table and spare cycle, short packets beside long ones
+   * - formats
+     - The formats case from the model, with the same driver.
+     - number formats against the multipliers
+   * - boundary
+     - The boundary case from the model, with the same driver.
+     - rate loop at step 1.0, one-sample packet
+   * - malformed
+     - Nine malformed packets (code, both reserved fields, carrier 6 and 7, tlast on beat 0 and 1,
+       too short, too long) play nothing and count in MALFORMED. Then a good packet and a packet of
+       one sample against the testbench's own carrier model, a late packet, a packet for a disabled
+       carrier, an early and a late packet at a boundary, and a carrier disabled while the ingress
+       waits for its descriptors and room, with another carrier playing and following on throughout.
+       PACKETS, MALFORMED, DROPPED, EVENTS and STATE are checked after each step.
+     - carrier disabled while the ingress waits, sample beat taken as a header, full flag before
+       the last write
+   * - reset_core
+     - core_rst_n for exactly 40 core cycles in mid-packet. STATUS and TIME are read during the
+       reset. The interrupted packet counts in DROPPED, registers keep their values, a packet before
+       the TIME write is late, and a packet after it plays as the model gives.
+     - phantom full slot after a core reset, time counter after a core reset, late announce
+   * - reset_pkt
+     - pkt_rst_n for exactly 40 packet cycles in mid-packet, with a packet playing and one waiting.
+       STATUS during the reset, every carrier stopped without UNDERFLOW, the counters cleared, the
+       rest of the interrupted packet discarded, and a packet after the reset against the model.
+     - ingress overwrite after a packet-domain reset, sample beat taken as a header
+   * - reset_axil
+     - axil_rst_n for exactly 40 axil cycles with a write address taken without its data and a read
+       response waiting. A read in the first cycle after the reset, the forgotten write, every
+       register at its reset value, the composite zero, and traffic after set-up again.
+     - control reset against synchronous paths, configuration cleared before the carriers stopped
+   * - reset_all
+     - All three resets from one instant, each at its minimum length, after a random configuration
+       and random traffic. Then a sweep that asserts core_rst_n or pkt_rst_n 0 to 15 core cycles
+       after a packet's last beat was taken, while its descriptor crosses to the core, and checks
+       that nothing of that packet plays and the next packet on the same carrier matches the model.
+     - phantom full slot, ingress overwrite, late announce
+   * - mbist
+     - START refused with a carrier enabled and during a test. A test started in mid-packet: BUSY,
+       about 20,500 core cycles, DONE with FAIL zero, MBIST_DONE, no beat taken while it runs,
+       every slot empty, traffic afterwards. The diagnostic test sets all twelve FAIL bits. A test
+       through a control reset runs to its end.
+     - MBIST entry during traffic, MBIST current (duration), BIST reads through port B
+   * - axil
+     - Reset values, access types, SLVERR and zero data on unmapped addresses, ignored address bits,
+       byte strobes, the STEP clamp, a write and a read of one register in the same cycle, W1C
+       against a hardware set, address and data in either order, held responses, irq against
+       IRQ_MASK, TIME loaded while packets wait and while one plays, a GAIN change and a disable in
+       mid-packet, and packets discarded as late until TIME is written after a core reset.
+     - time counter after a core reset, carrier enables crossing
+
+   * - ring
+     - The ring case from the model: 108 packets, 18 per carrier, in groups that fill each carrier's
+       512-word ring exactly, so that the buffers run full and the ring pointers pass 128 and wrap past
+       511, with packets of random length between the groups to move the ring address and descriptor.
+     - one packet per macro too little (the ring that replaced it)
+   * - step_one
+     - The step_one case from the model: one-sample packets that start from idle at an effective step
+       of exactly 1.0 with a packet waiting behind them, so that start and boundary fall in one visit.
+     - rate loop at step 1.0
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+All twelve runs pass on the RTL of this commit, in about 4 s of simulation, and the workload gives
+``FIGURE composite_cycles 6.0000`` (``signoff run --only lock,design,bench``). Two runs found design
+faults on their way in, both fixed in the RTL:
+
+- ``test=malformed``: the ingress took up to four sample beats of a packet whose carrier had no
+  free descriptor or room before s_axis_tready fell, against section Flow control of the interface
+  document. The ingress now decides admission while the timestamp is in its input register.
+- ``test=step_one``: a one-sample packet started from idle at an effective step of 1.0 ended as an
+  underflow instead of being followed. The scheduler now sees the second waiting descriptor.
+
+Points the interface leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the interface document fixes no value, the testbench checks only what it does fix:
+
+- DROPPED after a packet-domain reset that interrupts a packet may read 0 or 1, and DROPPED after a
+  memory test 1 or 2, because the packet in flight at a START may count as dropped or be discarded by
+  the scheduler.
+- After a control reset the testbench does not check TIME, PACKETS, MALFORMED or DROPPED against
+  their reset values, since the time counter runs in the core and the counters in the packet domain.
+  TIME_VALID must stay 1.
+- A write counts as accepted at the later of its address and data handshakes. A read accepted at or
+  before that edge must return the old value, and a later one may return either.
+- The memory test must take between 19,000 and 23,000 core cycles from the START response,
+  including the packet in flight.
+- TIME may read up to 8 rotations past a value just loaded, and at most 1,000 after reset.
+- A W1C write in the cycle of a hardware set cannot be seen directly. We clip a carrier in every
+  rotation and write at each phase of the three-cycle rotation, and irq must stay high for one of
+  them.
+- Two writes of one register between visits cannot happen at the ports, because a rotation is three
+  axil cycles, and the wrap of the counters at 2^16 needs 65,536 packets. Neither is tested.
+
+Mutants
+-------
+
+The sign-off command draws mutants from the RTL and requires the testbench to catch 26 of 30 over
+all modules and 14 of 20 in control logic. CI runs the check at every landing. Every survivor of a
+draw got a better test: the ``ring`` run, the byte-strobe sweep of the ``axil`` run, a Horner rounding
+point in ``formats``, a start at step 1.0 in ``boundary``, and the ``step_one`` cases with the packet
+behind at odd, even and wrapping addresses and early or late. The ``step_one`` run found a design
+fault on its way in (section Results on the RTL).
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three survivors of the mutant draw lie in the release handshake of ``mcc_slot_queue``. This
+handshake returns the ring space of a finished or discarded packet from the core to the packet side.
+The core raises a request toggle once ``release_send_q`` holds the new release pointer, and the
+packet side copies that ten-bit pointer when the synchronized toggle arrives and answers with its
+acknowledge toggle. The scheduler releases a carrier's space at most once per visit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+   * - 92, ``release_arrived`` stuck at 1 (carrier 1)
+     - The packet side copies the pointer and toggles its acknowledge in every pkt_clk cycle.
+     - Space reaches the ingress 1 or 2 pkt_clk cycles sooner.
+   * - 93, the condition at line 231 stuck at 1 for ``release_send_q`` (carrier 0)
+     - ``release_send_q`` follows the release pointer one core cycle behind, while the request
+       toggles as before.
+     - None seen.
+   * - 100, the same condition inverted for ``release_req_q`` (carrier 1)
+     - The request toggles in every core cycle while no release waits.
+     - Space reaches the ingress up to 2 pkt_clk cycles sooner or 1 cycle later.
+
+We repeated each mutant on a copy of the testbench that logs s_axis_tready, every accepted beat,
+duc_data, irq and every register read, and compared the logs with those of the unchanged RTL. In the
+``ring`` run, where the third packet of each carrier waits for room with both descriptors taken,
+s_axis_tready rose 8 or 16 ns earlier at 7 of 109 rises under 92 and 100. duc_data, irq and the
+final registers matched. We also ran a stress that is not one of the twelve runs. Carriers 0 and 1
+are each sent 36 groups of a 256-sample packet, two packets of 18 to 22 samples and a packet of 214
+to 249 samples, all due at once (WINDOW at 0xFFFF). The last packet of a group waits for the space of
+the first and then races the end of the two short ones. Under 92 a start moved one rotation earlier
+from composite sample 5837 on. Under 100 a packet became visible 8 ns later and was played from
+another rotation, which changed duc_data from sample 830 on. Mutant 93 changed nothing in either
+run.
+
+No port test can require the original timing. The Lavenham-MCC interface, section Flow control,
+returns buffer space when a packet has finished playing and sets no bound on when the ingress sees
+it. A packet that waits for room is judged from the visit at which it becomes visible (section
+Packets and playout), so both outcomes of the stress are correct. For this reason the generated
+cases keep every packet at least 30 rotations ahead of the visit that needs it at the earliest,
+nominal and latest arrival timings, and the stress is not kept as a run. What the handshake protects
+is a pointer that holds still while the packet side copies it across the clock boundary, and
+zero-delay simulation cannot show a copy taken while the pointer changes.
+
+The last full draw in CI ran on commit e169851, before the ``step_one`` case gained its even, wrapping,
+early and late packets. It caught 29 of 30 and 17 of 20. Its survivor 25 (bit 0 of the second
+descriptor's start address) is caught by the extended case, shown by the mutant's repeat command, and
+survivor 94 (the early verdict on the packet behind a one-sample start stuck at 0) by a patched copy
+of the RTL on which ``step_one`` fails with 105 of 1,116 samples wrong. The full draw has not been rerun
+on the extended case yet.
+
+Known weaknesses and what was not run
+-------------------------------------
+
+- Gate-level simulation, coverage, equivalence, crossings and timing with extracted parasitics have
+  not run yet. They need the routed database.
+- The unit bench of the carrier engine (``tb/unit/mcc_core_tb.v``) does not drive the slot queue's
+  second descriptor, so its own model never reaches a follow behind a one-sample start. The top-level
+  ``step_one`` run covers that case.
+- Survivors 92, 93 and 100 stay (section Surviving mutants).
+- The counters' wrap at 2^16 packets and two writes of one register between visits are not tested.
