@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every CI step, keeps going after a failure, and ends with the count of steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
 
