@@ -29,7 +29,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
 
-.PHONY: ci carriers all synth floorplan place cts grt route finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
+.PHONY: check_constraints_bad ci carriers all synth floorplan place cts grt route finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
 all: place
 
 # SYNTHESIS
@@ -172,6 +172,16 @@ carriers:
 	  BUILD_DIR=build/carriers_$$n N_CARRIERS=$$n yosys -c flow/lib/synth.tcl > build/carriers_$$n/synth.log 2>&1 || { tail -20 build/carriers_$$n/synth.log; exit 1; }; \
 	  echo "N_CARRIERS $$n: $$(tr '\n' ' ' < build/carriers_$$n/reports/synth_cells.txt)"; \
 	done
+
+# The flow's constraint checks must stop on a query that matches nothing and on an unconstrained endpoint.
+check_constraints_bad: $(BUILD)/2_floorplan.odb
+	@for sdc in unmatched unconstrained; do \
+	  if CHECK_SDC=tests/flow/$$sdc.sdc $(OPENROAD) tests/flow/check_constraints.tcl > $(BUILD)/check_constraints_$$sdc.log 2>&1; then \
+	    echo "the constraint checks passed tests/flow/$$sdc.sdc"; exit 1; fi; \
+	done
+	@grep -q "holds a constraint that matches nothing" $(BUILD)/check_constraints_unmatched.log || { tail -20 $(BUILD)/check_constraints_unmatched.log; exit 1; }
+	@grep -q "check_setup is not clean" $(BUILD)/check_constraints_unconstrained.log || { tail -20 $(BUILD)/check_constraints_unconstrained.log; exit 1; }
+	@echo "the constraint checks rejected tests/flow/unmatched.sdc and tests/flow/unconstrained.sdc as expected"
 
 clean:
 	rm -rf $(BUILD)

@@ -30,6 +30,7 @@ step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,mutant
 step place make place
 step check_floorplan make check_floorplan
 step check_floorplan_bad make check_floorplan_bad
+step check_constraints_bad make check_constraints_bad
 step early signoff run signoff/lavenham_mcc.toml --early build/lavenham_mcc/3_place.odb
 
 echo
