@@ -144,6 +144,10 @@ cannot be replaced by the other's. The hold delay cells land mostly on the macro
 Routing
 -------
 
+Before routing, the stage removes every sg13g2_buf_1 rebuffer that drives or is driven by another. Setup repair
+after the tree left chains of them on side paths (14 in a row, 1.6 ns, on the worst one) and then could not
+repair those paths. The repair at global route starts again from the gates.
+
 Global routing uses Metal2 to TopMetal1 for signals and Metal3 to TopMetal1 for clocks, with layer adjustments of
 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5 and 0.3 on TopMetal1. TopMetal1's tracks are 2.28 um
 apart, but its width and spacing of 1.64 um need 3.28 um, so 0.3 of its tracks cannot be used at all. It gets no
@@ -184,6 +188,17 @@ Sign-off
 ``signoff run signoff/lavenham_mcc.toml``, and then every make target listed in ``SIGNOFF_CHECKS``, the project's
 own checks. Both parts run even when the first fails, and the target fails if either does or if no check is
 listed.
+
+State of the first pass
+-----------------------
+
+The first pass has not reached a routed database. On the RTL of this pass, global routing has no overflow and
+utilization is 53.3% after repair, but slow setup is -0.89 ns at global route on the scheduler's timestamp compare
+and the rate loop's error (logic depth, for the RTL). The detailed route fell to 179 markers in 11 iterations and was
+stopped. Most markers are on TopMetal1 over the south stack's macros, where nets from the channels climb straight to
+the center band. The channel regions of the specification are not yet in the floorplan, and they are the next
+change. The finishing stage's fill, DEF, netlist and GDS stream were exercised on the global-routed database. The
+views and ``make signoff`` have not run.
 
 Closing notes
 -------------

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow on the RTL of the named commit, at the slow corner with scan
 flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells without fill plus the
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
-explain the runs that decided something.
+explain the runs that decided something (Trial placement, First pass to GDS).
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +57,51 @@ explain the runs that decided something.
      - -
      - -
      - 2,334,264
+   * - first pass, run 1 (working tree of about 02:25)
+     - clock tree
+     - 0.090
+     - -
+     - -0.160 (fast)
+     - -
+     - -
+     - 2,446,802
+   * - first pass, run 2
+     - global route
+     - -0.105
+     - -0.105
+     - -0.029 (fast)
+     - 0
+     - -
+     - 2,458,570
+   * - first pass, run 3
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 76
+     - -
+   * - first pass, run 4
+     - detailed route, stopped
+     - -0.038 (global route)
+     - -0.31
+     - met
+     - 0
+     - 103
+     - 2,455,956
+   * - first pass, run 5
+     - global route, failed
+     - 0.052 (tree)
+     - -
+     - 0.035 (fast, tree)
+     - 72 locations
+     - -
+     - 2,492,198
+   * - first pass, run 6 (RTL of 7d92c69)
+     - detailed route, stopped
+     - -0.893 (global route)
+     - -11.8
+     - -0.085 (fast)
+     - 0
+     - 179
+     - 2,491,966
