@@ -230,7 +230,7 @@ acknowledge toggle. The scheduler releases a carrier's space at most once per vi
      - ``release_send_q`` follows the release pointer one core cycle behind, while the request
        toggles as before.
      - None seen.
-   * - 100, the same condition inverted for ``release_req_q`` (carrier 1)
+   * - 100 and 101, the same condition inverted for ``release_req_q`` (carrier 1)
      - The request toggles in every core cycle while no release waits.
      - Space reaches the ingress up to 2 pkt_clk cycles sooner or 1 cycle later.
 
@@ -255,12 +255,10 @@ nominal and latest arrival timings, and the stress is not kept as a run. What th
 is a pointer that holds still while the packet side copies it across the clock boundary, and
 zero-delay simulation cannot show a copy taken while the pointer changes.
 
-The last full draw in CI ran on commit e169851, before the ``step_one`` case gained its even, wrapping,
-early and late packets. It caught 29 of 30 and 17 of 20. Its survivor 25 (bit 0 of the second
-descriptor's start address) is caught by the extended case, shown by the mutant's repeat command, and
-survivor 94 (the early verdict on the packet behind a one-sample start stuck at 0) by a patched copy
-of the RTL on which ``step_one`` fails with 105 of 1,116 samples wrong. The full draw has not been rerun
-on the extended case yet.
+The CI run of commit 9ebdb48 caught 30 of 30 mutants over all modules and 17 of 20 in control logic.
+Its survivors are 92, 93 and 101, where 101 is the inverted condition of 100 drawn again. Survivors 25
+(bit 0 of the second descriptor's start address) and 94 (the early verdict on the packet behind a
+one-sample start stuck at 0) of earlier draws are caught by the extended ``step_one`` case.
 
 Known weaknesses and what was not run
 -------------------------------------

@@ -44,7 +44,7 @@ otherwise. Placement slack is before the clock tree, so it is a trial figure and
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | check_floorplan, e169851 |
 | Utilization | 53% routed, fixed at RTL freeze | 50.0% placed | check_floorplan, e169851 |
 | Synthesized cells | at most 1.5 x 66,000 | 48,275 | synthesis, e169851 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, e169851 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | signoff mutants, 9ebdb48 |
 | Port budgets and constraints | as the specification | sdc, constrained and exceptions pass | signoff --early, e169851 |
 | Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | not run | |
 | Current density at 1.25 x peak power | under 70% of the LEF limit | not run | |
