@@ -135,6 +135,7 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
 # Rebuilds every stage that is out of date, runs the sign-off command, and then the project's own checks. Both run
 # even when the first fails, and the target fails if either does.
 SIGNOFF_CHECKS :=
+include scripts/checks.mk
 
 signoff: views
 	@status=0; \

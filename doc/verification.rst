@@ -260,11 +260,113 @@ Its survivors are 92, 93 and 101, where 101 is the inverted condition of 100 dra
 (bit 0 of the second descriptor's start address) and 94 (the early verdict on the packet behind a
 one-sample start stuck at 0) of earlier draws are caught by the extended ``step_one`` case.
 
+Project sign-off scripts
+------------------------
+
+The sign-off command does not trace scan chains, simulate in four states, measure our utilization, report the
+clock tree per sink or judge current density. Five short scripts of our own cover these. Each fails when it cannot
+run (a missing tool, file, column or section, a line it cannot parse, a crash or a time-out), and each has a make
+target with the suffix ``_bad`` that passes only when the script rejects a bad input kept under ``tests/`` with the
+expected message. ``make script_failures`` runs all of them. Build products go to ``build/scripts/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+     - Bad input
+   * - ``scan_shift``
+     - ``scripts/scan_shift.sh``, ``scripts/scan_trace.py``, ``tb/scan/``
+     - ``6_final.v``
+     - ``tests/scan/cut_link.awk`` cuts the first scan flop off its chain
+   * - ``four_state``
+     - ``scripts/four_state.sh``, ``tb/four_state/four_state_tb.v``
+     - ``rtl/files.f``
+     - ``tests/scripts/four_state_reset_removed.patch`` removes the reset of s_axil_bvalid
+   * - ``utilization``
+     - ``scripts/utilization.tcl``
+     - ``6_final.odb``
+     - a range of 10 to 20%
+   * - ``clock_report``
+     - ``scripts/clock_report.tcl``
+     - ``6_final.odb``, the SDC of each mode, the sign-off SPEF
+     - ``tests/scripts/clock_slew_limit.sdc`` adds a 20 ps clock-path slew limit
+   * - ``grid_report``
+     - ``scripts/grid_report.py``
+     - the sign-off run's ``ir/`` folder and ``report.json``, ``6_final.odb``
+     - ``tests/scripts/grid_over`` and ``grid_missing_column``
+
+Scan shift
+~~~~~~~~~~
+
+``scan_trace.py`` follows each chain in the final netlist from ``scan_in[n]`` through buffers, delay cells and
+inverters to a flop's SCD pin, and from its Q pin to the next, until it reaches ``scan_out[n]``. It fails on a cut,
+a fork, a chain that ends on another chain's output, a flop reached twice and any scan flop left out of every chain.
+The chain lengths and polarities it finds are passed to the testbench, which holds test_mode and scan_en at 1 and
+the resets inactive, drives all three clock ports at 40 ns, and shifts a different 128-bit pseudo-random pattern into
+each chain. Every bit must leave ``scan_out[n]`` exactly the chain's length later, so a wrong length fails as well as
+a wrong bit. The simulation runs in Icarus on the kit's cell models and the SRAM's FUNCTIONAL model. The kit's flops
+have no delay, so a flop deep in the clock tree would take its neighbor's new value in the same time step. The
+script therefore runs a copy of the netlist in which each scan flop is a wrapper that adds 0.1 ns to Q
+(``tb/scan/scan_flop_delay.v``), and it fails if the netlist holds a sequential cell without such a wrapper.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The testbench starts the RTL in Icarus with every register unknown, runs core_clk and axil_clk from one time base
+and pkt_clk apart from them, and holds each reset for its minimum length of 40 cycles of its own clock. Four cycles
+after each release it starts checking that every output of that domain is 0 or 1 at every rising edge
+(s_axis_tready and scan_out on pkt_clk, duc_valid and duc_data on core_clk, every s_axil output and irq on
+axil_clk). The control port then reads every register in the map and one unmapped address, so that each read path
+reaches s_axil_rdata, and the check continues for 300 more axil_clk cycles. An unknown bit on any of these outputs
+fails the run. The script takes a root folder as its argument, so the bad case runs on a patched copy of ``rtl/``.
+
+Utilization
+~~~~~~~~~~~
+
+``utilization.tcl`` adds the area of every standard cell except fill, decap and tap cells (antenna diodes count),
+adds the macros, and divides by the core area. It prints each part and fails outside 52 to 54%, the specification's
+53% and a point either way, for the routed database. ``UTILIZATION_DB``, ``UTILIZATION_MIN`` and
+``UTILIZATION_MAX`` set the database and the range.
+
+Clock tree
+~~~~~~~~~~
+
+``clock_report.tcl`` runs once for each mode and corner (func and shift, slow and fast), each in a session of its
+own, because several corners in one session mix their clock latencies. It reads the final database and the mode's
+SDC after ``set ::clock_tree_built 1``, and the sign-off run's SPEF for the corner, or else a placement estimate,
+which it names in its output. For every clock it gives the count, least, mean and greatest arrival of the rising
+edge at register clock pins and at macro clock pins, and the skew as the spread over both. These are network
+latencies: the OCV derates and the 0 to 0.6 ns source latency of axil_clk are removed before they are read. The
+script then reads back the constraints as the timer holds them. Where they set ``set_max_transition -clock_path``,
+every pin that carries that clock (buffer, gate and clock pins) is held to the limit, and the run fails if any pin
+is over it. Our SDCs set no such limit today, so the script says so and only reports the worst slew of each clock.
+
+Grid report
+~~~~~~~~~~~
+
+``grid_report.py`` runs in OpenROAD's Python, because it needs the database. It reads ``ir/VDD.current.csv``,
+``ir/VSS.current.csv`` and the two voltage files of a sign-off run, and the run's power from ``report.json``. Every
+figure is scaled to 1.25 times the run's power, which is the peak workload's. It gives the current of each of the
+ten taps (the sum of the TopVia2 currents under the tap's TopMetal2 strap), the worst IR drop of each rail, and the
+worst current density on each layer against 70% of the technology LEF's DCCURRENTDENSITY. A wire segment takes the
+width of the widest supply shape that holds both its ends, and a segment that lies on no supply shape (a stub into a
+cell or macro pin) takes the layer's least width, which overstates its density. The grid model splits a via array
+into several resistors, and each is taken to carry an equal share of the array's cuts, so the figure per cut is an
+estimate. The script fails where a segment or via is over, and where a file, column, figure or LEF section is
+missing or a line does not parse. It does not judge the drop, which the sign-off command holds to the
+specification's limit.
+
 Known weaknesses and what was not run
 -------------------------------------
 
 - Gate-level simulation, coverage, equivalence, crossings and timing with extracted parasitics have
   not run yet. They need the routed database.
+- The scan shift simulation, the clock report and the utilization script have run only on databases
+  before detailed routing (4_cts and 5_1_grt of the first pass), and the grid report only on
+  OpenROAD's own grid analysis, not on the sign-off command's current files, whose columns it assumes
+  from OpenROAD's format.
 - The unit bench of the carrier engine (``tb/unit/mcc_core_tb.v``) does not drive the slot queue's
   second descriptor, so its own model never reaches a follow behind a one-sample start. The top-level
   ``step_one`` run covers that case.

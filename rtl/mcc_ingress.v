@@ -144,6 +144,7 @@ reg        count_packet;
 reg        count_malformed;
 reg        count_dropped;
 reg [2:0]  state_next;
+reg        request_seen_q;            // memory test request, seen in this domain
 
 wire       last_sample = (index_q + 1'b1) == length_q;
 wire [2:0] state_dropped = (in_valid_q && in_last_q) ? STATE_HEADER : STATE_DISCARD;
@@ -242,7 +243,6 @@ end
 // tready is a register and cannot see whether the current edge takes a beat. It falls when a header is parsed while
 // the timestamp may still arrive, and stays low after the timestamp until the packet is admitted.
 // While a memory test waits, tready is raised only after a low cycle, so that no beat of a new packet is taken.
-reg  request_seen_q;
 wire input_in_packet_next = in_valid_q ? !in_last_q : input_in_packet_q;
 wire finishing = !tready_q && input_in_packet_next;
 wire waiting = (state_next == STATE_ADMIT) || ((state_next == STATE_TIMESTAMP) && tready_q);

@@ -26,6 +26,10 @@ step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 # SIGN-OFF ON THE SOURCES
 step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
 
+# FOUR-STATE RESET CHECK
+step four_state make four_state
+step four_state_bad make four_state_bad
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step check_floorplan make check_floorplan

@@ -1,0 +1,84 @@
+# PROJECT SIGN-OFF CHECKS
+# Each check has a target that runs it on the design and a target with the suffix _bad that passes only when the
+# check rejects its bad input under tests/ with the expected message.
+SCRIPTS_OUT := build/scripts
+SIGNOFF_RUN := build/signoff/$(DESIGN)
+SIGNOFF_CHECKS += scan_shift four_state utilization clock_report grid_report
+SCRIPT_FAILURES := scan_shift_bad four_state_bad utilization_bad clock_report_bad grid_report_bad
+
+.PHONY: scan_shift scan_shift_bad four_state four_state_bad utilization utilization_bad clock_report \
+  clock_report_bad grid_report grid_report_bad script_failures
+
+# Fails unless every check rejects its bad input.
+script_failures:
+	@status=0; for check in $(SCRIPT_FAILURES); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Runs the command, which must fail, into a log, and then looks for the expected line in that log.
+define expect_failure
+	@mkdir -p $(SCRIPTS_OUT)
+	@if $(2) > $(SCRIPTS_OUT)/$(1).log 2>&1; then cat $(SCRIPTS_OUT)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -q -E '$(3)' $(SCRIPTS_OUT)/$(1).log || { tail -n 30 $(SCRIPTS_OUT)/$(1).log; echo "$(1): the check failed without the line '$(3)'"; exit 1; }
+	@echo "$(1): rejected as expected: $$(grep -m 1 -E '$(3)' $(SCRIPTS_OUT)/$(1).log)"
+endef
+
+# SCAN SHIFT
+scan_shift: $(BUILD)/6_final.odb
+	scripts/scan_shift.sh $(BUILD)/6_final.v
+
+# The netlist's first scan flop loses its scan input, so its chain is cut in two.
+scan_shift_bad: $(BUILD)/6_final.odb
+	@mkdir -p $(SCRIPTS_OUT)/scan_shift_bad
+	awk -f tests/scan/cut_link.awk $(BUILD)/6_final.v > $(SCRIPTS_OUT)/scan_shift_bad/cut_link.v
+	$(call expect_failure,scan_shift_bad,env SCAN_SHIFT_DIR=$(SCRIPTS_OUT)/scan_shift_bad \
+	  scripts/scan_shift.sh $(SCRIPTS_OUT)/scan_shift_bad/cut_link.v,^FAIL chain [0-7] is cut after)
+
+# FOUR-STATE RESET
+four_state:
+	scripts/four_state.sh
+
+# A copy of the RTL in which s_axil_bvalid has no reset value.
+four_state_bad:
+	@rm -rf $(SCRIPTS_OUT)/four_state_bad
+	@mkdir -p $(SCRIPTS_OUT)/four_state_bad
+	cp -r rtl $(SCRIPTS_OUT)/four_state_bad/
+	patch -s -p1 -d $(SCRIPTS_OUT)/four_state_bad < tests/scripts/four_state_reset_removed.patch
+	$(call expect_failure,four_state_bad,env FOUR_STATE_DIR=$(SCRIPTS_OUT)/four_state_bad/out \
+	  scripts/four_state.sh $(SCRIPTS_OUT)/four_state_bad,^FAIL [0-9]+ of [0-9]+ output samples unknown)
+
+# UTILIZATION
+utilization: $(BUILD)/6_final.odb
+	UTILIZATION_DB=$< $(OPENROAD) scripts/utilization.tcl
+
+# A range that the routed design misses.
+utilization_bad: $(BUILD)/6_final.odb
+	$(call expect_failure,utilization_bad,env UTILIZATION_DB=$< UTILIZATION_MIN=10 UTILIZATION_MAX=20 \
+	  $(OPENROAD) scripts/utilization.tcl,^FAIL utilization: utilization [0-9.]+% .range 10 to 20%)
+
+# CLOCK TREE
+# One session for each mode and corner. The slew limits are those of each mode's SDC.
+clock_report: $(BUILD)/6_final.odb
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+	    > $(SCRIPTS_OUT)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -v "^\[INFO\|^\[WARNING STA-1212\|^OpenROAD\|^Features\|license" $(SCRIPTS_OUT)/clock_report_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# The functional SDC with a 20 ps clock-path slew limit.
+clock_report_bad: $(BUILD)/6_final.odb
+	$(call expect_failure,clock_report_bad,env CLOCK_DB=$< CLOCK_SDC=tests/scripts/clock_slew_limit.sdc \
+	  CLOCK_REPORT_DIR=$(SCRIPTS_OUT)/clock_report_bad $(OPENROAD) scripts/clock_report.tcl,^FAIL clock report: [0-9]+ clock-tree pins over their slew limit)
+
+# GRID REPORT
+# Reads the IR folder of the last sign-off run, with the routed database for the widths, cuts and taps. The script
+# needs OpenROAD's Python for the database.
+GRID_REPORT := openroad -python -no_init -exit scripts/grid_report.py
+
+grid_report: $(BUILD)/6_final.odb
+	$(GRID_REPORT) $(SIGNOFF_RUN) --db $<
+
+# One run folder with a TopMetal1 segment over its limit and one whose VDD current file lacks its Current column,
+# both on a small grid of their own.
+grid_report_bad:
+	$(call expect_failure,grid_report_bad_over,$(GRID_REPORT) tests/scripts/grid_over --db tests/scripts/grid_sample.def,^FAIL grid report: 1 segments or vias over 70% of their limit)
+	$(call expect_failure,grid_report_bad_column,$(GRID_REPORT) tests/scripts/grid_missing_column --db tests/scripts/grid_sample.def,^FAIL grid report: .*VDD.current.csv has no column .Current.)
