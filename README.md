@@ -28,7 +28,7 @@ not yet given a clean detailed route, so no `signoff run` of the whole block has
 | Placement on the floorplan | done, -0.098 ns at slow with ideal clocks |
 | Clock trees, routing, GDS | stages written; detailed routing not yet clean (runs/index.rst) |
 | Full sign-off, coverage, RTL freeze | not run |
-| Project scripts (scan shift, four-state, utilization, clock report, grid report) | in `scripts/`, not yet run on a routed database |
+| Project scripts (scan shift, four-state, utilization, clock report, grid report) | in `scripts/`; four-state passes on the RTL in CI, scan shift passes through all eight chains of the clock-tree netlist; none has run on a routed database |
 
 ## Targets and results
 
