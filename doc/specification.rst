@@ -764,8 +764,7 @@ core, and from then on utilization must stay within a point of that.
 - The spine is the strip west of the macros, about 300 um wide. Beside each pair it holds that
   carrier's slot queue, BIST register stage and channel control. It carries the ingress write bus out
   to the channels, the read data back to the center band, and the BIST bus.
-- The center band lies between the stacks and runs the full width. It is about 1,300 um tall in the
-  plan's outline and 1,724 um in the present one. The ingress sits at its west edge,
+- The center band lies between the stacks and runs the full width. It is 1,724 um tall in the present outline. The ingress sits at its west edge,
   then the history mux and context where the read data arrives, the datapath flowing east, and the
   summer and output registers at the east edge. The register bank, scheduler, rate loop and MBIST
   controller sit in it too.
@@ -818,7 +817,7 @@ The chip feeds each rail at five taps on TopMetal2, on the die's north-south cen
 least 20 x 20 um. These ten shapes are the block's only supply pins, so the sign-off drop is measured
 from them.
 
-- TopMetal2 carries power only, one strap per tap and rail, 20 um wide, across the full width.
+- TopMetal2 carries power only, one strap per tap and rail, 24 um wide, across the full width.
 - TopMetal1 straps run the full height in VDD and VSS pairs and carry current north and south between
   the tap heights. They share TopMetal1 with signals, so their pitch is set from the drop.
 - Metal5 straps cross the macros' Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS), because
@@ -843,11 +842,11 @@ No power figure exists yet, so the grid is planned for an estimated 60 mW at the
      - Estimated drop
      - Budget
    * - TopMetal2 straps and tap vias
-     - 20 um straps, TopVia2 arrays at every TopMetal1 crossing
+     - 24 um straps, TopVia2 arrays at every TopMetal1 crossing
      - 2.6 mV
      - 3.0 mV
    * - TopMetal1 straps
-     - 4 um per rail, pairs at a 200 um pitch
+     - 6 um per rail, a VDD and a VSS column every 109.44 um
      - 2.2 mV
      - 6.0 mV
    * - via stacks to Metal1
@@ -870,8 +869,8 @@ No power figure exists yet, so the grid is planned for an estimated 60 mW at the
 The TopMetal2 figure takes 40% of a rail's current through the tap at 50%, spread east and west over 520
 um. The TopMetal1 drop takes each section between two tap heights as fed from both ends over half the
 tap spacing (372 um), at the center band's current density. The follow-pin and via figures assume a
-local density three times the band's average, for the multipliers. At a 200 um pitch the straps take
-about 7% of the TopMetal1 tracks. The estimated total stays inside the limit if the real power is up to
+local density three times the band's average, for the multipliers. The estimates were made for 4 um
+pairs at a 200 um pitch, and the flow builds the denser grid of the table, so they are upper bounds. The estimated total stays inside the limit if the real power is up to
 three times the plan, which is the margin we want before any power has been measured. The first routed
 pass replaces these estimates with measured figures, and the pitch is then set again from the drop.
 
@@ -948,7 +947,7 @@ gates, OCV and uncertainty in, is within about 5% of the period.
 Size
 ----
 
-The requirements plan about 33,000 cells with N_CARRIERS = 6, and the plan's own estimate by unit was
+The requirements plan about 33,000 cells with N_CARRIERS = 6, and our first estimate by unit was
 about 38,000. The first synthesis of the full RTL gave 47,302 cells at six carriers, 43% above the
 planned 33,000, so the planned size is now 47,300 cells. The counts below are from ``make carriers``
 (Yosys with the flow's synthesis script, ABC's buffers left out, ties shared):
@@ -973,7 +972,7 @@ planned 33,000, so the planned size is now 47,300 cells. The counts below are fr
      - 11,868
      - 16
 
-A carrier therefore costs about 2,100 cells and two macros. The difference from the plan lies in the
+A carrier therefore costs about 2,100 cells and two macros. The difference from the estimate lies in the
 datapath. The estimate counted the multipliers and tables but not the pipeline registers beside them:
 the delay lines that carry the tag, the Farrow terms and mu past three multiplier stages hold about
 2,500 flops in the interpolator alone. A hierarchical synthesis of the same RTL splits the count as
