@@ -866,9 +866,9 @@ No power figure exists yet, so the grid is planned for an estimated 60 mW at the
      - 5.6 mV
      - 17.28 mV
 
-The TopMetal2 figure takes 40% of a rail's current through the tap at 50%, spread east and west over 520
+The TopMetal2 figure takes 40% of a rail's current through the tap at 50%, spread east and west over 584
 um. The TopMetal1 drop takes each section between two tap heights as fed from both ends over half the
-tap spacing (372 um), at the center band's current density. The follow-pin and via figures assume a
+tap spacing (409 um), at the center band's current density. The follow-pin and via figures assume a
 local density three times the band's average, for the multipliers. The estimates were made for 4 um
 pairs at a 200 um pitch, and the flow builds the denser grid of the table, so they are upper bounds. The estimated total stays inside the limit if the real power is up to
 three times the plan, which is the margin we want before any power has been measured. The first routed
