@@ -116,12 +116,12 @@ sdc: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 netlist: $(VIEWS)/$(DESIGN).v
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/lib/handoff.tcl
-	$(call run_stage,7_view_$*,env VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/lib/handoff.tcl)
+	$(call run_stage,7_view_$*,env VIEW_CORNER=$* VIEW_MODE=func VIEW_KIND=model $(OPENROAD) flow/lib/handoff.tcl)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
-$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/6_final.odb flow/lib/handoff.tcl
-	$(call run_stage,7_view_shift,env VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/lib/handoff.tcl)
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb flow/lib/handoff.tcl
+	$(call run_stage,7_view_$*_sdc,env VIEW_CORNER=slow VIEW_MODE=$* VIEW_KIND=sdc $(OPENROAD) flow/lib/handoff.tcl)
 
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)

@@ -20,7 +20,10 @@ initialize_floorplan -site $site \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# The LEF's TopMetal1 pitch of 2.28 um is less than its 1.64 um width plus 1.64 um spacing, so only every other
+# track was usable, and the detailed route stalled on TopMetal1 spacing over the macros. Tracks at 3.28 um are all
+# usable.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACRO PIN SIDE

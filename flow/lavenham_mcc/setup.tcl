@@ -69,10 +69,9 @@ set hold_margin 0.05
 # ROUTING
 set signal_layers {Metal2 TopMetal1}
 set clock_layers {Metal3 TopMetal1}
-# TopMetal1's tracks are 2.28 um apart, but its 1.64 um width and spacing need 3.28, so 0.3 of its tracks are
-# unusable. No margin is added there, because TopMetal1 is the only upright layer over the macros, and at 0.45 the
-# global route overflowed.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3}
+# TopMetal1 gets less margin than the other layers, because it is the only upright layer over the macros, and
+# less TopMetal1 sent the first global routes round the stacks until Metal3 and Metal5 overflowed.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30              ;# percent below the LEF's ratio
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
