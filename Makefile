@@ -29,7 +29,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
 
-.PHONY: check_constraints_bad ci carriers all synth floorplan place cts grt route finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
+.PHONY: check_constraints_bad ci carriers all synth floorplan place cts grt route eco finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
 all: place
 
 # SYNTHESIS
@@ -92,11 +92,21 @@ $(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/li
 	$(call run_stage,5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
 	@grep -h "^SUMMARY\|DRT-0199\|Total wire length =" $(LOGS)/5_2_route.log | tail -n 12
 
+# ECO
+# Setup and hold are repaired on the routed database with its extracted parasitics, and the touched nets routed
+# again.
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl \
+    flow/lib/reports.tcl)
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+	@grep -h "^SUMMARY\|^eco:\|DRT-0199" $(LOGS)/5_3_eco.log | tail -n 14
+
 # FINISHING
 # The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.
 finish gds: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py)
+$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(SETUP) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py)
 	$(call run_stage,6_finish,$(OPENROAD) flow/lib/finish.tcl)
 	@grep -h "^wrote" $(LOGS)/6_finish.log
 

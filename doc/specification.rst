@@ -758,8 +758,8 @@ core, and from then on utilization must stay within a point of that.
 
 - The macros sit against the east core edge, unrotated, so their 703 um side runs east-west. The two
   macros of a carrier face each other across an 80 um channel, the lower one mirrored (MX) with its pins
-  up and the upper one in R0 with its pins down. The channel is a placement region for that carrier's
-  channel cells alone. A pair is 2 x 136.97 + 80 = 354 um tall, and pairs are 30 um apart, so a stack
+  up and the upper one in R0 with its pins down. The channel holds that carrier's channel cells, which
+  the macro pins draw there. A pair is 2 x 136.97 + 80 = 354 um tall, and pairs are 30 um apart, so a stack
   of three pairs is 1,122 um tall. Carriers 0 to 2 lie south of the center band and 3 to 5 north of it.
 - The spine is the strip west of the macros, about 300 um wide. Beside each pair it holds that
   carrier's slot queue, BIST register stage and channel control. It carries the ingress write bus out

@@ -24,7 +24,7 @@ step() {
 step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # SIGN-OFF ON THE SOURCES
-step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
 # FOUR-STATE RESET CHECK
 step four_state make four_state

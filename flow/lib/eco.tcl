@@ -1,1 +1,120 @@
-error "the ECO stage is not written yet: flow/lib/eco.tcl"
+source flow/lavenham_mcc/setup.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_THREADS)
+
+read_db $build/5_route.odb
+source flow/lib/views.tcl
+source flow/lib/constraints.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+source flow/lib/parasitics.tcl
+set_dont_use $dont_use
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+report_timing_summary "routed"
+
+# STARTING POINT
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# Timing is repaired on the extracted parasitics of the routed nets. Only new and resized cells are legalized,
+# and only the nets that they touch are routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set reroute [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![dict exists $cells_before $inst_name] ||
+        [dict get $cells_before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set reroute 1
+      break
+    }
+  }
+  if {$reroute} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_eco.rpt
+
+# METAL4 OVER THE MACROS
+# As in the routing stage, Metal4 over each macro is closed to the router while it works.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# DETAILED ROUTE
+set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/5_3_eco_antennas.rpt
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_db $build/5_3_eco.odb
+
+# EXTRACTED TIMING
+set spef_stem 5_3_eco
+source flow/lib/extract.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_$corner.spef
+}
+report_cell_usage
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_timing_summary "after ECO"
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+report_checks -path_delay min -digits 3 -fields {slew cap fanout}

@@ -20,7 +20,14 @@ if {[info exists ::env(N_CARRIERS)]} {
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
+# Each carrier's channel and slot queue keep their own registers. Flattened first, the six channels' equal
+# registers on the broadcast write and BIST buses were merged, so that one flop drove the pins of all twelve macros.
+# The two modules are therefore optimized whole and flattened only once the registers are mapped to generic cells,
+# after which nothing merges registers.
+setattr -mod -set keep_hierarchy 1 *mcc_buffer_channel* *mcc_slot_queue*
 synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setattr -mod -unset keep_hierarchy *mcc_buffer_channel* *mcc_slot_queue*
+flatten
 opt_clean -purge
 
 # Registers are named after the wires they drive before mapping, so that equivalence and the SDC find them by their RTL names.
