@@ -258,6 +258,93 @@ on the drawing and pin datatypes (Metal2 10/0 and 10/2, Metal3 30/0 and 30/2, To
 their names on 10/25, 30/25 and 134/25. Extraction stopped there, as it must without detailed routes. Not run:
 the Liberty, LEF, SPEF and SDC views, and both sign-off runs.
 
+Run 7: channel placement regions, abandoned
+-------------------------------------------
+
+Stage reached: placement. Each channel was made an exclusive region holding its carrier's channel cells (796
+registers in all), and cells that later stages add inside a region were to join its group. Global placement
+honoured the regions, but detailed placement did not finish::
+
+
+    dpl::PlacementDRC::checkPadding(...)
+    dpl::Opendp::prePlaceGroups()
+    Segmentation fault
+
+With a padding of 0 instead of 1 site it ran for 15 minutes on the same database without ending, and was stopped.
+The regions were taken out again. The channel cells are placed by their connections to the macro pins, and the
+specification now says so.
+
+Run 8: TopMetal1 on its real pitch, first clean detailed route
+--------------------------------------------------------------
+
+Stage reached: detailed route and ECO, on the RTL of 0d96852 (synthesis of commit d7a8abf), NUM_THREADS=4 (an
+8-thread run of the same commit gave exactly the same figures up to global route).
+
+Cause of the stalls in runs 3 to 6: TopMetal1 is 1.64 um wide with 1.64 um spacing, so on the LEF's 2.28 um tracks
+only every other track can be used, while the global router counted them all. Fix: TopMetal1 tracks at 3.28 um,
+all usable, with an adjustment of 0.1. The detailed route then converged::
+
+
+    [INFO DRT-0199]   Number of violations = 868.
+    ...
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 5301888 um.
+
+Timing once extracted was far worse than at global route: slow setup -2.152 ns (TNS -97.6 ns), 3.4 ns slews and
+fanouts of 20. The worst path ran from ``g_carrier[0].u_channel.hold_q`` to carrier 5's ``read0_q``, 3.5 mm away::
+
+
+    g_carrier[0].u_channel.hold_q$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)      3.640
+    hold29896/X (sg13g2_dlygate4sd3_1)        0.187 pF              6.850
+    place20968/X (sg13g2_buf_4)               0.482 pF              8.382
+    _171319_/Y (sg13g2_nor2_2)                0.228 pF             11.415
+    g_carrier[5].u_channel.read0_q$_DFF_PN0_/D                     11.520   slack -2.152
+
+Cause: flat synthesis merged the six channels' equal registers on the broadcast write and BIST buses (95 flops),
+so that one flop drove all twelve macros. Fix: the channel and slot queue keep their hierarchy through generic
+synthesis and are flattened after it (10,476 flops instead of 10,381).
+
+The new ECO stage was developed on this database. Its first versions stopped with RSZ-0074 (the repair rebuffers
+along global routes, which a session holds only once it has routed) and with DPL-0033 (padding against locked
+neighbours). With a global route in the session and no padding for the new cells it completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - -
+     - routed
+     - after ECO
+   * - slow setup WNS (ns)
+     - -2.152
+     - -1.241
+   * - setup TNS (ns)
+     - -97.6
+     - -11.3
+   * - fast hold WNS (ns)
+     - -0.253
+     - +0.037
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+
+The setup residue is the merged registers, which an ECO cannot take apart.
+
+Run 9: separate channel registers, global route overflowed
+----------------------------------------------------------
+
+Stage reached: global route, on the synthesis with separate channel registers (commit 7d8ad6b, NUM_THREADS=8).
+The tree closed func setup at +0.075 ns and left fast hold at -0.217 ns. At global route, before repair, slow setup
+read -2.636 ns and fast hold -1.132 ns on 1,558 endpoints. The hold repair added about 1,900 delay cells, after
+which the incremental route stopped::
+
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+In run 8, hold read -0.61 ns at global route and -0.25 ns once extracted, so global-route parasitics overstate the
+hold misses by a wide margin. Fix: hold is no longer repaired at global route, only in the ECO stage on extracted
+parasitics.
+
 After run 6
 -----------
 

@@ -49,3 +49,58 @@ name = ["s_axil_*", "irq"]
 modes = ["shift"]
 input_ns = [0.0, 7.3]
 output_ns = [0.0, 7.3]
+
+# CROSSINGS
+# pkt_clk is asynchronous to core_clk and axil_clk, which share a phase.
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_enable", "dropped_gray", "malformed_gray", "packets_gray", "g_carrier[*].u_slot_queue.free_toggle_q",
+  "g_carrier[*].u_slot_queue.full_toggle_q", "g_carrier[*].u_slot_queue.u_release_ack_sync.d",
+  "g_carrier[*].u_slot_queue.u_release_req_sync.d", "u_core_reset.announce_n_q", "u_pkt_reset.announce_n_q",
+  "u_ingress.u_request_sync.d[0]", "u_ingress.u_ring_clear_sync.d[0]", "u_mbist.u_acknowledge_sync.d[0]"]
+reason = "descriptor full and free toggles, release handshake, announce levels, MBIST handshake, carrier enables and Gray counters, each through mcc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["pkt_rst_n"]
+to = ["u_pkt_reset.stage1_q"]
+reason = "the packet domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_q"]
+reason = "the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset.stage1_q"]
+reason = "the control domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_carrier[*].u_slot_queue.release_send_q"]
+to = ["g_carrier[*].u_slot_queue.release_copy_q"]
+reason = "release pointer, copied when the release toggle has passed its synchronizer and held until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_carrier[*].u_slot_queue.slot0_timestamp_q", "g_carrier[*].u_slot_queue.slot1_timestamp_q",
+  "g_carrier[*].u_slot_queue.slot0_start_q", "g_carrier[*].u_slot_queue.slot1_start_q",
+  "g_carrier[*].u_slot_queue.slot0_length_q", "g_carrier[*].u_slot_queue.slot1_length_q"]
+to = ["g_carrier[*].u_slot_queue.head_timestamp_q", "g_carrier[*].u_slot_queue.head_start_q",
+  "g_carrier[*].u_slot_queue.head_length_q", "u_scheduler.visit_follow_timestamp", "u_scheduler.visit_second_first",
+  "u_scheduler.visit_second_length"]
+reason = "descriptor fields, written before the slot's full toggle and unchanged until its free toggle returns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"

@@ -12,10 +12,6 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 source flow/lib/parasitics.tcl
 set_dont_use $dont_use
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
-report_timing_summary "routed"
 
 # STARTING POINT
 set block [ord::get_db_block]
@@ -36,10 +32,30 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# GLOBAL ROUTES
+# The repair rebuffers along global routes, which a session holds only once it has routed (else RSZ-0074). As in
+# the routing stage, Metal4 over each macro is closed to the routers while they work.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_3_congestion.rpt
+
 # REPAIR
-# Timing is repaired on the extracted parasitics of the routed nets. Only new and resized cells are legalized,
-# and only the nets that they touch are routed again.
+# Timing is repaired on the extracted parasitics of the routed nets, and nets that the repair changes are estimated
+# from their global routes. Only new and resized cells are legalized, and only the nets that they touch are routed
+# again.
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+report_timing_summary "routed"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 set locked {}
@@ -50,7 +66,8 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-set_placement_padding -global -left $cell_padding -right $cell_padding
+# Locked neighbours leave no room for the padding of the placement stages, so the new cells are legalized without it.
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -81,15 +98,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_eco.rpt
-
-# METAL4 OVER THE MACROS
-# As in the routing stage, Metal4 over each macro is closed to the router while it works.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
 
 # DETAILED ROUTE
 set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]

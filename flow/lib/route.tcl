@@ -64,13 +64,14 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # REPAIR
+# Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
+# -0.22, and repairing it here took 1,900 delay cells until the incremental route overflowed.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
