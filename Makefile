@@ -29,7 +29,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
 
-.PHONY: check_constraints_bad ci carriers all synth floorplan place cts grt route eco finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
+.PHONY: check_constraints_bad ci carriers all handoff synth floorplan place cts grt route eco finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
 all: place
 
 # SYNTHESIS
@@ -104,11 +104,15 @@ $(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/li
 
 # FINISHING
 # The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.
-finish gds: $(BUILD)/6_final.odb
+finish gds: $(BUILD)/6_final.odb $(REPORTS)/6_final.png
 
 $(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(SETUP) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py)
 	$(call run_stage,6_finish,$(OPENROAD) flow/lib/finish.tcl)
 	@grep -h "^wrote" $(LOGS)/6_finish.log
+
+$(REPORTS)/6_final.png: $(call hashes,$(BUILD)/6_final.odb flow/lib/image.tcl)
+	$(call run_stage,6_final_image,env QT_QPA_PLATFORM=offscreen IMAGE_DB=6_final.odb IMAGE=$@ IMAGE_ROUTED=1 \
+	  openroad -no_init -gui -exit flow/lib/image.tcl)
 
 # HAND-OFF VIEWS
 # Each Liberty view comes from a session that loads only its own corner. The slow session also writes the abstract
@@ -140,6 +144,13 @@ $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
 $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.v $@
+
+# COMMITTED VIEWS
+# The abstract, the timing models and the SDC as built are committed in views/, and sign-off compares the abstract
+# and the models with those just built.
+handoff: lef lib sdc
+	@mkdir -p views
+	cp $(VIEWS)/$(DESIGN).lef $(LIBS) $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc views/
 
 # SIGN-OFF
 # Rebuilds every stage that is out of date, runs the sign-off command, and then the project's own checks. Both run

@@ -149,12 +149,14 @@ after the tree left chains of them on side paths (14 in a row, 1.6 ns, on the wo
 repair those paths. The repair at global route starts again from the gates.
 
 Global routing uses Metal2 to TopMetal1 for signals and Metal3 to TopMetal1 for clocks, with layer adjustments of
-0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5 and 0.3 on TopMetal1. TopMetal1's tracks are 2.28 um
-apart, but its width and spacing of 1.64 um need 3.28 um, so 0.3 of its tracks cannot be used at all. It gets no
-margin beyond that, because it is the only upright layer over the macros, and at 0.45 the global route overflowed
-(72 gcells on Metal3 to TopMetal1). TopMetal2 carries the supply only. It fails on any overflow, so a
-finished ``5_1_grt.odb`` is where we judge congestion and timing before the detailed route starts. Setup and hold
-are repaired again on global-route parasitics, then antennas with ``repair_antennas`` at a ratio margin of 30%.
+0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5 and 0.1 on TopMetal1. The LEF's TopMetal1 pitch of
+2.28 um is less than its width plus spacing (3.28 um), so the floorplan makes TopMetal1 tracks 3.28 um apart, all
+of them usable. TopMetal1 gets less margin than the other layers, because it is the only upright layer over the
+macros. TopMetal2 carries the supply only. Global routing fails on any overflow, so a
+finished ``5_1_grt.odb`` is where we judge congestion and timing before the detailed route starts. Slew and setup
+are repaired again on global-route parasitics, but hold is not. Those parasitics read fast hold worse than extraction
+does (-1.13 ns against -0.92 ns in run 10), and the 1,900 delay cells that repair added there overflowed the
+incremental route. Then come antennas, with ``repair_antennas`` at a ratio margin of 30%.
 While both routers run, a Metal4 obstruction covers each macro. The macro's own Metal4 is all obstruction and
 supply bars, but the first detailed route kept taking nets to Metal4 inside a macro's edge, where a gcell of the
 guides straddles it, and stalled on shorts with the macro's supply bars. The obstructions are removed before
@@ -192,13 +194,31 @@ listed.
 State of the first pass
 -----------------------
 
-The first pass has not reached a routed database. On the RTL of this pass, global routing has no overflow and
-utilization is 53.3% after repair, but slow setup is -0.89 ns at global route on the scheduler's timestamp compare
-and the rate loop's error (logic depth, for the RTL). The detailed route fell to 179 markers in 11 iterations and was
-stopped. Most markers are on TopMetal1 over the south stack's macros, where nets from the channels climb straight to
-the center band. The channel regions of the specification are not yet in the floorplan, and they are the next
-change. The finishing stage's fill, DEF, netlist and GDS stream were exercised on the global-routed database. The
-views and ``make signoff`` have not run.
+The first pass reached a routed GDS and a whole sign-off run (runs, First pass to GDS, run 10). Routing and the
+ECO end with no router marker and no antenna violation, DRC, LVS and the drop pass, and timing, slews and the
+clock tree still miss. The ECO stage repairs hold on the extracted layout, with setup slack allowed to go, because
+the core_clk tree's gated and free branches arrive up to 1 ns apart. That skew is the change the next pass starts
+from. The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Work
+   * - global route
+     - ``5_1_grt.odb``
+     - rebuffer chains removed, global route, slew and setup repair, antenna repair
+   * - detailed route
+     - ``5_route.odb``
+     - detailed route with Metal4 closed over the macros, antenna rounds, extraction
+   * - ECO
+     - ``5_3_eco.odb``
+     - global route in the session, slew, setup and hold repair on the extracted parasitics, legalization of new
+       and resized cells only, detailed route of the touched nets, extraction
+   * - finishing
+     - ``6_final.odb``
+     - fill, DEF, netlist, parasitics, GDS and the routed picture
 
 Closing notes
 -------------
@@ -238,3 +258,12 @@ These kit and tool behaviours shaped the scripts.
 - The technology LEF gives TopMetal1 a pitch of 2.28 um with a width and spacing of 1.64 um. The global router
   counts the pitch, and the second detailed route stalled at 103 markers where nets climb over a macro on
   TopMetal1 tracks 2.28 um apart.
+
+- On tracks 3.28 um apart, every TopMetal1 track can be used. With them the detailed route converged to no marker.
+- Flat synthesis merges equal registers across the six channels, which left one flop driving all twelve macros.
+  The channel and slot queue are optimized as modules and flattened once the registers are generic cells.
+- The detailed placer crashes in ``checkPadding`` when a region with a group exists, and did not finish in 15
+  minutes with no padding. The channels are therefore not fenced.
+- In a session that has not routed globally, ``repair_timing`` stops with RSZ-0074 when it rebuffers, so the ECO
+  stage routes globally before it repairs. Locked neighbours leave no room for padding, so its new cells are
+  legalized without any.

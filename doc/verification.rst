@@ -361,14 +361,17 @@ specification's limit.
 Known weaknesses and what was not run
 -------------------------------------
 
-- Gate-level simulation, coverage, equivalence, crossings and timing with extracted parasitics have
-  not run yet. They need the routed database.
-- The scan shift simulation, the clock report and the utilization script have run only on databases
-  before detailed routing (4_cts and 5_1_grt of the first pass), and the grid report only on
-  OpenROAD's own grid analysis, not on the sign-off command's current files, whose columns it assumes
-  from OpenROAD's format.
+- The project scripts ran on run 10's final database and its sign-off run. Scan shift passed through all
+  eight chains (10,476 flops, 128 bits each), the four-state check passed, the clock report passed in both
+  modes at both corners, the grid report passed (the sign-off CSV columns are those it expects), and the
+  utilization check failed at 54.32% against its 52 to 54%. ``make script_failures`` saw each check reject
+  its bad input.
+- Coverage reached 98.4% of lines and 97.2% of branches (sign-off run of run 10). The lines not reached
+  are listed in the run's ``coverage/uncovered.txt``. Among them are the ingress's drop of a packet whose timestamp
+  beat arrives while the core is not ready, a stall in the timestamp beat, and the MBIST controller's
+  abort in each phase, which no run exercises.
 - The unit bench of the carrier engine (``tb/unit/mcc_core_tb.v``) does not drive the slot queue's
   second descriptor, so its own model never reaches a follow behind a one-sample start. The top-level
   ``step_one`` run covers that case.
-- Survivors 92, 93 and 100 stay (section Surviving mutants).
+- Survivors 92, 93 and 101 stay (section Surviving mutants).
 - The counters' wrap at 2^16 packets and two writes of one register between visits are not tested.

@@ -345,10 +345,76 @@ In run 8, hold read -0.61 ns at global route and -0.25 ns once extracted, so glo
 hold misses by a wide margin. Fix: hold is no longer repaired at global route, only in the ECO stage on extracted
 parasitics.
 
-After run 6
------------
+Run 10: first pass to GDS
+-------------------------
 
-The setup miss of run 6 came from the scheduler's second-descriptor compare, which commit 0d96852
-shortened: placement of commit e169851 reads -0.098 ns (runs, Trial placement), against -0.569 ns
-for the RTL of run 6. The first pass to GDS therefore restarts from that RTL with the channel
-placement regions in place. No routed database, GDS or sign-off run exists yet.
+Stage reached: GDS, views and a whole sign-off run, with the flow of commit 06f441e plus the ECO stage's hold repair
+allowed to use setup slack, as landed with this record. NUM_THREADS=8. Synthesis gave 98,701 cells, 50,483 of them
+ABC buffers that the floorplan removes, and 10,476 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS (ns)
+     - setup TNS (ns)
+     - fast hold WNS (ns)
+     - hold TNS (ns)
+     - markers
+   * - placement (ideal clocks)
+     - -0.513
+     - -1.1
+     - -
+     - -
+     - -
+   * - tree, after repair
+     - +0.075
+     - 0
+     - -0.217
+     - -0.7
+     - -
+   * - global route, setup repaired
+     - -0.187
+     - -0.5
+     - -1.132
+     - -230.6
+     - -
+   * - detailed route, extracted
+     - -1.878
+     - -10.0
+     - -0.919
+     - -207.6
+     - 0
+   * - ECO, extracted
+     - -1.114
+     - -141.9
+     - -0.097
+     - -0.3
+     - 0
+
+Global route had no overflow (Metal2 51.8%, Metal3 36.7%, Metal4 33.4%, Metal5 10.7%, TopMetal1 6.6% of the
+adjusted resources). The detailed route reached no marker in 17 minutes, with 5.24 m of wire. The ECO repaired 63
+slews, 49 capacitances and 12 fanouts, brought setup to -0.04 ns and hold to +0.05 ns on its own estimates (about
+1,500 delay cells, +1.4% area), and routed 8,332 nets again in 23 minutes to no marker and no antenna violation.
+
+Once extracted, the ECO's result is worse than its estimates. The worst setup path runs from a context clock
+gate's enable register through seven sg13g2_buf_1 of the enable's fanout tree and two of the new delay cells::
+
+
+    clock network delay (propagated)                       3.304   launch
+    u_context.g_carrier[2].u_clock_gate.enable$_DFF_PN0_/Q   3.902
+    place24003/X (sg13g2_buf_1)                            7.413
+    hold31494/X (sg13g2_dlygate4sd3_1)                     8.474
+    hold31495/X (sg13g2_dlygate4sd3_1)                     9.308
+    u_context.g_carrier[4].history[72]$_DFF_PN0_/D         9.934
+    clock network delay (propagated)                       2.290   capture
+    slack                                                 -1.114
+
+Cause: the core_clk tree's gated and free branches arrive up to 1 ns apart, so the same registers see large hold
+misses one way and setup misses the other, and the hold repair spent the setup slack. A tree balanced across the
+clock gates is therefore the first change of the next pass, ahead of any further repair.
+
+Stage times: synthesis 44 s, placement 227 s, tree 248 s, shift hold 41 s, global route 456 s, detailed route
+1,017 s, ECO 1,409 s.
+
+@@SIGNOFF@@

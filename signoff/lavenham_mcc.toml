@@ -20,6 +20,15 @@ sdc = ["constraints/lavenham_mcc_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The committed hand-off views (make handoff) against those of this build.
+[[rebuilt]]
+committed = "views/lavenham_mcc.lef"
+built = "build/lavenham_mcc/views/lavenham_mcc.lef"
+
+[[rebuilt]]
+committed = "views/lavenham_mcc_*.lib"
+built = "build/lavenham_mcc/views/lavenham_mcc_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

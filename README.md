@@ -11,44 +11,55 @@ AXI4-Lite at half the core clock.
 The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, and
 is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
 
-![Placed layout](runs/lavenham_mcc_layout.png)
+![Routed layout](runs/lavenham_mcc_routed.png)
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the reference model are complete at six
-carriers, every one of the twelve testbench runs passes, and the full design is placed at 137.5 MHz on
-its floorplan. The first pass through the clock trees and routing is written as flow stages but has
-not yet given a clean detailed route, so no `signoff run` of the whole block has been made.
+The block is **not signed off**. The first pass to GDS is complete: `make` builds the routed, filled and
+streamed design and its views from committed files, and one whole `signoff run` in both modes (func and shift)
+ended SIGNOFF OPEN. Of its 31 checks, 25 passed, 3 had nothing to judge, and slack, electrical and clocks failed.
+Every miss stands in `signoff/pending` with its figure. The record of the run is in runs/first_pass.rst (run 10)
+and its figures in `runs/signoff.csv`.
 
-| Item | State |
-| --- | --- |
-| Specification, interface, review table | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
-| RTL at full size | done, lint clean, 48,275 cells after synthesis |
-| Testbench and model | 12 of 12 runs pass; mutants pass both bars |
-| Placement on the floorplan | done, -0.098 ns at slow with ideal clocks |
-| Clock trees, routing, GDS | stages written; detailed routing not yet clean (runs/index.rst) |
-| Full sign-off, coverage, RTL freeze | not run |
-| Project scripts (scan shift, four-state, utilization, clock report, grid report) | in `scripts/`; four-state passes on the RTL in CI, scan shift passes through all eight chains of the clock-tree netlist; none has run on a routed database |
+The main misses come from one cause. core_clk's gated and free branches arrive up to 1 ns apart, so the same
+registers miss hold one way and setup the other, and the ECO's hold repair used up the setup slack. A tree
+balanced across the clock gates is the first change of the next pass.
+
+## RTL freeze
+
+The RTL is frozen at commit 17a8e5d, and `rtl/` has not changed since. From here on an RTL change needs a reason
+from a report, a review or a failing test. Coverage runs in CI and in every sign-off run.
+
+The outline of the next pass is 1,183.2 x 4,141.2 um (2,465 sites by 1,089 rows, aspect 3.5000, core
+4.788 mm2). It comes from run 10, whose routed standard cells and macros take 2,537,743 um2, 54.32% of the trial
+core of 4.672 mm2 (project utilization script), and fill 53.0% of the new core. Run 10 itself was built on the
+trial outline of 1,168.8 x 4,090.8 um.
 
 ## Targets and results
 
-Figures from the CI run of commit e169851 (a clean checkout through `make ci`), unless the row says
-otherwise. Placement slack is before the clock tree, so it is a trial figure and not the sign-off one.
+Figures from the sign-off run of run 10 (runs/first_pass.rst), unless the row says otherwise.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | State |
 | --- | --- | --- | --- |
-| Composite sample every six cycles | at most 6.0 cycles | 6.0 | bench, test=workload, e169851 |
-| Setup at slow, 1.08 V, 125 C with OCV | slack at least 0 | -0.098 ns at placement, ideal clocks | trial placement, e169851 |
-| Hold at slow and fast | slack at least 0 | not measured at sign-off | |
-| Die aspect (height / width) | 3.49 to 3.51 | 3.5000 (1,168.8 x 4,090.8 um) | check_floorplan, e169851 |
-| Macro area | at least 1,155,000 um2 | 1,155,200 um2 | check_floorplan, e169851 |
-| Utilization | 53% routed, fixed at RTL freeze | 50.0% placed | check_floorplan, e169851 |
-| Synthesized cells | at most 1.5 x 66,000 | 48,275 | synthesis, e169851 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | signoff mutants, 9ebdb48 |
-| Port budgets and constraints | as the specification | sdc, constrained and exceptions pass | signoff --early, e169851 |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | not run | |
-| Current density at 1.25 x peak power | under 70% of the LEF limit | not run | |
-| DRC and LVS | clean | not run | |
+| Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
+| Setup at slow, 1.08 V, 125 C | slack at least 0 | -1.114 ns, 437 endpoints | open |
+| Hold at fast, func and shift | slack at least 0 | -0.097 ns, 15 and 13 endpoints | open |
+| Slew and capacitance | Liberty's limits | 26 slews and 13 loads over at slow | open |
+| Clock slew at typical | at most 150 ps | 1,008 ps, 31 of 10,476 pins | open |
+| Port register arrival | within 0.5 ns of the mean | 0.938 ns (core_clk), 0.755 ns (pkt_clk) | open |
+| Die aspect (height / width) | 3.49 to 3.51 | 3.5000 (1,168.8 x 4,090.8 um) | pass |
+| Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
+| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 54.32% | open, next outline above |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | @@IR@@ | pass |
+| Current density at 1.25 x peak power | under 70% of the LEF limit | @@CD@@ | pass (project grid report) |
+| Power at the workload | none | @@PWR@@ | recorded |
+| DRC and LVS | clean | @@DRC@@ | |
+| Antennas, routing, placement, grid, macros | clean | clean | pass |
+| Equivalence and RTL match of the final netlist | proved | proved | pass (equiv, rtl) |
+| Gate-level bench, synthesized and final netlists | 12 runs from four starts | 24 of 24 | pass |
+| Coverage | 90% of lines and branches | 98.4% lines, 97.2% branches | pass |
+| Mutants caught | 26 of 30, 14 of 20 | pass, survivors 92, 93 and 101 | pass |
+| Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error | pass (project script) |
 
 ## Tools
 
@@ -66,10 +77,12 @@ The project needs the tools installed on the build machine and nothing else:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check, its bad-input check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/lavenham_mcc/` |
-| `make cts`, `make route`, `make finish`, `make views` | the later stages and the hand-off views |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, up to the filled database, the GDS and the routed picture |
+| `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
+| `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`) |
+| `make script_failures` | shows each project check failing on its bad input |
 | `make carriers` | synthesis at 5, 6 and 8 carriers |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files.
@@ -86,5 +99,6 @@ The project needs the tools installed on the build machine and nothing else:
 | `flow/` | the Tcl flow: stage scripts in `flow/lib/`, the block's own files in `flow/lavenham_mcc/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `views/` | the hand-off abstract, timing models and SDC, generated by `make handoff` |
 | `doc/` | specification, interface, review table, flow, verification and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
