@@ -417,4 +417,42 @@ clock gates is therefore the first change of the next pass, ahead of any further
 Stage times: synthesis 44 s, placement 227 s, tree 248 s, shift hold 41 s, global route 456 s, detailed route
 1,017 s, ECO 1,409 s.
 
-@@SIGNOFF@@
+Sign-off of run 10
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lavenham_mcc.toml -j 8 --record`` on run 10's database, GDS and netlists took 38 minutes,
+most of it in drc. Verdict::
+
+
+    SIGNOFF FAIL lavenham_mcc (not signed off): 27 passed; failed: slack, clocks, electrical;
+    not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -1.1145 ns at slow (437 of 22,258 endpoints, 141.9 ns in all); hold -0.097 ns at fast in func (15
+       endpoints) and shift (13), all on ``rd_addr`` into the channels' ``read_addr_q``
+   * - electrical
+     - 26 slews over at slow (worst 2.766 ns on ``fanout25818/A``, limit 2.507), 13 loads over (worst 359.8 fF,
+       limit 300), 6 macro address pins over their typical slew limit (0.523 ns, limit 0.476)
+   * - clocks
+     - 31 of 10,476 clock pins over 150 ps at typical (worst 1,008 ps on a channel 0 register), port registers
+       up to 0.938 ns from the mean arrival on core_clk and 0.755 ns on pkt_clk (limit 0.5 ns)
+   * - power, ir
+     - 118.09 mW at slow on the workload, drop 8.19 mV at peak, 10.24 mV at 1.25 times
+   * - drc, lvs, routing, antenna, placement, grid, macros
+     - pass (macro interiors and density not checked by drc)
+   * - equiv, rtl, gatesim, structure, crossings
+     - pass
+   * - design, bench, coverage, mutants, size, goals, lock, rebuilt
+     - pass (coverage 98.4% of lines, 97.2% of branches)
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+
+The project's checks on the same run (``make signoff_checks``): scan shift, four-state, the clock report in both
+modes at both corners and the grid report passed, and utilization failed at 54.32% against its 52 to 54%. The grid
+report gives 136.7 mA per rail at 1.25 times power, 44.1 mA at the busiest tap, and the densest point at 59% of
+the LEF limit on a Metal1 stub. ``make script_failures`` saw every check reject its bad input.

@@ -105,3 +105,35 @@ explain the runs that decided something (Trial placement, First pass to GDS).
      - 0
      - 179
      - 2,491,966
+   * - first pass, run 7 (channel regions)
+     - placement, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - first pass, run 8, d7a8abf
+     - ECO
+     - -1.241 (extracted)
+     - -11.3
+     - 0.037 (fast)
+     - 0
+     - 0
+     - -
+   * - first pass, run 9, 7d8ad6b
+     - global route, failed
+     - -0.187 (global route)
+     - -0.5
+     - -1.132 (fast)
+     - congestion in repair
+     - -
+     - -
+   * - first pass, run 10, 9bc1d40
+     - GDS and sign-off
+     - -1.1145 (sign-off)
+     - -141.9
+     - -0.097 (fast, sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 2,537,743

@@ -17,9 +17,10 @@ is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
 
 The block is **not signed off**. The first pass to GDS is complete: `make` builds the routed, filled and
 streamed design and its views from committed files, and one whole `signoff run` in both modes (func and shift)
-ended SIGNOFF OPEN. Of its 31 checks, 25 passed, 3 had nothing to judge, and slack, electrical and clocks failed.
-Every miss stands in `signoff/pending` with its figure. The record of the run is in runs/first_pass.rst (run 10)
-and its figures in `runs/signoff.csv`.
+has completed. It ended SIGNOFF FAIL, with 27 checks passed, slack, electrical and clocks failed, and frozen,
+levels, faults and record not applicable (record's first run only writes `runs/signoff.csv`). Every miss now
+stands in `signoff/pending` with its figure, and a run of those three checks alone (`--only`) on the same layout
+then read each of them as OPEN. The record of the run is runs/first_pass.rst (run 10).
 
 The main misses come from one cause. core_clk's gated and free branches arrive up to 1 ns apart, so the same
 registers miss hold one way and setup the other, and the ECO's hold repair used up the setup slack. A tree
@@ -50,10 +51,10 @@ Figures from the sign-off run of run 10 (runs/first_pass.rst), unless the row sa
 | Die aspect (height / width) | 3.49 to 3.51 | 3.5000 (1,168.8 x 4,090.8 um) | pass |
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
 | Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 54.32% | open, next outline above |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | @@IR@@ | pass |
-| Current density at 1.25 x peak power | under 70% of the LEF limit | @@CD@@ | pass (project grid report) |
-| Power at the workload | none | @@PWR@@ | recorded |
-| DRC and LVS | clean | @@DRC@@ | |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 10.24 mV (VSS), 10.09 mV (VDD) | pass |
+| Current density at 1.25 x peak power | under 70% of the LEF limit | 59% on a Metal1 stub, under 15% on every strap layer | pass (project grid report) |
+| Power at the workload | none | 118.09 mW at slow | recorded |
+| DRC and LVS | clean | clean (macro interiors and density not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
 | Equivalence and RTL match of the final netlist | proved | proved | pass (equiv, rtl) |
 | Gate-level bench, synthesized and final netlists | 12 runs from four starts | 24 of 24 | pass |
