@@ -434,7 +434,8 @@ most of it in drc. Verdict::
      - Result
    * - slack
      - setup -1.1145 ns at slow (437 of 22,258 endpoints, 141.9 ns in all); hold -0.097 ns at fast in func (15
-       endpoints) and shift (13), all on ``rd_addr`` into the channels' ``read_addr_q``
+       endpoints) and shift (13), all on ``rd_addr`` into the channels' ``read_addr_q``. Across the core_clk
+       to axil_clk window, hold is met (+0.025 ns at fast) and setup is not (-0.333 ns at slow)
    * - electrical
      - 26 slews over at slow (worst 2.766 ns on ``fanout25818/A``, limit 2.507), 13 loads over (worst 359.8 fF,
        limit 300), 6 macro address pins over their typical slew limit (0.523 ns, limit 0.476)
