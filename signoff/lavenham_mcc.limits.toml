@@ -84,3 +84,8 @@ max = 3.51
 figure = "ir_drop_peak125_mv"
 value = "ir_drop_mv * 1.25"
 max = 21.6
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 1,183.2 x 4,141.2 um, 53% utilization
+min = 4880000
+max = 4920000

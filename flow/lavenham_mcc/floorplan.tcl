@@ -1,16 +1,14 @@
 # OUTLINE
-# Sized for 53% at the first routed pass. The first placement holds 1.176 mm2 of cells, and we expect about 12% more
-# by routing: the tree 1.5%, some 2,000 hold delay cells on the macro inputs 3%, setup and slew repair 6% and antenna
-# diodes 1%. Those 1.317 mm2 and the macros' 1.155 mm2 fill 53% of a 4.665 mm2 core. At exactly 3.5:1 with about
-# 10 um for pins and strap ends, that is a die about 1,168 um wide. The width is 2,435 sites, so that the tap pitch
-# (a fifth of the height) also lands on the 5 nm grid. Rows count from the die's origin, so the core starts on a row
-# boundary and holds whole rows.
-set die_width [expr {2435 * 0.48}]
+# Fixed at RTL freeze from the first routed pass, whose cells and macros took 2,537,743 um2. For 53% the core must
+# hold 4.788 mm2, which at exactly 3.5:1 with about 10 um for pins and strap ends is a die 1,183.2 um wide. The width
+# is 2,465 sites, so that the tap pitch (a fifth of the height) also lands on the 5 nm grid. Rows count from the die's
+# origin, so the core starts on a row boundary and holds whole rows.
+set die_width [expr {2465 * 0.48}]
 set die_height [expr {3.5 * $die_width}]
 set core_left 10.08
 set core_bottom 11.34
 set core_right [expr {$die_width - 10.08}]
-set core_top [expr {$core_bottom + 1076 * 3.78}]
+set core_top [expr {$core_bottom + 1089 * 3.78}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
