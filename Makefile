@@ -54,7 +54,7 @@ $(BUILD)/2_floorplan.odb: $(call hashes,$(BUILD)/2_1_floorplan.odb $(SETUP) $(SD
 place: $(BUILD)/3_place.odb $(REPORTS)/3_place.png
 
 $(BUILD)/3_place.odb: $(call hashes,$(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl \
-    flow/lib/scan_chains.tcl flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl)
+    scripts/floorplan_regions.tcl rtl/mcc_buffer_channel.v flow/lib/scan_chains.tcl flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl)
 	$(call run_stage,3_place,$(OPENROAD) flow/lib/place.tcl)
 	@grep -h "GPL-1001\|GPL-1002\|GPL-1004\|GPL-1014\|^scan chain\|RSZ-00\|DPL-0020\|PSM-0040\|^worst slack\|^tns\|^Design area" \
 	  $(LOGS)/3_place.log > $(REPORTS)/3_place_summary.txt
@@ -115,14 +115,14 @@ $(REPORTS)/6_final.png: $(call hashes,$(BUILD)/6_final.odb flow/lib/image.tcl)
 	  openroad -no_init -gui -exit flow/lib/image.tcl)
 
 # HAND-OFF VIEWS
-# Each Liberty view comes from a session that loads only its own corner. The slow session also writes the abstract
-# and the functional SDC as built.
+# Each Liberty view comes from a session that loads only its own corner. The abstract with the pin order, the
+# netlists with fill and with supplies, and the GDS are built by scripts/handoff.mk.
 VIEWS := $(BUILD)/views
 CORNERS := slow typ fast
 LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
-views: lef lib spef sdc netlist gds
+views: lef lib spef sdc netlist layout pins
 lef: $(VIEWS)/$(DESIGN).lef
 lib: $(LIBS)
 spef: $(SPEFS)
@@ -131,8 +131,6 @@ netlist: $(VIEWS)/$(DESIGN).v
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/lib/handoff.tcl
 	$(call run_stage,7_view_$*,env VIEW_CORNER=$* VIEW_MODE=func VIEW_KIND=model $(OPENROAD) flow/lib/handoff.tcl)
-
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb flow/lib/handoff.tcl
 	$(call run_stage,7_view_$*_sdc,env VIEW_CORNER=slow VIEW_MODE=$* VIEW_KIND=sdc $(OPENROAD) flow/lib/handoff.tcl)
@@ -146,17 +144,20 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
 	cp $(BUILD)/6_final.v $@
 
 # COMMITTED VIEWS
-# The abstract, the timing models and the SDC as built are committed in views/, and sign-off compares the abstract
-# and the models with those just built.
-handoff: lef lib sdc
+# The abstract, the timing models, the SDC as built and the pin order are committed in views/, and sign-off compares
+# the abstract and the models with those just built. The GDS, the netlists and the SPEF stay in $(VIEWS).
+handoff: views
 	@mkdir -p views
-	cp $(VIEWS)/$(DESIGN).lef $(LIBS) $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc views/
+	cp $(VIEWS)/$(DESIGN).lef $(LIBS) $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+	  $(VIEWS)/$(DESIGN)_pins.csv views/
 
 # SIGN-OFF
 # Rebuilds every stage that is out of date, runs the sign-off command, and then the project's own checks. Both run
 # even when the first fails, and the target fails if either does.
 SIGNOFF_CHECKS :=
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/pictures.mk
 
 signoff: views
 	@status=0; \
@@ -173,14 +174,22 @@ signoff_checks:
 check_floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a square die with pins on the wrong edges.
-check_floorplan_bad:
+# The check must reject a square die with pins on the wrong edges, and a copy of the placed design in which one of
+# carrier 1's channel registers lies in carrier 0's channel.
+check_floorplan_bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)
 	@if CHECK_DB=tests/flow/square_die.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q "^FAIL die aspect 1.0000" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@grep -q "^FAIL ingress pin s_axis_tvalid is on the east edge" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan rejected tests/flow/square_die.def as expected"
+	@CHECK_SOURCE=$< CHECK_COPY=$(BUILD)/channel_cell_moved.odb $(OPENROAD) tests/flow/move_channel_cell.tcl \
+	  > $(BUILD)/channel_cell_moved.log 2>&1 || { tail -n 20 $(BUILD)/channel_cell_moved.log; exit 1; }
+	@if CHECK_DB=$(BUILD)/channel_cell_moved.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_channel.log 2>&1; then \
+	  echo "check_floorplan passed a channel cell in another carrier's channel"; exit 1; fi
+	@grep -q "^FAIL carrier 0's channel and spine hold 1 of carrier 1's channel cells$$" $(BUILD)/check_floorplan_channel.log \
+	  || { cat $(BUILD)/check_floorplan_channel.log; exit 1; }
+	@echo "check_floorplan rejected $(BUILD)/channel_cell_moved.odb as expected"
 
 # CONTINUOUS INTEGRATION
 ci:
