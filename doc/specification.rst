@@ -828,57 +828,67 @@ from them.
 The limit is 21.6 mV per rail at 1.25 times peak power, so 17.28 mV (1.6% of 1.08 V) at the peak
 workload's power at slow. Current density on every strap and via stays under 70% of the technology
 LEF's DC limit at 1.25 times peak power. The tap vias (TopVia2, 10 mA a cut) and the Metal5 to Metal4
-vias (0.4 mA a cut) are checked first. The center band draws most of the current, so the taps at 50%
-will carry the largest share. The grid report gives every tap's current.
+vias (0.4 mA a cut) are the first places to look. The grid report (``make grid_report``) gives every
+tap's current, the worst drop of each rail and the worst density on each layer.
 
-No power figure exists yet, so the grid is planned for an estimated 60 mW at the peak workload, about
-55.6 mA per rail, with 70% of it in the center band. The planned drop budget at peak power is:
+The peak workload draws 118.09 mW at slow (run 10, sign-off power check), about twice the 60 mW that
+the grid was first planned for. At 1.25 times that is 147.62 mW, or 136.7 mA per rail. The taps at 70%
+carry the largest share (44.1 mA on each rail) and those at 50% almost as much (40.7 to 40.8 mA).
+
+The drop is split by part of the grid below, at 1.25 times peak power. The budget of each part is the
+one we planned at peak power, scaled by 1.25. The measured figures are from the grid report on run 10.
+The report rebuilds each node's drop from the sign-off solver's segment currents and the LEF's
+resistances, and splits the drop along the path of least drop from a tap to the worst cell pin and to
+the worst macro supply pin. Its sums lie within 0.3 mV of the solver's own figures, which are the
+totals. In a mesh the split depends on the path taken, so the part figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the grid
-     - Plan
-     - Estimated drop
-     - Budget
-   * - TopMetal2 straps and tap vias
-     - 24 um straps, TopVia2 arrays at every TopMetal1 crossing
-     - 2.6 mV
-     - 3.0 mV
-   * - TopMetal1 straps
-     - 6 um per rail, a VDD and a VSS column every 109.44 um
-     - 2.2 mV
-     - 6.0 mV
-   * - via stacks to Metal1
-     - full arrays at every crossing
-     - 0.5 mV
-     - 3.0 mV
-   * - Metal1 follow-pins
-     - every row
-     - 0.3 mV
-     - 3.0 mV
-   * - reserve
+     - Budget (mV)
+     - Worst cell, VDD / VSS (mV)
+     - Worst macro pin, VDD / VSS (mV)
+   * - taps and straps (TopMetal2, TopVia2)
+     - 3.75
+     - 1.38 / 0.31
+     - 1.17 / 0.87
+   * - TopMetal1 columns
+     - 7.50
+     - 7.97 / 9.04
+     - 2.78 / 3.10
+   * - via stacks from TopMetal1 to Metal1
+     - 3.75
+     - 0.17 / 0.25
      -
+   * - rails (Metal1 follow-pins)
+     - 3.75
+     - 0.62 / 0.57
      -
-     - 2.28 mV
-   * - total
+   * - Metal5 straps over the macros
+     - 3.75
      -
-     - 5.6 mV
-     - 17.28 mV
+     - 0.10 / 0.05
+   * - macro grid (Via4 and the macros' Metal4 bars)
+     - 3.75
+     -
+     - 0.02 / 0.06
+   * - total (sign-off solver)
+     - 21.6
+     - 10.09 / 10.24
+     - 3.82 / 3.84
 
-The TopMetal2 figure takes 40% of a rail's current through the tap at 50%, spread east and west over 584
-um. The TopMetal1 drop takes each section between two tap heights as fed from both ends over half the
-tap spacing (409 um), at the center band's current density. The follow-pin and via figures assume a
-local density three times the band's average, for the multipliers. The estimates were made for 4 um
-pairs at a 200 um pitch, and the flow builds the denser grid of the table, so they are upper bounds. The estimated total stays inside the limit if the real power is up to
-three times the plan, which is the margin we want before any power has been measured. The first routed
-pass replaces these estimates with measured figures, and the pitch is then set again from the drop.
+The via stacks and rails form one branch and the Metal5 straps and macro grid the other, so a path
+takes the budget of one branch only, with 2.85 mV in reserve. The worst cells sit at the east end of
+the center band, beside the composite output (duc_valid at 1,150.0, 2,074.9 um for VSS and a core_clk
+leaf buffer at 1,152.7, 2,086.1 um for VDD), about 570 um east of the taps. The TopMetal1 columns take
+more than their budget on that path (7.97 mV on VDD, 9.04 mV on VSS), while the total stays below half
+of the limit. If the drop grows, the pitch of the TopMetal1 columns is the first thing to change.
 
-The current density limits leave wide margins at the planned current. A tap at 1.25 times peak power
-carries at most about 28 mA. It spreads over five TopMetal1 crossings of about 20 TopVia2 cuts each,
-where four cuts at 7 mA would do. A macro draws about 0.5 mA per rail
-at 1.25 times peak power and has about 40 Metal4 supply stripes for its Metal5 straps to land on, where
-two cuts at 0.28 mA would do.
+Current density is well inside the limit on every strap and via at 1.25 times peak power (run 10). The
+densest point is a Metal1 rail in the row between the macro pairs of carriers 1 and 2 (1,063.0, 869.4 um),
+at 59.3% of the LEF limit. TopVia2 at the taps reaches 2.9% and the Metal5 to Metal4 vias onto the
+macros 3.2%. Every other strap layer stays below 8%, and every other via layer below 15%.
 
 Timing budgets
 --------------
