@@ -4,7 +4,7 @@
 SCRIPTS_OUT := build/scripts
 SIGNOFF_RUN := build/signoff/$(DESIGN)
 SIGNOFF_CHECKS += scan_shift four_state utilization clock_report grid_report
-SCRIPT_FAILURES := scan_shift_bad four_state_bad utilization_bad clock_report_bad grid_report_bad
+SCRIPT_FAILURES := scan_shift_bad four_state_bad utilization_bad clock_report_bad clock_report_skew_bad grid_report_bad
 
 .PHONY: scan_shift scan_shift_bad four_state four_state_bad utilization utilization_bad clock_report \
   clock_report_bad grid_report grid_report_bad script_failures
@@ -49,17 +49,21 @@ four_state_bad:
 utilization: $(BUILD)/6_final.odb
 	UTILIZATION_DB=$< $(OPENROAD) scripts/utilization.tcl
 
-# A range that the routed design misses.
+# A range that the routed design misses, and a local density limit that its center band misses.
 utilization_bad: $(BUILD)/6_final.odb
 	$(call expect_failure,utilization_bad,env UTILIZATION_DB=$< UTILIZATION_MIN=10 UTILIZATION_MAX=20 \
 	  $(OPENROAD) scripts/utilization.tcl,^FAIL utilization: utilization [0-9.]+% .range 10 to 20%)
+	$(call expect_failure,utilization_bad_density,env UTILIZATION_DB=$< UTILIZATION_DENSITY_MAX=20 \
+	  $(OPENROAD) scripts/utilization.tcl,^FAIL utilization: center band local density [0-9.]+% .over 20%)
 
 # CLOCK TREE
-# One session for each mode and corner. The slew limits are those of each mode's SDC.
+# One session for each mode and corner. The slew limits are those of each mode's SDC, and the skew budgets and the
+# insertion target those of setup.tcl. Each session leaves its pin table in $(SCRIPTS_OUT)/clock_report/.
 clock_report: $(BUILD)/6_final.odb
 	@mkdir -p $(SCRIPTS_OUT)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  CLOCK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+	  CLOCK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(SCRIPTS_OUT)/clock_report \
+	    $(OPENROAD) scripts/clock_report.tcl \
 	    > $(SCRIPTS_OUT)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^\[WARNING STA-1212\|^OpenROAD\|^Features\|license" $(SCRIPTS_OUT)/clock_report_$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -69,16 +73,25 @@ clock_report_bad: $(BUILD)/6_final.odb
 	$(call expect_failure,clock_report_bad,env CLOCK_DB=$< CLOCK_SDC=tests/scripts/clock_slew_limit.sdc \
 	  CLOCK_REPORT_DIR=$(SCRIPTS_OUT)/clock_report_bad $(OPENROAD) scripts/clock_report.tcl,^FAIL clock report: [0-9]+ clock-tree pins over their slew limit)
 
+# Run 10's pin table in mode func at slow, whose core_clk registers spread over 2.66 ns. It was written by
+# 'make -o build/run10/6_final.odb BUILD=build/run10 clock_report' as clock_report/func_slow.table and compressed
+# with gzip -9n, so the check runs without the routed database.
+clock_report_skew_bad:
+	$(call expect_failure,clock_report_skew_bad,env CLOCK_TABLE=tests/scripts/clock_run10_func_slow.table.gz \
+	  $(OPENROAD) scripts/clock_report.tcl,^FAIL clock report: core_clk register arrivals spread [0-9.]+ ns .* over the budget)
+
 # GRID REPORT
-# Reads the IR folder of the last sign-off run, with the routed database for the widths, cuts and taps. The script
-# needs OpenROAD's Python for the database.
+# Reads the IR folder of the last sign-off run, with the routed database for the widths, cuts, macros and taps. The
+# script needs OpenROAD's Python for the database.
 GRID_REPORT := openroad -python -no_init -exit scripts/grid_report.py
 
 grid_report: $(BUILD)/6_final.odb
 	$(GRID_REPORT) $(SIGNOFF_RUN) --db $<
 
-# One run folder with a TopMetal1 segment over its limit and one whose VDD current file lacks its Current column,
-# both on a small grid of their own.
+# Each bad input is a run folder on a small grid of its own: a TopMetal1 segment over its limit, a VDD current file
+# without its Current column, a cell 20 mV down at the run's power, and a 1 um VDD pin too narrow for its tap.
 grid_report_bad:
 	$(call expect_failure,grid_report_bad_over,$(GRID_REPORT) tests/scripts/grid_over --db tests/scripts/grid_sample.def,^FAIL grid report: 1 segments or vias over 70% of their limit)
 	$(call expect_failure,grid_report_bad_column,$(GRID_REPORT) tests/scripts/grid_missing_column --db tests/scripts/grid_sample.def,^FAIL grid report: .*VDD.current.csv has no column .Current.)
+	$(call expect_failure,grid_report_bad_drop,$(GRID_REPORT) tests/scripts/grid_drop --db tests/scripts/grid_sample.def,^FAIL grid report: VDD drop 25.00 mV at u_cell_b/VDD is over the 21.6 mV limit)
+	$(call expect_failure,grid_report_bad_tap,$(GRID_REPORT) tests/scripts/grid_sample --db tests/scripts/grid_narrow_pin.def,^FAIL grid report: VDD tap at .* wider than its 1 um pin)

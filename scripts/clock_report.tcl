@@ -20,103 +20,359 @@ proc clock_names {pin} {
   return $names
 }
 
+# The nearest clock gate above a net of the tree, or "ungated" where the net climbs to a port through buffers,
+# inverters and muxes alone.
+proc gate_above {net} {
+  global branch_of clock_nets gate_cell
+  set key [$net getName]
+  if {[info exists branch_of($key)]} {
+    return $branch_of($key)
+  }
+  set branch ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set branch ungated
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$branch ne "" || [$iterm getIoType] ne "OUTPUT"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+      set branch [$inst getName]
+      break
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      set from [$input getNet]
+      if {[$input getIoType] ne "INPUT" || $from eq "NULL" || ![info exists clock_nets([$from getName])]} continue
+      lappend inputs $from
+    }
+    if {[llength $inputs] != 1} {
+      fail "cannot follow the clock back through [$inst getName], which has [llength $inputs] clocked inputs"
+    }
+    set branch [gate_above [lindex $inputs 0]]
+  }
+  if {$branch eq ""} {
+    fail "clock net $key has no driver"
+  }
+  set branch_of($key) $branch
+}
+
 # SESSION
-# One corner and one mode a session, because several corners in one session mix their clock latencies.
-set corner [setting CLOCK_CORNER slow]
-set mode [setting CLOCK_MODE func]
-set input [setting CLOCK_DB build/lavenham_mcc/6_final.odb]
-set sdc [setting CLOCK_SDC constraints/lavenham_mcc_$mode.sdc]
-set out [setting CLOCK_REPORT_DIR build/scripts/clock_report]
-set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-if {![dict exists $signoff_corners $corner]} {
-  fail "corner $corner is not one of [dict keys $signoff_corners]"
-}
-set spef [setting CLOCK_SPEF build/signoff/lavenham_mcc/parasitics/[dict get $signoff_corners $corner].spef]
-foreach file [list $input $sdc {*}$corner_libs($corner)] {
-  if {![file exists $file]} {
-    fail "no file $file"
-  }
-}
-file mkdir $out
-puts "clock report: $input, mode $mode, corner $corner"
-
-read_db $input
-foreach lib $corner_libs($corner) {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-read_sdc $sdc
-if {![llength [all_clocks]]} {
-  fail "$sdc defines no clock"
-}
-
-# PARASITICS
-if {[file exists $spef]} {
-  read_spef $spef
-  puts "parasitics: $spef"
-} else {
-  source $rc_script
-  estimate_parasitics -placement
-  puts "parasitics: estimated from placement, because $spef does not exist"
-}
-
-# CLOCK-PATH SLEW LIMITS
-# The limits are read back from the constraints as the timer holds them, so a limit set in a sourced file counts too.
-write_sdc $out/${mode}_$corner.sdc
+# One corner and one mode a session, because several corners in one session mix their clock latencies. With
+# CLOCK_TABLE the session judges a pin table that an earlier session wrote, and reads no database.
+set table_input [setting CLOCK_TABLE ""]
+set gate_cell sg13g2_slgcp_1
 set limits [dict create]
-set file [open $out/${mode}_$corner.sdc]
-foreach line [split [read $file] \n] {
-  if {![string match "set_max_transition *" $line] || [string first -clock_path $line] < 0} continue
-  if {![regexp {^set_max_transition(?:\s+-\S+)*\s+([0-9.eE+-]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> value clocks]} {
-    close $file
-    fail "cannot read the limit '$line'"
-  }
-  foreach clock $clocks {
-    if {![dict exists $limits $clock] || $value < [dict get $limits $clock]} {
-      dict set limits $clock $value
-    }
-  }
-}
-close $file
+set source_latency [dict create]
+set rows {}
 
-# CLOCK TREE PINS
-set tree_pins {}
-foreach inst [get_cells *] {
-  foreach pin [get_pins -of_objects $inst] {
-    if {[llength [clock_names $pin]]} {
-      lappend tree_pins $pin
+if {$table_input eq ""} {
+  set corner [setting CLOCK_CORNER slow]
+  set mode [setting CLOCK_MODE func]
+  set input [setting CLOCK_DB build/lavenham_mcc/6_final.odb]
+  set sdc [setting CLOCK_SDC constraints/lavenham_mcc_$mode.sdc]
+  set out [setting CLOCK_REPORT_DIR build/scripts/clock_report]
+  set arrival_script /opt/signoff/sdc.tcl
+  set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  if {![dict exists $signoff_corners $corner]} {
+    fail "corner $corner is not one of [dict keys $signoff_corners]"
+  }
+  set spef [setting CLOCK_SPEF build/signoff/lavenham_mcc/parasitics/[dict get $signoff_corners $corner].spef]
+  foreach file [list $input $sdc $arrival_script {*}$corner_libs($corner)] {
+    if {![file exists $file]} {
+      fail "no file $file"
     }
   }
-}
-if {![llength $tree_pins]} {
-  fail "no pin carries a clock"
+  file mkdir $out
+  puts "clock report: $input, mode $mode, corner $corner"
+
+  read_db $input
+  foreach lib $corner_libs($corner) {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  if {![llength [all_clocks]]} {
+    fail "$sdc defines no clock"
+  }
+  set_propagated_clock [all_clocks]
+
+  # PARASITICS
+  if {[file exists $spef]} {
+    read_spef $spef
+    set parasitics $spef
+  } else {
+    source $rc_script
+    estimate_parasitics -placement
+    set parasitics "a placement estimate, because $spef does not exist"
+  }
+  puts "parasitics: $parasitics"
+
+  # CONSTRAINTS AS HELD
+  # The clock-path slew limits and the source latencies are read back as the timer holds them, so a value set in a
+  # sourced file counts too.
+  write_sdc $out/${mode}_$corner.sdc
+  set file [open $out/${mode}_$corner.sdc]
+  set early [dict create]
+  set late [dict create]
+  foreach line [split [read $file] \n] {
+    if {[string match "set_max_transition *" $line] && [string first -clock_path $line] >= 0} {
+      if {![regexp {^set_max_transition(?:\s+-\S+)*\s+([0-9.eE+-]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> value clocks]} {
+        close $file
+        fail "cannot read the limit '$line'"
+      }
+      foreach clock $clocks {
+        if {![dict exists $limits $clock] || $value < [dict get $limits $clock]} {
+          dict set limits $clock $value
+        }
+      }
+    }
+    if {[string match "set_clock_latency *" $line]} {
+      if {![regexp {^set_clock_latency\s+((?:-\S+\s+)*)([0-9.eE+-]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> options value clocks]} {
+        close $file
+        fail "cannot read the latency '$line'"
+      }
+      if {[lsearch -exact $options -source] < 0} continue
+      foreach clock $clocks {
+        if {[lsearch -exact $options -late] < 0} {
+          dict set early $clock [expr {[dict exists $early $clock] ? min($value, [dict get $early $clock]) : $value}]
+        }
+        if {[lsearch -exact $options -early] < 0} {
+          dict set late $clock [expr {[dict exists $late $clock] ? max($value, [dict get $late $clock]) : $value}]
+        }
+      }
+    }
+  }
+  close $file
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set low [expr {[dict exists $early $name] ? [dict get $early $name] : 0.0}]
+    set high [expr {[dict exists $late $name] ? [dict get $late $name] : $low}]
+    dict set source_latency $name [expr {($low + $high) / 2}]
+  }
+
+  # CLOCK NETWORK PINS
+  # Every clock port and every instance pin that carries a clock: buffers, inverters, muxes, gates, register and
+  # macro clock pins.
+  set slews [dict create]
+  set kinds [dict create]
+  set iterms [dict create]
+  array set clock_nets {}
+  set macro_clock_pins {}
+  foreach inst [get_cells *] {
+    set block [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
+    foreach pin [get_pins -of_objects $inst] {
+      set clocks [clock_names $pin]
+      if {$block && [get_property $pin is_clock]} {
+        if {![llength $clocks]} {
+          fail "macro clock pin [get_full_name $pin] carries no clock"
+        }
+        lappend macro_clock_pins $pin
+      }
+      if {![llength $clocks]} continue
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        fail "no slew at [get_full_name $pin]"
+      }
+      set name [get_full_name $pin]
+      dict set slews $name [list $clocks $slew]
+      dict set kinds $name network
+      dict set iterms $name [sta::sta_to_db_pin $pin]
+      set net [[dict get $iterms $name] getNet]
+      if {$net ne "NULL"} {
+        set clock_nets([$net getName]) 1
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {![$source is_top_level_port] || [dict exists $slews $name]} continue
+      set slew [get_property $source slew_max]
+      if {![string is double -strict $slew]} {
+        fail "no slew at port $name"
+      }
+      dict set slews $name [list [clock_names $source] $slew]
+      dict set kinds $name network
+      dict set iterms $name [[ord::get_db_block] findBTerm $name]
+      set net [[dict get $iterms $name] getNet]
+      set clock_nets([$net getName]) 1
+    }
+  }
+  if {![dict size $slews]} {
+    fail "no pin carries a clock"
+  }
+
+  # REGISTER AND MACRO ARRIVALS
+  # An arrival is the latency of the active edge midway between early and late, as the sign-off arrival script measures
+  # it for the port budgets. It holds the derates and the source latency of the SDC.
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    source $arrival_script
+  }
+  set skip [concat [::clock_arrival::macros] $gate_cell]
+  set registers [::clock_arrival::latencies $skip]
+  set arrivals [dict create]
+  dict for {clock pins} $registers {
+    dict for {pin corners} $pins {
+      if {[dict size $corners] != 1} {
+        fail "[get_full_name $pin] has latencies at [dict size $corners] corners"
+      }
+      dict set arrivals [list $clock [get_full_name $pin]] [lindex $corners 1]
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set inst [$pin instance]
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock] || [$master getName] eq $gate_cell} continue
+    set name [get_full_name $pin]
+    if {![dict exists $slews $name]} {
+      fail "register clock pin $name carries no clock"
+    }
+    foreach clock [lindex [dict get $slews $name] 0] {
+      if {![dict exists $arrivals [list $clock $name]]} {
+        fail "no arrival of $clock at register clock pin $name"
+      }
+    }
+    dict set kinds $name register
+  }
+
+  # The macro's clock pins all take the rising edge. That script leaves out the BIST clocks, from which no
+  # clock-to-output arc starts, so every macro clock pin is read at its vertex with its own midpoint.
+  foreach pin $macro_clock_pins {
+    set name [get_full_name $pin]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    foreach clock [lindex [dict get $slews $name] 0] {
+      if {![dict exists $found $clock]} {
+        fail "no arrival of $clock at macro clock pin $name"
+      }
+      set corners [dict get $found $clock]
+      if {[dict size $corners] != 1} {
+        fail "$name has latencies at [dict size $corners] corners"
+      }
+      dict set arrivals [list $clock $name] [lindex $corners 1]
+    }
+    dict set kinds $name macro
+  }
+
+  # GATE BRANCHES
+  # Every pin is given the nearest gate above it, so a gate that drives only macro pins is listed too.
+  dict for {name kind} $kinds {
+    lassign [dict get $slews $name] clocks slew
+    set net [[dict get $iterms $name] getNet]
+    if {$net eq "NULL"} {
+      fail "$name has no net"
+    }
+    set branch [string map {\\ {}} [gate_above $net]]
+    foreach clock $clocks {
+      set arrival -
+      if {$kind ne "network"} {
+        set arrival [format %.4f [expr {[dict get $arrivals [list $clock $name]] * 1e9}]]
+      }
+      lappend rows [list $clock $kind $branch $arrival [format %.4f $slew] $name]
+    }
+  }
+
+  # PIN TABLE
+  set table $out/${mode}_$corner.table
+  set file [open $table w]
+  puts $file "# Written by scripts/clock_report.tcl from $input with $parasitics, mode $mode, corner $corner."
+  puts $file [join [list session $mode $corner] \t]
+  dict for {clock value} $limits {
+    puts $file [join [list limit $clock $value] \t]
+  }
+  dict for {clock value} $source_latency {
+    puts $file [join [list source $clock $value] \t]
+  }
+  foreach row $rows {
+    puts $file [join [list pin {*}$row] \t]
+  }
+  close $file
+  puts "pin table: $table"
+} else {
+  # TABLE INPUT
+  if {![file exists $table_input]} {
+    fail "no file $table_input"
+  }
+  set file [open $table_input]
+  if {[string match *.gz $table_input]} {
+    zlib push gunzip $file
+  }
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      session {
+        if {[llength $fields] != 3} {
+          close $file
+          fail "cannot read line $number of $table_input"
+        }
+        lassign $fields -> mode corner
+      }
+      limit -
+      source {
+        lassign $fields kind clock value
+        if {[llength $fields] != 3 || ![string is double -strict $value]} {
+          close $file
+          fail "cannot read line $number of $table_input"
+        }
+        if {$kind eq "limit"} {
+          dict set limits $clock $value
+        } else {
+          dict set source_latency $clock $value
+        }
+      }
+      pin {
+        lassign $fields -> clock kind branch arrival slew name
+        if {[llength $fields] != 7 || $kind ni {network register macro} || ![string is double -strict $slew]
+            || ($kind ne "network" && ![string is double -strict $arrival])} {
+          close $file
+          fail "cannot read line $number of $table_input"
+        }
+        lappend rows [lrange $fields 1 end]
+      }
+      default {
+        close $file
+        fail "cannot read line $number of $table_input"
+      }
+    }
+  }
+  close $file
+  if {![info exists mode]} {
+    fail "$table_input has no session line"
+  }
+  if {![llength $rows]} {
+    fail "$table_input lists no pin"
+  }
+  puts "clock report: pin table $table_input, mode $mode, corner $corner"
 }
 
 # SLEW
 set over {}
 set worst [dict create]
-foreach pin $tree_pins {
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} {
-    fail "no slew at [get_full_name $pin]"
+set counts [dict create]
+foreach row $rows {
+  lassign $row clock kind branch arrival slew name
+  if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
+    dict set worst $clock [list $slew $name]
   }
-  foreach clock [clock_names $pin] {
-    if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
-      dict set worst $clock [list $slew [get_full_name $pin]]
-    }
-    dict incr counts $clock
-    if {[dict exists $limits $clock] && $slew > [dict get $limits $clock]} {
-      lappend over [list $slew [dict get $limits $clock] $clock [get_full_name $pin]]
-    }
+  dict incr counts $clock
+  if {[dict exists $limits $clock] && $slew > [dict get $limits $clock]} {
+    lappend over [list $slew [dict get $limits $clock] $clock $name]
   }
 }
 if {![dict size $limits]} {
-  puts "slew: $sdc sets no set_max_transition -clock_path, so clock slews are reported and not judged"
+  puts "slew: the constraints set no set_max_transition -clock_path, so clock slews are reported and not judged"
 }
 puts [format "%-10s %7s %10s %10s  %s" clock pins "limit ns" "worst ns" "worst pin"]
 foreach clock [lsort [dict keys $worst]] {
   lassign [dict get $worst $clock] slew name
-  set limit [expr {[dict exists $limits $clock] ? [format %.3f [dict get $limits $clock]] : "none"}]
+  set limit none
+  if {[dict exists $limits $clock]} {
+    set limit [format %.3f [dict get $limits $clock]]
+  }
   puts [format "%-10s %7d %10s %10.3f  %s" $clock [dict get $counts $clock] $limit $slew $name]
 }
 foreach clock [dict keys $limits] {
@@ -124,69 +380,135 @@ foreach clock [dict keys $limits] {
     fail "the slew limit names clock $clock, which reaches no pin"
   }
 }
+foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+  lassign $item slew limit clock name
+  puts [format "over  %-10s %.3f ns, limit %.3f ns  %s" $clock $slew $limit $name]
+}
 
-# INSERTION DELAY
-# Latency is the network latency of the rising edge, so the OCV derates and the source latency of axil_clk are
-# removed from the session before it is read.
-unset_timing_derate
-foreach clock [all_clocks] {
-  set_clock_latency -source 0 $clock
-}
+# ARRIVALS
 set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] registers
+set branches [dict create]
+foreach row $rows {
+  lassign $row clock kind branch arrival slew name
+  dict set branches $clock $branch 1
+  if {$kind eq "network"} continue
+  dict lappend sinks [list $clock $kind] $arrival
+  dict lappend sinks [list $clock $kind $branch] $arrival
 }
-foreach inst [get_cells *] {
-  if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-  foreach pin [get_pins -of_objects $inst] {
-    if {[llength [clock_names $pin]]} {
-      dict set sinks [get_full_name $pin] macros
-    }
+set clocks [lsort -unique [lmap key [dict keys $sinks] {lindex $key 0}]]
+foreach clock [dict keys $worst] {
+  if {$clock ni $clocks} {
+    fail "clock $clock reaches no register or macro"
   }
 }
-set arrivals [dict create]
-dict for {name kind} $sinks {
-  set pin [get_pins $name]
-  foreach clock [clock_names $pin] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      fail "no rising arrival of $clock at $name"
-    }
-    dict lappend arrivals $clock $kind $arrival
+foreach clock [dict keys $clock_skew_budget] {
+  if {![dict exists $sinks [list $clock register]]} {
+    fail "the skew budget names clock $clock, which reaches no register"
   }
 }
-puts [format "%-10s %-9s %6s %8s %8s %8s %8s" clock sinks count "min ns" "mean ns" "max ns" "skew ns"]
-foreach clock [lsort [dict keys $arrivals]] {
-  set all {}
-  foreach kind {registers macros} {
-    set values {}
-    foreach {sink_kind arrival} [dict get $arrivals $clock] {
-      if {$sink_kind eq $kind} {
-        lappend values $arrival
-      }
-    }
-    if {![llength $values]} continue
-    lappend all {*}$values
+
+# SKEW
+# The spread of the register arrivals is judged against the budget at every corner. Macro clock pins are listed
+# apart and left out of the budget, which covers register clock pins.
+set failures {}
+set means [dict create]
+puts [format "%-10s %-9s %6s %8s %8s %8s %10s %10s" clock sinks count "min ns" "mean ns" "max ns" "spread ns" "budget ns"]
+foreach clock $clocks {
+  foreach kind {register macro} {
+    if {![dict exists $sinks [list $clock $kind]]} continue
+    set values [dict get $sinks [list $clock $kind]]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "%-10s %-9s %6d %8.3f %8.3f %8.3f" $clock $kind [llength $values] $low $mean $high]
+    set spread [expr {$high - $low}]
+    set budget ""
+    if {$kind eq "register"} {
+      dict set means $clock $mean
+      if {![dict exists $clock_skew_budget $clock]} {
+        fail "no skew budget for clock $clock"
+      }
+      set budget [dict get $clock_skew_budget $clock]
+      if {$spread > $budget} {
+        lappend failures [format "%s register arrivals spread %.3f ns (%.3f to %.3f) in mode %s at %s, over the budget of %.3f ns" \
+          $clock $spread $low $high $mode $corner $budget]
+      }
+    }
+    if {$budget ne ""} {
+      set budget [format %.3f $budget]
+    }
+    puts [format "%-10s %-9s %6d %8.3f %8.3f %8.3f %10.3f %10s" $clock ${kind}s [llength $values] $low $mean $high \
+      $spread $budget]
   }
-  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-  puts [format "%-10s %-9s %6d %8s %8s %8s %8.3f" $clock all [llength $all] "" "" "" $skew]
 }
-foreach clock [all_clocks] {
-  if {![dict exists $arrivals [get_name $clock]]} {
-    fail "clock [get_name $clock] reaches no register or macro"
+
+# INSERTION DELAY
+# The insertion delay is the mean register arrival less the midpoint of the clock's source latency, so that
+# axil_clk's 0 to 0.6 ns window, which the chip brings, is not counted as tree. The target holds at slow.
+puts [format "%-10s %14s %12s %14s %10s" clock "mean ns" "source ns" "insertion ns" "target ns"]
+foreach clock $clocks {
+  if {![dict exists $means $clock]} continue
+  set source [expr {[dict exists $source_latency $clock] ? [dict get $source_latency $clock] : 0.0}]
+  set insertion [expr {[dict get $means $clock] - $source}]
+  set target "slow only"
+  if {$corner eq "slow"} {
+    set target [format %.3f $clock_insertion_target]
   }
+  puts [format "%-10s %14.3f %12.3f %14.3f %10s" $clock [dict get $means $clock] $source $insertion $target]
+  if {$corner eq "slow" && $insertion > $clock_insertion_target} {
+    lappend failures [format "%s insertion delay %.3f ns in mode %s at slow, over the target of %.3f ns" $clock \
+      $insertion $mode $clock_insertion_target]
+  }
+}
+
+# GATE BRANCHES
+# Sinks are grouped by the nearest clock gate above them. The offset is the branch's register mean less the
+# clock's.
+puts [format "%-10s %-54s %9s %8s %10s %7s %8s" clock branch registers "mean ns" "offset ns" macros "mean ns"]
+foreach clock $clocks {
+  set offsets {}
+  set gates 0
+  set names [lsort [dict keys [dict get $branches $clock]]]
+  if {"ungated" in $names} {
+    set names [linsert [lsearch -all -inline -not -exact $names ungated] 0 ungated]
+  }
+  foreach branch $names {
+    set register [expr {[dict exists $sinks [list $clock register $branch]] ? [dict get $sinks [list $clock register $branch]] : {}}]
+    set macro [expr {[dict exists $sinks [list $clock macro $branch]] ? [dict get $sinks [list $clock macro $branch]] : {}}]
+    set line [format "%-10s %-54s %9d" $clock $branch [llength $register]]
+    if {[llength $register]} {
+      set mean [expr {[tcl::mathop::+ {*}$register] / [llength $register]}]
+      set offset [expr {$mean - [dict get $means $clock]}]
+      lappend offsets $offset
+      append line [format " %8.3f %10.3f" $mean $offset]
+    } else {
+      append line [format " %8s %10s" - -]
+    }
+    append line [format " %7d" [llength $macro]]
+    if {[llength $macro]} {
+      append line [format " %8.3f" [expr {[tcl::mathop::+ {*}$macro] / [llength $macro]}]]
+    } else {
+      append line [format " %8s" -]
+    }
+    puts $line
+    if {$branch ne "ungated"} {
+      incr gates
+    }
+  }
+  if {![llength $offsets]} continue
+  set widest [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+  set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
+  puts [format "%-10s %d gates, register branch means spread %.3f ns, widest offset %.3f ns" $clock $gates $spread \
+    $widest]
 }
 
 # RESULT
 if {[llength $over]} {
-  foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-    lassign $item slew limit clock name
-    puts [format "over  %-10s %.3f ns, limit %.3f ns  %s" $clock $slew $limit $name]
-  }
-  fail "[llength $over] clock-tree pins over their slew limit in mode $mode at $corner"
+  puts "FAIL clock report: [llength $over] clock-tree pins over their slew limit in mode $mode at $corner"
+}
+foreach failure $failures {
+  puts "FAIL clock report: $failure"
+}
+if {[llength $over] || [llength $failures]} {
+  exit 1
 }
 puts "PASS clock report, mode $mode, corner $corner"
