@@ -1,4 +1,5 @@
 source flow/lavenham_mcc/setup.tcl
+source scripts/floorplan_regions.tcl
 set failures 0
 
 proc fail {message} {
@@ -230,6 +231,90 @@ foreach macro $macros {
 }
 if {$intruders == 0} {
   pass "no cell within the macros' keep-outs (2 um beside, 4 um at the pin and back edges)"
+}
+
+# CHANNEL CELLS
+# Each carrier's channel cells must lie between its own two macros, or in the spine beside its pair, where the channel
+# control sits: the center of every standard cell of g_carrier[N].u_channel lies within the core's width and between
+# the bottom of carrier N's u_sram0 and the top of its u_sram1, and no other carrier's channel cell lies there.
+set channel_ports {}
+if {[catch {channel_inputs} channel_ports]} {
+  fail "cannot find the channel's input ports: $channel_ports"
+  set channel_ports {}
+}
+
+proc place_of {x y} {
+  global pairs south_stack_bottom south_stack_top north_stack_bottom north_stack_top
+  set west 0
+  dict for {carrier halves} $pairs {
+    if {![dict exists $halves 0] || ![dict exists $halves 1]} continue
+    set lower [[dict get $halves 0] getBBox]
+    set upper [[dict get $halves 1] getBBox]
+    set west [$lower xMin]
+    if {$y < [$lower yMin] || $y >= [$upper yMax]} continue
+    if {$x < [$lower xMin]} {
+      return "the spine beside carrier $carrier"
+    }
+    return "channel $carrier"
+  }
+  if {$y < $south_stack_bottom} { return "the south band" }
+  if {$y >= $south_stack_top && $y < $north_stack_bottom} { return "the center band" }
+  if {$y >= $north_stack_top} { return "the north band" }
+  if {$x < $west} { return "the spine between pairs" }
+  return "a gap between pairs"
+}
+
+set channel_cells [dict create]
+set outside [dict create]
+set intruders [dict create]
+foreach inst [$block getInsts] {
+  set carrier [channel_carrier $inst $channel_ports]
+  if {$carrier < 0} continue
+  dict incr channel_cells $carrier
+  if {![dict exists $pairs $carrier 0] || ![dict exists $pairs $carrier 1]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set bottom [[[dict get $pairs $carrier 0] getBBox] yMin]
+  set top [[[dict get $pairs $carrier 1] getBBox] yMax]
+  if {$x >= [$core xMin] && $x < [$core xMax] && $y >= $bottom && $y < $top} continue
+  set place [place_of $x $y]
+  dict lappend outside $carrier [list [$inst getName] [um $x] [um $y] $place]
+  if {[regexp {^(?:channel|the spine beside carrier) (\d+)$} $place -> host]} {
+    dict incr intruders "$host $carrier"
+  }
+}
+if {![dict size $channel_cells] && [llength $macros]} {
+  fail "no channel cells named g_carrier\[N\].u_channel.*"
+}
+foreach carrier [lsort -integer [dict keys $outside]] {
+  set cells [dict get $outside $carrier]
+  set places [dict create]
+  foreach cell $cells {
+    dict incr places [lindex $cell 3]
+  }
+  set summary {}
+  dict for {place count} $places {
+    lappend summary "$count in $place"
+  }
+  fail [format "carrier %d: %d of %d channel cells lie outside its channel and spine (%s)" $carrier \
+    [llength $cells] [dict get $channel_cells $carrier] [join $summary ", "]]
+  foreach cell [lrange $cells 0 9] {
+    lassign $cell name x y place
+    puts [format "     %s at (%.1f, %.1f) um in %s" $name $x $y $place]
+  }
+  if {[llength $cells] > 10} {
+    puts "     and [expr {[llength $cells] - 10}] more"
+  }
+}
+foreach key [lsort -dictionary [dict keys $intruders]] {
+  set count [dict get $intruders $key]
+  lassign $key host carrier
+  fail "carrier $host's channel and spine hold $count of carrier $carrier's channel cells"
+}
+if {[dict size $channel_cells] && ![dict size $outside]} {
+  set total [tcl::mathop::+ {*}[dict values $channel_cells]]
+  pass "all $total channel cells lie in their own carrier's channel or the spine beside its pair"
 }
 
 # PINS
