@@ -19,6 +19,11 @@ create_clock -name pkt_clk -period 8.0 [get_ports pkt_clk]
 set_clock_uncertainty -setup 0.24 [get_clocks pkt_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks pkt_clk]
 
+# CLOCK-PATH SLEW
+# The specification bars 150 ps on every register clock pin at typical. The tree is held to it at every corner, so
+# that slow, at which the flow builds it, leaves the margin for typical.
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # OCV
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -9,6 +9,11 @@ set_clock_latency -source -late 0.6 [get_clocks axil_clk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# CLOCK-PATH SLEW
+# The specification bars 150 ps on every register clock pin at typical. The tree is held to it at every corner, so
+# that slow, at which the flow builds it, leaves the margin for typical.
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # OCV
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -689,6 +689,63 @@ rarely are gated to lower the peak power that sizes the grid:
 Each enable comes from a register or a simple decode of registers, so that it meets the gate's setup
 at the slow corner.
 
+Clock tree
+----------
+
+Each clock has one tree from its pin. The budgets below hold at the slow corner, with the flow's
+placement estimate while the tree is built and with extracted parasitics at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Skew budget
+     - Insertion target
+   * - core_clk
+     - 7.273 ns
+     - 0.219 ns
+     - 0.36 ns
+     - 3.0 ns
+   * - axil_clk
+     - 14.545 ns
+     - 0.437 ns
+     - 0.36 ns
+     - 3.0 ns
+   * - pkt_clk
+     - 8.0 ns
+     - 0.24 ns
+     - 0.40 ns
+     - 3.0 ns
+
+The skew budget is the spread of the register clock arrivals of a clock, from the earliest to the
+latest register, measured as sign-off measures the port registers (midway between early and late
+arrival). It is 5% of the period, taken from the setup margin on top of the uncertainty, which covers
+jitter. axil_clk gets core_clk's budget, because its paths to and from core_clk are timed across the
+0 to 0.6 ns window and its tree is balanced to core_clk's mean. The budget also keeps every port
+register well inside sign-off's 0.5 ns from the mean. The insertion target keeps the 5% derate on
+the tree under 0.15 ns a side.
+
+Every register clock pin must see at most 150 ps of transition at typical. The SDCs set that limit
+on the clock paths for every corner, and the tree is built to meet it at slow:
+
+- The root is an sg13g2_buf_16 at the pin. The trunk uses sg13g2_buf_8, one every 300 um, which
+  switches in under 100 ps at slow over that span.
+- Liberty limits every net to a fanout of 8, clock nets included. Leaves are sg13g2_buf_4, each
+  driving at most 8 sinks within 50 um, which is about 30 fF and 75 ps at slow.
+- The channels lie 700 um deep between the macros and can be entered only from the spine. Each
+  channel and each gap between pairs gets one sg13g2_buf_8 per clock at its west mouth, which drives
+  every clock pin inside it, the macros' included. The tree builder then builds that branch inside the
+  channel, and no clock net crosses a macro. In the first pass one net joined sinks of three channels
+  and carried 0.75 pF, and its registers arrived 1.5 ns after the placement estimate.
+- Each clock gate (context, register bank, descriptors, memory test, scheduler and rate loop) is placed
+  at the centroid of its registers before the tree is built. The tree builder's latency balancing then
+  puts delay buffers at the heads of the earlier branches, gated and free alike, until their mean
+  arrivals match.
+- axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
+  core_clk's, so that hold across the window is not left to delay cells on the data paths.
+
 Memory test
 -----------
 
@@ -1011,6 +1068,12 @@ follows (approximate, since flat synthesis shares logic across units):
      - 1,800
    * - ingress, summer, memory test and synchronizers
      - 2,300
+
+Synthesis writes the mapped netlist without ABC's buffering, because placement sizes and buffers the
+nets again. In the first routed pass (run 10) ABC's buffer step put 50,483 buffers into a netlist of
+98,701 cells, which the floorplan stage removed. Sign-off reads the synthesized count against 1.5 times
+the locked ceiling of 66,000 cells, so those buffers left only 0.3% of room. Since then synthesis gives
+48,229 cells (11 of them pass buffers, 10,476 flops) for the same 48,218 logic cells.
 
 Placement, the clock trees and hold repair add buffers and delay cells on top, about 2,000 of them on
 the macro inputs alone. The locked ``cells`` setting (66,000) is a ceiling for synthesis variation,

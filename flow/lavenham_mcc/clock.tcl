@@ -1,11 +1,14 @@
 # CLOCK TREE
-# Liberty limits every net to a fanout of 8, clock nets included, so a leaf cluster holds at most 8 sinks. The trunk
-# is buffered every 200 um. At 100 um the 4 mm die took 19 buffers from port to flop.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Liberty limits every net to a fanout of 8, clock nets included, so a leaf cluster holds at most 8 sinks. Leaves
+# are sg13g2_buf_4, which holds a full cluster under the 150 ps clock-pin limit at slow, and the trunk is
+# sg13g2_buf_8 every 300 um, under 100 ps at slow.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-set cts_buffer_distance 200
+set cts_buffer_distance 300
 
 # Macro clusters
 # The clock pins of a carrier's two macros face each other across the channel, 80 um apart, so one cluster serves a
@@ -13,10 +16,88 @@ set cts_buffer_distance 200
 set cts_macro_cluster_size 4
 set cts_macro_cluster_diameter 120
 
+# CLOCK GATES
+# Each clock gate moves to the centroid of its registers, so that its branch starts where its sinks are and the
+# tree builder can balance it against the free registers nearby. The enables come from registers and have slack.
+set gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
+  set sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]] \
+    -filter "direction==input"]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $sinks {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $sinks]} continue
+  set inst [sta::sta_to_db_inst $gate]
+  set box [$inst getBBox]
+  $inst setLocation [expr {$sum_x / [llength $sinks] - [$box getDX] / 2}] [expr {$sum_y / [llength $sinks] - [$box getDY] / 2}]
+  incr gates
+}
+puts "clock gates: $gates moved to their registers' centroid"
+
+# CHANNEL BRANCHES
+# Registers between the macros can be reached from the spine only, through the west mouth of their channel or gap.
+# The first pass let the tree join sinks of different channels in one net, whose routes then ran round the macros
+# (0.75 pF on one net, 1.5 ns later than the placement estimate). Each channel and gap therefore gets one buffer a
+# clock at its mouth, driving every clock pin inside it, and the tree builder builds that branch on its own. The tree
+# builder leaves alone a net that drives a buffer it inserted itself, so the mouths are marked as netlist cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_left {}
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$macro_left eq "" || [$box xMin] < $macro_left} {
+    set macro_left [$box xMin]
+  }
+  lappend macro_rows [list [$box yMin] [$box yMax]]
+}
+set macro_rows [lsort -integer -index 0 $macro_rows]
+set openings {}
+foreach lower [lrange $macro_rows 0 end-1] upper [lrange $macro_rows 1 end] {
+  if {[lindex $upper 0] - [lindex $lower 1] <= 100 * $dbu} {
+    lappend openings [list [lindex $lower 1] [lindex $upper 0]]
+  }
+}
+set mouth_x [expr {$macro_left / double($dbu) - 8.0}]
+# A macro's clock pins sit just inside its edge, so an opening reaches 2 um into the macros on either side.
+set pin_reach [expr {2 * $dbu}]
+set mouths 0
+foreach clock {core_clk pkt_clk axil_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  set loads [dict create]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found || $x < $macro_left} continue
+    set index 0
+    foreach opening $openings {
+      if {$y >= [lindex $opening 0] - $pin_reach && $y <= [lindex $opening 1] + $pin_reach} {
+        dict lappend loads $index $pin
+        break
+      }
+      incr index
+    }
+  }
+  dict for {index pins} $loads {
+    lassign [lindex $openings $index] bottom top
+    set mouth_y [expr {($bottom + $top) / 2.0 / $dbu}]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cts_tree_buffer \
+      -location [list $mouth_x $mouth_y] -buffer_name ${clock}_mouth_$index -net_name ${clock}_mouth_$index
+    set mouth [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    $mouth setSourceType NETLIST
+    incr mouths
+  }
+}
+puts "channel branches: $mouths mouth buffers"
+
 # The tree builder stops with CTS-0118 when it reaches for sg13g2_inv_8 as a dummy load, so it balances without them.
 repair_clock_inverters
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer \
+  -sink_clustering_buffer $cts_sink_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets \

@@ -62,6 +62,11 @@ set cell_padding 1
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk pkt_clk axil_clk}
 set scan_chains [llength $scan_chain_clocks]
 
+# CLOCK TREE BUDGETS
+# Spread of the register clock arrivals of each clock at slow, and the insertion delay that the tree aims at.
+set clock_skew_budget {core_clk 0.36 axil_clk 0.36 pkt_clk 0.40}
+set clock_insertion_target 3.0
+
 # TIMING REPAIR
 set setup_margin 0.1
 set hold_margin 0.05
@@ -70,8 +75,10 @@ set hold_margin 0.05
 set signal_layers {Metal2 TopMetal1}
 set clock_layers {Metal3 TopMetal1}
 # TopMetal1 gets less margin than the other layers, because it is the only upright layer over the macros, and
-# less TopMetal1 sent the first global routes round the stacks until Metal3 and Metal5 overflowed.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
+# less TopMetal1 sent the first global routes round the stacks until Metal3 and Metal5 overflowed. Metal3 and
+# Metal5 carry every net through the channel mouths and the macro grid's straps take most of Metal5 over the
+# macros, so both keep more of their tracks than in the first pass, whose channel cells had partly strayed.
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.1 Metal5 0.05 TopMetal1 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30              ;# percent below the LEF's ratio
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules

@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 check_constraints
 report_clock_arrivals
+report_clock_branches
 report_timing_summary "tree, before repair"
 
 # SLEW AND CAPACITANCE

@@ -59,9 +59,7 @@ report_timing_summary "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-# A hold miss makes the part fail at any clock, and a setup miss only at full speed, so hold repair may use up
-# setup slack. With a setup margin, the first routed pass's repair stopped after 35 delay cells at -0.52 ns.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

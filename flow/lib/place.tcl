@@ -17,6 +17,101 @@ if {$place_timing_driven} {
 global_placement {*}$options
 write_db $build/3_1_global.odb
 
+# CHANNEL CELLS
+# Global placement drew some channel registers to the macro pins of a neighbouring pair (run 10: 173 of 3,942 cells,
+# most of carrier 5's write registers in channel 4). A channel cell outside its own pair's span goes back into that
+# span, into its own channel when it lies east of the spine, before the chains are stitched and the cells legalized.
+# Legalization can push a few of them into a gap again, so the step is repeated after it.
+source scripts/floorplan_regions.tcl
+proc return_channel_cells {} {
+  set block [ord::get_db_block]
+  set channel_ports [channel_inputs]
+  set channels [dict create]
+  foreach region [floorplan_regions $block] {
+    lassign $region name kind left bottom right top
+    if {$kind eq "channel"} {
+      dict set channels [lindex $name 1] [list $left $bottom $right $top]
+    }
+  }
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      regexp {^g_carrier\\?\[(\d+)\\?\]} [$inst getName] -> carrier
+      set box [$inst getBBox]
+      dict lappend pairs $carrier [$box yMin] [$box yMax]
+    }
+  }
+  set margin [expr {8 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set carrier [channel_carrier $inst $channel_ports]
+    if {$carrier < 0} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pair [lsort -integer [dict get $pairs $carrier]]
+    lassign [dict get $channels $carrier] channel_left channel_bottom channel_right channel_top
+    if {$y >= [lindex $pair 0] && $y <= [lindex $pair end]} continue
+    if {$x < $channel_left} {
+      set low [expr {[lindex $pair 0] + $margin}]
+      set high [expr {[lindex $pair end] - $margin}]
+    } else {
+      set low [expr {$channel_bottom + $margin}]
+      set high [expr {$channel_top - $margin}]
+    }
+    set y [expr {min(max($y, $low), $high)}]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr moved
+  }
+  puts "channel cells: $moved moved back to their own pair"
+}
+return_channel_cells
+
+# PORT REGISTERS
+# Every data input must reach its first register, and every output leave its last one, within about 100 um of the
+# pin, and timing-driven placement had pulled some of them 400 to 600 um inward toward their logic (duc_data and
+# s_axis_tready). Each register that a signal port reaches through buffers alone is moved in front of its pin, 15
+# um inside the core, before legalization.
+proc port_registers {net direction depth} {
+  set found {}
+  if {$depth > 4} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction eq "INPUT" && ![$iterm isInputSignal] || $direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    if {[string match sg13g2_sdfr* $master]} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set next [[$inst findITerm [expr {$direction eq "INPUT" ? "X" : "A"}]] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[port_registers $next $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {15 * $dbu}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  if {[regexp {clk|rst|^scan_|^test_mode} [$bterm getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach inst [port_registers [$bterm getNet] [$bterm getIoType] 0] {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr moved
+  }
+}
+puts "port registers: $moved moved in front of their pins"
+
 source flow/lib/scan_chains.tcl
 check_constraints
 
@@ -35,6 +130,8 @@ estimate_parasitics -placement
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+return_channel_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

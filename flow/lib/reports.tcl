@@ -32,3 +32,47 @@ proc report_clock_arrivals {} {
     report_clock_skew -setup -scenes $corner -digits 3
   }
 }
+
+# CLOCK BRANCHES
+# Register clock arrivals at slow by clock, and by the gate or channel buffer that heads each branch, measured as
+# sign-off measures the port registers' skew.
+proc branch_head {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $drivers]} {
+      return [get_name [lindex [get_ports -quiet -of_objects $net] 0]]
+    }
+    set inst [get_cells -of_objects [lindex $drivers 0]]
+    set name [get_name $inst]
+    if {[regexp {^[a-z]+_clk_mouth_[0-9]+$} $name] || ![string match sg13g2_buf* [get_property $inst ref_name]]} {
+      return $name
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
+  }
+}
+
+proc report_clock_branches {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $latencies {
+    set all {}
+    set branches [dict create]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set arrival [expr {[dict get $corners slow] * 1e9}]
+      lappend all $arrival
+      dict lappend branches [branch_head $pin] $arrival
+    }
+    if {![llength $all]} continue
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts [format "BRANCHES %-8s %-44s %5d  mean %.3f  min %.3f  max %.3f  spread %.3f" $clock all [llength $all] \
+      $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    dict for {head arrivals} $branches {
+      set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "BRANCHES %-8s %-44s %5d  mean %.3f  min %.3f  max %.3f  offset %+.3f" $clock $head \
+        [llength $arrivals] $branch_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {$branch_mean - $mean}]]
+    }
+  }
+}

@@ -61,15 +61,64 @@ foreach {layer adjustment} $layer_adjustments {
 
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_clock_branches
 report_timing_summary "global route"
 
 # REPAIR
 # Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
 # -0.22, and repairing it here took 1,900 delay cells until the incremental route overflowed.
-repair_design
 global_route -start_incremental
+
+# CLOCK BRANCHES
+# Routed, some channel branches no longer arrive with the rest of their clock (run 13: the north channels' core_clk
+# registers 0.30 to 0.50 ns ahead of the mean), because the placement estimate misjudges the wire from the mouth
+# into the channel. A branch head, a channel mouth or a clock gate, that is more than 0.1 ns early gets a chain of
+# sg13g2_buf_4 at its clock input, each about 0.105 ns at slow. They are made in the database, because the
+# resizer's own insertion crashes in the detailed placer's macro check at this point, and are legalized with the
+# repair's cells.
+set block [ord::get_db_block]
+set trim_cell [[ord::get_db] findMaster sg13g2_buf_4]
+set trims 0
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set all {}
+  set branches [dict create]
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} continue
+    lappend all [dict get $corners slow]
+    dict lappend branches [branch_head $pin] [dict get $corners slow]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  dict for {head arrivals} $branches {
+    set offset [expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean) * 1e9}]
+    set head_inst [$block findInst $head]
+    if {$offset >= -0.1 || $head_inst eq "NULL"} continue
+    set input [$head_inst findITerm [expr {[[$head_inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+    set count [expr {int((-$offset - 0.05) / 0.105) + 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_trim_$trims
+      set buffer [odb::dbInst_create $block $trim_cell $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set source [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $net
+      $input connect $net
+      $buffer setLocation {*}[$head_inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set input [$buffer findITerm A]
+      incr trims
+    }
+    puts [format "clock trim: %s %.3f ns early, %d buffers" $head $offset $count]
+  }
+}
+puts "clock trim: $trims buffers"
+
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+report_clock_branches
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental

@@ -1,0 +1,179 @@
+Closure on the frozen outline
+=============================
+
+These runs build the RTL of the freeze (17a8e5d, rtl/ unchanged since) on the outline that the
+locked limits fix at RTL freeze, 1,183.2 x 4,141.2 um, and work the first pass's misses at their
+causes. Every run uses NUM_THREADS=8 (run 13: 6) and the flow of the commit named in its section.
+Figures are at the slow corner unless a line says otherwise.
+
+Synthesis netlist (run 11)
+--------------------------
+
+ABC's delay script ended with ``buffer -c -p``, which put 50,483 buffers into run 10's netlist of
+98,701 cells. The floorplan stage removed them again with ``remove_buffers``, so they did no work,
+but sign-off reads the synthesized count against 1.5 times the 66,000-cell ceiling and run 10 stood
+0.3% under that bar. The buffer step is gone from the script, and placement's repair buffers the nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Buffers
+     - Logic cells
+     - Flops
+   * - run 10
+     - 98,701
+     - 50,483
+     - 48,218
+     - 10,476
+   * - run 11
+     - 48,229
+     - 11
+     - 48,218
+     - 10,476
+
+Placement on the new outline reads WNS -0.186 ns at 49% (one endpoint, ideal clocks), against
+-0.098 ns at 50% for run 10's placement.
+
+Clock tree (runs 10 to 13)
+--------------------------
+
+Run 10's tree looked balanced at the clock-tree stage and was not balanced once routed. With the
+same final netlist, the placement estimate and the sign-off SPEF give these core_clk register
+arrivals by region (mean, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of run 10 (y, x in um)
+     - Registers
+     - Placement estimate
+     - Extracted
+   * - 0 to 600, 800 to 1,200 (south channels, east part)
+     - 54
+     - 2.79
+     - 4.09
+   * - 600 to 1,200, 800 to 1,200
+     - 150
+     - 2.73
+     - 3.84
+   * - 1,200 to 1,800, 800 to 1,200
+     - 445
+     - 2.78
+     - 3.74
+   * - 1,800 to 2,400, 0 to 400 (center band, west)
+     - 979
+     - 2.62
+     - 2.47
+   * - 2,400 to 3,000, 0 to 400
+     - 741
+     - 2.79
+     - 2.56
+
+The late registers hang on nets that join sinks of several channels. One of them,
+clknet_8_64__leaf_core_clk_regs, runs from a buffer in the gap between pairs 1 and 2 to leaf buffers
+in channel 0, gap 0-1 and channel 1, so its routes go round the macros:
+
+::
+
+     4    0.753    0.065    0.128    4.173 ^ clkbuf_8_64__f_core_clk_regs/X (sg13g2_buf_16)
+                   1.178    0.618    4.791 ^ clkbuf_leaf_753_core_clk_regs/A (sg13g2_buf_16)
+
+The tree builder also used sg13g2_buf_16 at every level (2,578 buffers), because the sink buffer
+defaults to the root buffer, and the gated branches arrived 0.3 to 0.8 ns before the free registers
+once routed.
+
+The tree is now built as the specification's Clock tree section describes: buffer sizes per level,
+one buffer per clock at the west mouth of each channel and gap that drives every clock pin inside
+it, and each clock gate moved to its registers' centroid. The tree builder then balances the
+channels and gates with 127 delay buffers (its latency balancing had not run in run 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - run 10, tree stage, placement estimate
+     - 2.521
+     - 2.771
+     - 3.164
+     - 0.643
+   * - run 10, sign-off SPEF
+     - 2.280
+     - 2.934
+     - 4.941
+     - 2.662
+   * - run 12, tree stage, placement estimate
+     - 2.394
+     - 2.642
+     - 2.927
+     - 0.533
+   * - run 12, global route
+     - 2.175
+     - 2.634
+     - 3.000
+     - 0.825
+
+Run 12 still showed two faults at global route. Channel 2's branch arrived 0.43 ns before the mean on
+core_clk and 0.42 ns on pkt_clk, because the placement estimate had overrated the wire from the mouth
+into the channel. And the macros' clock pins, which sit 0.18 um inside the macro edge, had fallen
+outside the openings, so the root's macro tree drove channel 1's A_CLK and B_CLK from buffers in
+channel 0 and gap 1-2, across a macro (0.71 to 0.80 ns of slew against limits of 0.38 and 0.60 ns).
+Run 13 takes each macro clock pin into its channel's branch and, at global route, gives every branch
+head that arrives more than 0.1 ns early a buffer at its clock input until it is within 0.1 ns.
+
+Congestion (runs 11 and 12)
+---------------------------
+
+Run 11 also gave placement's repair a maximum wire length of 500 um, so that the broadcast buses
+would reach the routed layout within their slew limits. It added 3,489 repeaters, many of them
+legalized into gaps and channel mouths, and global routing ended with 1,073 overflows (704 on
+Metal5), nearly all at x 450 to 600 um, the channel mouths. Lower layer adjustments only halved it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adjustments (Metal2, 3, 4, 5, TopMetal1)
+     - Overflow
+     - Wire length
+   * - run 10
+     - 0.65, 0.5, 0.15, 0.15, 0.1
+     - 0
+     - 6.98 m
+   * - run 11
+     - 0.65, 0.5, 0.15, 0.15, 0.1
+     - 1,073
+     - 7.69 m
+   * - run 11, variant A
+     - 0.65, 0.4, 0.1, 0.05, 0.1
+     - 528
+     - -
+   * - run 11, variant B
+     - 0.6, 0.3, 0.05, 0.0, 0.05
+     - 275
+     - -
+   * - run 12, no maximum wire length
+     - 0.65, 0.5, 0.15, 0.15, 0.1
+     - 0
+     - -
+
+The maximum wire length is therefore left out, and long nets are repaired on their global and
+extracted routes. Run 13 keeps variant A's adjustments, because the channel cells now all enter
+through their own mouth.
+
+Port registers and channel cells (runs 12 and 13)
+-------------------------------------------------
+
+Run 12's placement left 27 of 107 port registers more than 100 um from their pins: duc_data[31:23]
+360 to 576 um, s_axis_tready 607 um, and ingress header registers 100 to 190 um. From run 13 every
+register that a signal port reaches through buffers alone is moved in front of its pin, 15 um inside
+the core, before legalization.
+
+Run 10 had 173 of 3,942 channel cells outside their own channel and spine, most of carrier 5's write
+registers in channel 4. Placement now returns such cells to their own pair after global placement
+(181 in run 12) and again after legalization (4), and the floorplan check holds the rule.
