@@ -64,18 +64,13 @@ estimate_parasitics -global_routing
 report_clock_branches
 report_timing_summary "global route"
 
-# REPAIR
-# Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
-# -0.22, and repairing it here took 1,900 delay cells until the incremental route overflowed.
-global_route -start_incremental
-
 # CLOCK BRANCHES
 # Routed, some channel branches no longer arrive with the rest of their clock (run 13: the north channels' core_clk
 # registers 0.30 to 0.50 ns ahead of the mean), because the placement estimate misjudges the wire from the mouth
 # into the channel. A branch head, a channel mouth or a clock gate, that is more than 0.1 ns early gets a chain of
 # sg13g2_buf_4 at its clock input, each about 0.105 ns at slow. They are made in the database, because the
-# resizer's own insertion crashes in the detailed placer's macro check at this point, and are legalized with the
-# repair's cells.
+# resizer's own insertion crashes in the detailed placer's macro check at this point.
+global_route -start_incremental
 set block [ord::get_db_block]
 set trim_cell [[ord::get_db] findMaster sg13g2_buf_4]
 set trims 0
@@ -113,12 +108,18 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   }
 }
 puts "clock trim: $trims buffers"
-
-repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_trim.rpt
 estimate_parasitics -global_routing
 report_clock_branches
+
+# REPAIR
+# Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
+# -0.22, and repairing it here took 1,900 delay cells until the incremental route overflowed.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
