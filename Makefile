@@ -152,8 +152,9 @@ handoff: views
 	  $(VIEWS)/$(DESIGN)_pins.csv views/
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date, runs the sign-off command, and then the project's own checks. Both run
-# even when the first fails, and the target fails if either does.
+# Rebuilds every stage that is out of date, runs the sign-off command, which records its figures in
+# runs/signoff.csv, and then the project's own checks. Both run even when the first fails, and the target fails if
+# either does.
 SIGNOFF_CHECKS :=
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -161,7 +162,7 @@ include scripts/pictures.mk
 
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml --record || status=1; \
 	$(MAKE) --no-print-directory signoff_checks || status=1; \
 	exit $$status
 
