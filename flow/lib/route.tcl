@@ -64,12 +64,32 @@ estimate_parasitics -global_routing
 report_clock_branches
 report_timing_summary "global route"
 
+# REPAIR
+# Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
+# -0.22, and repairing it here took 1,900 delay cells until the incremental route overflowed.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+
 # CLOCK BRANCHES
 # Routed, some channel branches no longer arrive with the rest of their clock (run 13: the north channels' core_clk
 # registers 0.30 to 0.50 ns ahead of the mean), because the placement estimate misjudges the wire from the mouth
 # into the channel. A branch head, a channel mouth or a clock gate, that is more than 0.1 ns early gets a chain of
 # sg13g2_buf_4 at its clock input, each about 0.105 ns at slow. They are made in the database, because the
-# resizer's own insertion crashes in the detailed placer's macro check at this point.
+# resizer's own insertion crashes in the detailed placer's macro check at this point, and after every repair,
+# because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited.
+estimate_parasitics -global_routing
 global_route -start_incremental
 set block [ord::get_db_block]
 set trim_cell [[ord::get_db] findMaster sg13g2_buf_4]
@@ -113,26 +133,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_cl
 estimate_parasitics -global_routing
 report_clock_branches
 
-# REPAIR
-# Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
-# -0.22, and repairing it here took 1,900 delay cells until the incremental route overflowed.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
-
-# ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-check_antennas -report_file $reports/5_1_antennas.rpt
-
 # REPORTS
-estimate_parasitics -global_routing
 report_cell_usage
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
