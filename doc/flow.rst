@@ -62,25 +62,31 @@ content changes. Touching a file reruns nothing, and a netlist that synthesizes 
 the floorplan. ``NUM_THREADS`` (default 8) is passed to every OpenROAD run. Yosys runs on one thread. Each stage
 leaves its log in ``logs/`` and its wall time in ``reports/stage_times.txt``.
 
-``make check_floorplan`` holds the placed database and the flow settings to the floorplan and scan targets.
-``make check_floorplan_bad`` runs the same script on ``tests/flow/square_die.def`` and passes only if the script
-rejects it for its aspect ratio and a pin on the wrong edge.
+``make check_floorplan`` holds the placed database and the flow settings to the floorplan and scan targets, and
+requires every channel cell to lie in its own carrier's channel or the spine beside its pair.
+``make check_floorplan_bad`` runs the same script on ``tests/flow/square_die.def``, which it must reject for its
+aspect ratio and a pin on the wrong edge, and on a copy of the placed design in which one of carrier 1's channel
+registers is moved into carrier 0's channel.
 
 Floorplan
 ---------
 
-The die is 1,168.80 x 4,090.80 um (exactly 3.5:1) with a core of 1,148.64 x 4,067.28 um (4.672 mm2). We sized it
-for the 53% that the first routed pass must reach, from the first placement's 1.176 mm2 of cells and an expected
-12% more by routing (tree 1.5%, about 2,000 hold delay cells 3%, setup and slew repair 6%, antenna diodes 1%),
-which with the macros' 1.155 mm2 asks for a 4.665 mm2 core. The width is a whole number of sites chosen so that a
-fifth of the height, the tap pitch, falls on the 5 nm grid. ``make check_floorplan`` holds the placed design to at
-most 54% and a routed one to 52 to 54%.
+The die is 1,183.20 x 4,141.20 um (exactly 3.5:1, 2,465 sites by 1,089 rows) with a core of 1,163.04 x
+4,116.42 um (4.788 mm2), the outline fixed at RTL freeze. The first routed pass (run 10, on a trial outline of
+1,168.80 x 4,090.80 um) took 2,537,743 um2 of standard cells and macros, which fill 53% of this core. The width is a
+whole number of sites chosen so that a fifth of the height, the tap pitch, falls on the 5 nm grid.
+``make check_floorplan`` holds the placed design to at most 54% and a routed one to 52 to 54%.
 
 The floorplan script places the twelve macros by their instance names and checks from the LEF that their signal
 pins lie on the bottom edge. Rows stop 2 um beside each macro and 4 um from its top and bottom edges. The channels
-between the macros of a pair keep their rows, because the channel registers must sit next to the pins. A global
-route of the placed design with the layer adjustments of ``setup.tcl`` (a trial outside the flow) had no overflow
-anywhere, so the channel mouths need no soft blockages.
+between the macros of a pair keep their rows, because the channel registers must sit next to the pins.
+
+After global placement, placement moves every channel cell that lies outside its own pair's span back into it, into
+its own channel where it lies east of the spine, and repeats this after legalization. It also moves each register
+that a signal port reaches through buffers alone in front of its pin, 15 um inside the core, because timing-driven
+placement had pulled some of them 400 to 600 um inward. Placement's repair runs without a maximum wire length:
+with one of 500 um its 3,489 repeaters were legalized into the channel mouths and global routing overflowed there
+(runs, Closure on the frozen outline).
 
 Scan
 ----
@@ -124,11 +130,14 @@ pitch, four pairs over each macro.
 Clock tree
 ----------
 
-Each of core_clk, axil_clk and pkt_clk gets its own tree from its port (east, south and west edge). The tree
-builder puts each clock's macro pins and clock gates on a tree of their own and the registers on another, and the
-gated branches (carrier contexts, register groups, descriptors, MBIST and each channel's A_BIST_CLK) hang below
-their gates. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters hold at most 8 sinks within
-50 um, and the trunk is buffered every 200 um.
+Each of core_clk, axil_clk and pkt_clk gets its own tree from its port (east, south and west edge), built as the
+specification's Clock tree section plans it. Before the tree is built, ``clock.tcl`` moves each clock gate to the
+centroid of its registers and puts one sg13g2_buf_8 per clock at the west mouth of each channel and gap, driving
+every clock pin inside it. The mouths are marked as netlist cells, because the tree builder leaves alone a net that
+drives a buffer of its own list, and a macro's clock pins, which lie just inside the macro's edge, count as inside
+the opening. The tree builder then builds each mouth's and each gate's branch on its own and balances them with
+delay buffers. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters hold at most 8 sinks within
+50 um. Leaves are sg13g2_buf_4, the trunk sg13g2_buf_8 every 300 um and the root sg13g2_buf_16.
 
 The paths between core_clk and axil_clk are timed as synchronous across the 0 to 0.6 ns window, but core_clk's
 6,000 registers sit about 1.2 ns deeper in their tree than axil_clk's 400. ``clock.tcl`` therefore adds delay cells
@@ -149,7 +158,8 @@ after the tree left chains of them on side paths (14 in a row, 1.6 ns, on the wo
 repair those paths. The repair at global route starts again from the gates.
 
 Global routing uses Metal2 to TopMetal1 for signals and Metal3 to TopMetal1 for clocks, with layer adjustments of
-0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5 and 0.1 on TopMetal1. The LEF's TopMetal1 pitch of
+0.65 on Metal2, 0.4 on Metal3, 0.1 on Metal4, 0.05 on Metal5 and 0.1 on TopMetal1. Metal3 and Metal5 carry
+every net through the channel mouths, and the macro grid's straps take most of Metal5 over the macros. The LEF's TopMetal1 pitch of
 2.28 um is less than its width plus spacing (3.28 um), so the floorplan makes TopMetal1 tracks 3.28 um apart, all
 of them usable. TopMetal1 gets less margin than the other layers, because it is the only upright layer over the
 macros. TopMetal2 carries the supply only. Global routing fails on any overflow, so a
@@ -157,6 +167,13 @@ finished ``5_1_grt.odb`` is where we judge congestion and timing before the deta
 are repaired again on global-route parasitics, but hold is not. Those parasitics read fast hold worse than extraction
 does (-1.13 ns against -0.92 ns in run 10), and the 1,900 delay cells that repair added there overflowed the
 incremental route. Then come antennas, with ``repair_antennas`` at a ratio margin of 30%.
+
+Last, the stage measures each clock's branches on the global-route parasitics. A channel mouth or clock gate whose
+registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its clock input, about
+0.105 ns each at slow, and an incremental route of its own. The placement estimate misjudges the wire from a mouth
+into its channel by up to 0.5 ns. The buffers are made in the database, because the resizer's own insertion crashes
+in the detailed placer at this point, and after every repair, because the resizer reads an inconsistent parasitics
+state (EST-0104) once the database has been edited.
 While both routers run, a Metal4 obstruction covers each macro. The macro's own Metal4 is all obstruction and
 supply bars, but the first detailed route kept taking nets to Metal4 inside a macro's edge, where a gcell of the
 guides straddles it, and stalled on shorts with the macro's supply bars. The obstructions are removed before
@@ -177,9 +194,11 @@ so the vias do not depend on the folder it runs in, replaces every cell by its l
 GDS, and fails on a cell without layout or a layout without vias. Pins come out on the drawing datatype and the
 pin datatype of each metal through the kit's layer map, with their names as text.
 
-``make views`` writes the hand-off views to ``build/lavenham_mcc/views/``: the abstract LEF, a Liberty model for
-each of slow, typ and fast, the SPEF of each corner, the netlist and the SDC of each mode with the reference pins
-resolved. Each Liberty model comes from an OpenROAD session that loads only its own corner, because with several
+``make views`` writes the hand-off views to ``build/lavenham_mcc/views/``: the GDS, the abstract LEF with a window
+cut into its obstructions round every pin, a pin-order table, a Liberty model for each of slow, typ and fast, the
+SPEF of each corner, the netlist with and without fill and with supplies, and the SDC of each mode with the
+reference pins resolved. The models are written from an SDC without the input driving cell and the output load,
+which ``write_timing_model`` would count into every arc. Each Liberty model comes from an OpenROAD session that loads only its own corner, because with several
 corners loaded the fast model takes the slow clock-to-output. The models carry no source latency, since the chip
 brings its own, axil_clk's window included.
 

@@ -263,11 +263,13 @@ one-sample start stuck at 0) of earlier draws are caught by the extended ``step_
 Project sign-off scripts
 ------------------------
 
-The sign-off command does not trace scan chains, simulate in four states, measure our utilization, report the
-clock tree per sink or judge current density. Five short scripts of our own cover these. Each fails when it cannot
-run (a missing tool, file, column or section, a line it cannot parse, a crash or a time-out), and each has a make
-target with the suffix ``_bad`` that passes only when the script rejects a bad input kept under ``tests/`` with the
-expected message. ``make script_failures`` runs all of them. Build products go to ``build/scripts/``.
+The sign-off command does not trace scan chains, simulate in four states, measure our utilization, judge the
+clock tree against our budgets, judge current density by tap and layer, or compare our timing models with the
+routed design. Six short scripts of our own cover these. Each fails when it cannot run (a missing tool, file,
+column or section, a line it cannot parse, a crash or a time-out), and each has a make target with the suffix
+``_bad`` that passes only when the script rejects a bad input kept under ``tests/`` with the expected message.
+``make script_failures`` runs all of them. Build products go to ``build/scripts/``. The floorplan check, which CI
+runs on the placed database, has its own bad inputs (``make check_floorplan_bad``).
 
 .. list-table::
    :header-rows: 1
@@ -285,17 +287,22 @@ expected message. ``make script_failures`` runs all of them. Build products go t
      - ``rtl/files.f``
      - ``tests/scripts/four_state_reset_removed.patch`` removes the reset of s_axil_bvalid
    * - ``utilization``
-     - ``scripts/utilization.tcl``
+     - ``scripts/utilization.tcl``, ``scripts/floorplan_regions.tcl``
      - ``6_final.odb``
-     - a range of 10 to 20%
+     - a range of 10 to 20%, and a local density limit of 20%
    * - ``clock_report``
      - ``scripts/clock_report.tcl``
      - ``6_final.odb``, the SDC of each mode, the sign-off SPEF
-     - ``tests/scripts/clock_slew_limit.sdc`` adds a 20 ps clock-path slew limit
+     - ``tests/scripts/clock_slew_limit.sdc`` adds a 20 ps clock-path slew limit, and
+       ``tests/scripts/clock_run10_func_slow.table.gz`` holds run 10's arrivals (``clock_report_skew_bad``)
    * - ``grid_report``
      - ``scripts/grid_report.py``
      - the sign-off run's ``ir/`` folder and ``report.json``, ``6_final.odb``
-     - ``tests/scripts/grid_over`` and ``grid_missing_column``
+     - ``tests/scripts/grid_over``, ``grid_missing_column``, ``grid_drop``, and ``grid_narrow_pin.def``
+   * - ``model_check``
+     - ``scripts/check_models.tcl``
+     - the slow and fast models, ``6_final.odb``, the SPEF of each corner
+     - ``tests/handoff/cut_arc.awk`` deletes the setup arc of s_axis_tvalid from the slow model
 
 Scan shift
 ~~~~~~~~~~
@@ -327,8 +334,10 @@ Utilization
 
 ``utilization.tcl`` adds the area of every standard cell except fill, decap and tap cells (antenna diodes count),
 adds the macros, and divides by the core area. It prints each part and fails outside 52 to 54%, the specification's
-53% and a point either way, for the routed database. ``UTILIZATION_DB``, ``UTILIZATION_MIN`` and
-``UTILIZATION_MAX`` set the database and the range.
+53% and a point either way, for the routed database. It also gives the local density of each region (south band,
+spines, each channel, the gaps between pairs, center band), with the rectangles taken from the macros' places, and
+fails where a region is over 65%. ``UTILIZATION_DB``, ``UTILIZATION_MIN``, ``UTILIZATION_MAX`` and
+``UTILIZATION_DENSITY_MAX`` set the database and the limits.
 
 Clock tree
 ~~~~~~~~~~
@@ -336,12 +345,21 @@ Clock tree
 ``clock_report.tcl`` runs once for each mode and corner (func and shift, slow and fast), each in a session of its
 own, because several corners in one session mix their clock latencies. It reads the final database and the mode's
 SDC after ``set ::clock_tree_built 1``, and the sign-off run's SPEF for the corner, or else a placement estimate,
-which it names in its output. For every clock it gives the count, least, mean and greatest arrival of the rising
-edge at register clock pins and at macro clock pins, and the skew as the spread over both. These are network
-latencies: the OCV derates and the 0 to 0.6 ns source latency of axil_clk are removed before they are read. The
-script then reads back the constraints as the timer holds them. Where they set ``set_max_transition -clock_path``,
-every pin that carries that clock (buffer, gate and clock pins) is held to the limit, and the run fails if any pin
-is over it. Our SDCs set no such limit today, so the script says so and only reports the worst slew of each clock.
+which it names in its output. Every pin of the clock network is held to the SDC's clock-path slew limit (150 ps).
+Register arrivals are measured as the sign-off command measures the port registers, midway between early and late
+with the derates in, and for each clock the script gives the count, least, mean and greatest arrival, the spread
+against the budget of the specification's Clock tree section, the insertion delay less the source latency against
+its target (judged at slow), and each clock gate's branch against the clock's mean. Macro clock pins get a line of
+their own and are not judged. Each session writes its pin table, and ``CLOCK_TABLE`` judges such a table without a
+database, which is how run 10's table serves as a bad input.
+
+Timing models
+~~~~~~~~~~~~~
+
+``check_models.tcl`` loads one corner at a time. It times each port of the flat routed design with that corner's
+SPEF under the conditions in which the models are written (no port delays, drivers, loads or derates), and compares
+every setup, hold and clock-to-output arc of the slow and fast models with it. It fails where an arc differs by
+more than 5% or 20 ps, whichever is larger, or where either side has an arc that the other lacks.
 
 Grid report
 ~~~~~~~~~~~
@@ -349,14 +367,14 @@ Grid report
 ``grid_report.py`` runs in OpenROAD's Python, because it needs the database. It reads ``ir/VDD.current.csv``,
 ``ir/VSS.current.csv`` and the two voltage files of a sign-off run, and the run's power from ``report.json``. Every
 figure is scaled to 1.25 times the run's power, which is the peak workload's. It gives the current of each of the
-ten taps (the sum of the TopVia2 currents under the tap's TopMetal2 strap), the worst IR drop of each rail, and the
-worst current density on each layer against 70% of the technology LEF's DCCURRENTDENSITY. A wire segment takes the
-width of the widest supply shape that holds both its ends, and a segment that lies on no supply shape (a stub into a
-cell or macro pin) takes the layer's least width, which overstates its density. The grid model splits a via array
-into several resistors, and each is taken to carry an equal share of the array's cuts, so the figure per cut is an
-estimate. The script fails where a segment or via is over, and where a file, column, figure or LEF section is
-missing or a line does not parse. It does not judge the drop, which the sign-off command holds to the
-specification's limit.
+ten taps with its place, the worst IR drop of each rail with its place, the drop split by part of the grid (an
+estimate rebuilt from the sign-off currents along the path of least drop from a tap), and the worst current density
+by metal and via layer, over the macros and elsewhere, against the technology LEF's DCCURRENTDENSITY. A segment is
+judged at the narrowest real shape at either end, taken from the supply shapes and the cells' and macros' pins. The
+script fails above 21.6 mV at 1.25 times the power, above 70% of a limit, on a tap whose pin is too narrow for its
+current at 70% of the TopMetal2 limit, and where a file, column, figure or LEF section is missing or a line does not
+parse. The drop limit is the same as the sign-off command's, so the report's drop check only repeats its figure at
+the peak.
 
 Known weaknesses and what was not run
 -------------------------------------
