@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow on the RTL of the named commit, at the slow corner with scan
 flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells without fill plus the
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
-explain the runs that decided something (Trial placement, First pass to GDS).
+explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,35 @@ explain the runs that decided something (Trial placement, First pass to GDS).
      - 0
      - 0 (router), drc pass
      - 2,537,743
+   * - closure, run 11, working tree of d5914b9 with placement's maximum wire length
+     - global route, failed
+     - -
+     - -
+     - 0.040 (slow, tree stage)
+     - 1,073
+     - -
+     - -
+   * - closure, run 11 variants A and B (global route only)
+     - global route, failed
+     - -
+     - -
+     - -
+     - 528 and 275
+     - -
+     - -
+   * - closure, run 12, working tree of d5914b9
+     - detailed route, stopped
+     - -2.057 (extracted)
+     - -60.9
+     - -1.052 (slow, extracted)
+     - 0
+     - 0 (router)
+     - 2,338,437 (placement)
+   * - closure, run 13, d5914b9 to 0e61664
+     - global route
+     - -0.299 (global route)
+     - -1.5
+     - -0.220 (slow, global route)
+     - 0
+     - -
+     - -
