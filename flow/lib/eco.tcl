@@ -3,7 +3,10 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set_thread_count $::env(NUM_THREADS)
 
-read_db $build/5_route.odb
+# A round starts from the routed database of the stage before it and its extracted parasitics.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+read_db $build/$eco_from.odb
 source flow/lib/views.tcl
 source flow/lib/constraints.tcl
 source flow/lib/reports.tcl
@@ -44,7 +47,7 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/5_3_congestion.rpt
+global_route -congestion_report_file $reports/${eco_to}_congestion.rpt
 
 # REPAIR
 # Timing is repaired on the extracted parasitics of the routed nets, and nets that the repair changes are estimated
@@ -53,7 +56,7 @@ global_route -congestion_report_file $reports/5_3_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route_$corner.spef
+  read_spef -corner $corner $build/${eco_from}_$corner.spef
 }
 report_timing_summary "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -99,26 +102,26 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion_eco.rpt
 
 # DETAILED ROUTE
-set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $reports/${eco_to}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   detailed_route {*}$route_options
 }
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
+check_antennas -report_file $reports/${eco_to}_antennas.rpt
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-write_db $build/5_3_eco.odb
+write_db $build/$eco_to.odb
 
 # EXTRACTED TIMING
-set spef_stem 5_3_eco
+set spef_stem $eco_to
 source flow/lib/extract.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_$corner.spef
+  read_spef -corner $corner $build/${eco_to}_$corner.spef
 }
 report_cell_usage
 report_design_area

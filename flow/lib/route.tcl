@@ -88,7 +88,8 @@ check_antennas -report_file $reports/5_1_antennas.rpt
 # into the channel. A branch head, a channel mouth or a clock gate, that is more than 0.1 ns early gets a chain of
 # sg13g2_buf_4 at its clock input, each about 0.105 ns at slow. They are made in the database, because the
 # resizer's own insertion crashes in the detailed placer's macro check at this point, and after every repair,
-# because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited.
+# because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited. A net
+# must not share its buffer's name, or the netlist cannot be read back (Yosys stops on the clash).
 estimate_parasitics -global_routing
 global_route -start_incremental
 set block [ord::get_db_block]
@@ -110,9 +111,8 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set input [$head_inst findITerm [expr {[[$head_inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
     set count [expr {int((-$offset - 0.05) / 0.105) + 1}]
     for {set index 0} {$index < $count} {incr index} {
-      set name clock_trim_$trims
-      set buffer [odb::dbInst_create $block $trim_cell $name]
-      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $trim_cell clock_trim_$trims]
+      set net [odb::dbNet_create $block clock_trim_net_$trims]
       $net setSigType CLOCK
       set source [$input getNet]
       $input disconnect
