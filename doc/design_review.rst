@@ -163,3 +163,52 @@ Buffer, carrier control and resets
      - After its reset the ingress discards every beat up to and including the first one with tlast
        high, as the interface document specifies.
      - test=reset_pkt, test=malformed
+
+First full pass
+---------------
+
+The first pass to GDS (run 10) and its sign-off run were read against the requirements and the
+specification. The findings below came from its reports and pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1. ABC's buffer step put 50,483 buffers into the 98,701-cell netlist, which left the
+       synthesized count 0.3% under the sign-off size bar of 99,000 for cells that did no work.
+     - moderate
+     - Synthesis maps without ABC's buffering, and placement buffers the nets. The netlist holds
+       48,229 cells, 11 of them buffers.
+     - fixed: size check of run 14 (48,229 cells)
+   * - F2. core_clk's gated and free branches arrived up to 1 ns apart, so the same registers missed
+       hold one way and setup the other, and the ECO's hold repair spent the setup slack.
+     - serious
+     - The tree branches at each channel mouth, gates sit at their registers' centroid, the tree
+       builder balances the branches, and global route trims the early ones. Hold repair keeps the
+       setup margin.
+     - fixed for hold (run 14: +0.018 ns at fast, port registers 0.349 ns from the mean); open for
+       setup (-0.777 ns) and for the specification's spread budget (0.717 ns against 0.36 ns)
+   * - F3. Every clock buffer was sg13g2_buf_16, clock pins saw up to 1,008 ps at typical, and the
+       clock report judged neither skew nor slew, because the SDCs set no clock-path limit.
+     - serious
+     - Buffers are sized by level, the SDCs hold clock paths to 150 ps, and the clock report judges
+       every clock pin against that limit and each clock's spread against the Clock tree section's
+       budget. Run 10's arrivals are kept as its bad input.
+     - partly fixed: run 14 has 2 clock pins over 150 ps at typical (184 ps); open in the clock report
+       at slow, where 386 network pins exceed 150 ps
+   * - F4. The center band sat at the top of the density scale while the spine beside carriers 5 and
+       0 was empty, and carriers' channel cells lay in other channels.
+     - moderate
+     - Stray channel cells return to their own pair, the floorplan check holds that rule, and the
+       utilization script gives the local density of every region.
+     - fixed for the channels (run 14: 0 cells outside, every region under 65%); open for the north spine,
+       which stays nearly empty; whether that helps or hurts the paths was not read
+   * - F5. The committed layout pictures were 194 x 681 pixels, too small to read a channel or a path.
+     - minor
+     - The pictures are 1,000 pixels tall, with bands, stacks, spines and channels outlined, and come
+       with a density map and a clock-tree picture.
+     - fixed: runs/release_1.0_*.png from run 14

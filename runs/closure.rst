@@ -177,3 +177,74 @@ the core, before legalization.
 Run 10 had 173 of 3,942 channel cells outside their own channel and spine, most of carrier 5's write
 registers in channel 4. Placement now returns such cells to their own pair after global placement
 (181 in run 12) and again after legalization (4), and the floorplan check holds the rule.
+
+Release run (run 14)
+--------------------
+
+Run 14 is ``make signoff`` of commit 0e61664 from a clean clone (runs, Release 1.0). Its stages up to global
+route repeat run 13's figures exactly, although run 13 had placed at 6 threads. Global route trimmed five core_clk
+mouths with 1 to 5 buffers and three pkt_clk mouths with 2 each:
+
+::
+
+  clock trim: core_clk_mouth_927434 -0.503 ns early, 5 buffers
+  clock trim: pkt_clk_mouth_727437 -0.233 ns early, 2 buffers
+  BRANCHES core_clk all    8143  mean 2.722  min 2.362  max 3.061  spread 0.699
+
+The ECO's repair read -0.018 ns of setup and +0.050 ns of hold on its estimates, and -0.777 ns and +0.110 ns once
+extracted. Before and after, by class, from the sign-off runs of run 10 and run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 10
+     - Run 14
+   * - synthesized cells
+     - 98,701
+     - 48,229
+   * - core_clk register arrivals at slow, spread
+     - 2.280 to 4.941 ns, 2.662 ns
+     - 2.406 to 3.124 ns, 0.717 ns
+   * - pkt_clk register arrivals at slow, spread
+     - 1.992 to 3.364 ns, 1.372 ns
+     - 2.115 to 2.857 ns, 0.743 ns
+   * - clock pins over 150 ps at typical
+     - 31, worst 1,008 ps
+     - 2, worst 184 ps
+   * - clock buffers
+     - 2,578 sg13g2_buf_16
+     - sg13g2_buf_4, 8 and 16 by level
+   * - port registers from the mean
+     - 0.938 ns
+     - 0.349 ns
+   * - setup at slow
+     - -1.114 ns, 437 endpoints, TNS -141.9 ns
+     - -0.777 ns, 5 endpoints, TNS -1.27 ns
+   * - hold at fast, func and shift
+     - -0.097 ns, 15 and 13 endpoints
+     - +0.018 ns
+   * - slews and loads over at slow
+     - 26 and 13
+     - 31 and 34, and 6 clock buffers at fanout 16
+   * - utilization
+     - 54.32% (trial outline)
+     - 51.03%
+   * - channel cells outside their own channel and spine
+     - 173
+     - 0
+
+The worst setup paths now run from channel registers to the context's step words across the center band, and
+the slews and loads that remain sit on the ECO's own fanout buffers and on channel 0's write data. Eight checks
+could not run on run 14, because each clock trim buffer and its net shared a name, which Yosys refuses when it
+reads the final netlist back. The utilization miss follows from the outline: it was fixed at RTL freeze from run
+10's area, whose tree used sg13g2_buf_16 throughout and whose hold repair added far more cells.
+
+After run 14
+------------
+
+Three changes follow from run 14's reports. The trim nets are named apart from their buffers. The ECO splits a
+clock net that the tree builder left with more than 8 loads, giving each group of at most 8 its own
+sg13g2_buf_16 at its centroid. And the ECO runs a second round from the first round's extraction, because the
+first round judged its changed nets on global-route estimates (-0.018 ns) that extraction read as -0.777 ns.
+Run 15 builds them from run 13's clock-tree database.

@@ -169,3 +169,11 @@ explain the runs that decided something (Trial placement, First pass to GDS, Clo
      - 0
      - -
      - -
+   * - release 1.0, run 14, 0e61664 from a clean clone
+     - GDS and sign-off
+     - -0.777 (sign-off)
+     - -1.27
+     - 0.018 (fast, sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 2,443,273

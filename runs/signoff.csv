@@ -1,17 +1,15 @@
 name,figure,value
 lavenham_mcc,bench_composite_cycles,6
-lavenham_mcc,cell_area_um2,1.38241e+06
-lavenham_mcc,core_area_um2,4.67184e+06
-lavenham_mcc,die_area_um2,4.78133e+06
+lavenham_mcc,cell_area_um2,1.28807e+06
+lavenham_mcc,core_area_um2,4.78756e+06
+lavenham_mcc,die_area_um2,4.89987e+06
 lavenham_mcc,die_aspect,3.5
 lavenham_mcc,excepted_endpoints,2030
 lavenham_mcc,exceptions,19
-lavenham_mcc,hold_slack_ns,-0.096606
-lavenham_mcc,ir_drop_peak125_mv,10.24
+lavenham_mcc,hold_slack_ns,0.018302
 lavenham_mcc,max_delays_ns,7
 lavenham_mcc,period_ns,7.2727
-lavenham_mcc,power_mw,118.093
-lavenham_mcc,setup_slack_ns,-1.11446
-lavenham_mcc,synth_cells,98701
+lavenham_mcc,setup_slack_ns,-0.776929
+lavenham_mcc,synth_cells,48229
 lavenham_mcc,timed_endpoints,47189
-lavenham_mcc,wire_length_um,5.22455e+06
+lavenham_mcc,wire_length_um,5.10786e+06

@@ -15,52 +15,51 @@ is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
 
 ## Status
 
-The block is **not signed off**. The first pass to GDS is complete: `make` builds the routed, filled and
-streamed design and its views from committed files, and one whole `signoff run` in both modes (func and shift)
-has completed. It ended SIGNOFF FAIL, with 27 checks passed, slack, electrical and clocks failed, and frozen,
-levels, faults and record not applicable (record's first run only writes `runs/signoff.csv`). Every miss now
-stands in `signoff/pending` with its figure, and a run of those three checks alone (`--only`) on the same layout
-then read each of them as OPEN. The record of the run is runs/first_pass.rst (run 10).
-
-The main misses come from one cause. core_clk's gated and free branches arrive up to 1 ns apart, so the same
-registers miss hold one way and setup the other, and the ECO's hold repair used up the setup slack. A tree
-balanced across the clock gates is the first change of the next pass.
+The block is **not signed off**. Release 1.0 is commit 0e61664: `make signoff` from a clean checkout with an empty
+`build/` (run 14, runs/release_1.0.rst) built it to GDS on the outline fixed at RTL freeze and ended SIGNOFF FAIL,
+with 17 checks passed. Timing and the clock tree are much improved over the first pass: hold passes at every
+corner in both modes, the port registers lie within 0.35 ns of their clock's mean (limit 0.5 ns), and setup misses
+by 0.777 ns on 5 endpoints (run 10: 1.114 ns on 437). Eight checks errored on one flow fault, a clock trim buffer
+and its net that shared a name, which Yosys refused when it read the final netlist back. That fault and a
+fanout fault of the clock tree are fixed in the flow after the release, together with a second ECO round, and are
+not yet signed off. Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit 17a8e5d, and `rtl/` has not changed since. From here on an RTL change needs a reason
 from a report, a review or a failing test. Coverage runs in CI and in every sign-off run.
 
-The outline of the next pass is 1,183.2 x 4,141.2 um (2,465 sites by 1,089 rows, aspect 3.5000, core
-4.788 mm2). It comes from run 10, whose routed standard cells and macros take 2,537,743 um2, 54.32% of the trial
-core of 4.672 mm2 (project utilization script), and fill 53.0% of the new core. Run 10 itself was built on the
-trial outline of 1,168.8 x 4,090.8 um.
+The outline is 1,183.2 x 4,141.2 um (2,465 sites by 1,089 rows, aspect 3.5000, core 4.788 mm2), fixed at RTL freeze
+from the first pass's 2,537,743 um2 of routed cells and macros. The closure runs need less area (run 14: 2,443,273
+um2 with the macros, 51.03% of the core), mainly because the clock tree no longer uses sg13g2_buf_16 throughout and
+hold needs far fewer delay cells, so the routed design now lies under the project's 52 to 54%.
 
 ## Targets and results
 
-Figures from the sign-off run of run 10 (runs/first_pass.rst), unless the row says otherwise.
+Figures from the sign-off run of release 1.0 (run 14, commit 0e61664, runs/release_1.0.rst), unless the row says
+otherwise.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
-| Setup at slow, 1.08 V, 125 C | slack at least 0 | -1.114 ns, 437 endpoints | open |
-| Hold at fast, func and shift | slack at least 0 | -0.097 ns, 15 and 13 endpoints | open |
-| Slew and capacitance | Liberty's limits | 26 slews and 13 loads over at slow | open |
-| Clock slew at typical | at most 150 ps | 1,008 ps, 31 of 10,476 pins | open |
-| Port register arrival | within 0.5 ns of the mean | 0.938 ns (core_clk), 0.755 ns (pkt_clk) | open |
-| Die aspect (height / width) | 3.49 to 3.51 | 3.5000 (1,168.8 x 4,090.8 um) | pass |
+| Setup at slow, 1.08 V, 125 C | slack at least 0 | -0.777 ns, 5 of 22,258 endpoints | open |
+| Hold at fast and slow, func and shift | slack at least 0 | +0.018 ns (fast) | pass |
+| Slew, capacitance and fanout | Liberty's limits, fanout 8 | 31 slews and 34 loads over at slow, 6 clock buffers at fanout 16 | open |
+| Clock slew at typical | at most 150 ps | 184 ps on 2 of 10,476 register clock pins | open |
+| Port register arrival | within 0.5 ns of the mean | 0.349 ns | pass |
+| Clock register spread at slow (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.717 ns, 0.743 ns | open (project clock report) |
+| Die area | 4,880,000 to 4,920,000 um2 | 4,899,868 um2 (1,183.2 x 4,141.2 um) | pass |
+| Die aspect (height / width) | 3.49 to 3.51 | 3.5000 | pass |
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
-| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 54.32% | open, next outline above |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 10.24 mV (VSS), 10.09 mV (VDD) | pass |
-| Current density at 1.25 x peak power | under 70% of the LEF limit | 59% on a Metal1 stub, under 15% on every strap layer | pass (project grid report) |
-| Power at the workload | none | 118.09 mW at slow | recorded |
-| DRC and LVS | clean | clean (macro interiors and density not checked) | pass |
+| Synthesized cells | under the size bar | 48,229 (run 10: 98,701) | pass |
+| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 51.03% | open |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | not measured in run 14 (errored); run 10: 10.24 mV | open |
+| DRC and LVS | clean | clean (macro interiors not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
-| Equivalence and RTL match of the final netlist | proved | proved | pass (equiv, rtl) |
-| Gate-level bench, synthesized and final netlists | 12 runs from four starts | 24 of 24 | pass |
+| Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | errored on the name clash | open |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.2% branches | pass |
-| Mutants caught | 26 of 30, 14 of 20 | pass, survivors 92, 93 and 101 | pass |
-| Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error | pass (project script) |
+| Mutants caught | 26 of 30, 14 of 20 | pass | pass |
+| Scan shift through all eight chains, final netlist | 128 bits | errored on the name clash (run 10: pass) | open (project script) |
 
 ## Tools
 
@@ -80,7 +79,8 @@ The project needs the tools installed on the build machine and nothing else:
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/lavenham_mcc/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, up to the filled database, the GDS and the routed picture |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages (the ECO in two rounds), up to the filled database, the GDS and the routed picture |
+| `make pictures` | layout, density and clock-tree pictures of a database (`PICTURE_DB`) |
 | `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`) |
 | `make script_failures` | shows each project check failing on its bad input |
