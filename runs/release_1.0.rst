@@ -104,8 +104,17 @@ Project scripts
    * - grid_report
      - FAIL: no power figure, because power errored
 
-``signoff run signoff/lavenham_mcc.toml --release`` was started on the same build (``--out
-build/signoff_release``). Its verdict is given below as it came.
+``signoff run signoff/lavenham_mcc.toml --release -j 4 --out build/signoff_release`` ran on the same build
+afterwards, from 18:58 to about 19:19. Its verdict, as it came:
+
+::
+
+  SIGNOFF FAIL lavenham_mcc (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, power, ir, parasitics, slack, clocks, electrical, rebuilt, goals; not applicable: frozen,
+  levels, faults
+
+Under the release bars record passes as well, and the same thirteen checks fail. rebuilt failed again because
+the clone still held run 10's views.
 
 After the run
 -------------
