@@ -356,10 +356,11 @@ Hand-off views
 
    * - View
      - Where
-   * - GDS, netlist, SPEF of slow, typ and fast
-     - ``make finish`` writes the GDS and ``make views`` the netlist and SPEF under ``build/lavenham_mcc/``.
-       None of them is committed
-   * - LEF abstract
+   * - GDS (top cell lavenham_mcc), netlists without fill, with fill and with supplies, SPEF of slow,
+       typ and fast
+     - ``make views`` writes them to ``build/lavenham_mcc/views/``. None of them is committed
+   * - LEF abstract, obstructed from Metal1 to TopMetal2 over the whole block except a window round
+       each signal pin and tap
      - ``views/lavenham_mcc.lef``
    * - Liberty timing models, slow, typ and fast
      - ``views/lavenham_mcc_{slow,typ,fast}.lib``
@@ -383,3 +384,6 @@ Not checked
 - The insertion delays above carry no OCV.
 - Run 10's timing is not closed inside the block (section Port budgets), and its clock slews miss the
   specification's 150 ps at typical on 31 pins.
+- The views in ``views/`` come from release 1.0 (run 14), whose timing is not closed either (setup
+  -0.777 ns at slow on 5 endpoints) and whose power and drop checks errored, so the grid figures above
+  stay run 10's. The model check passed on run 14 at slow and fast (291 arcs within 5% or 20 ps).
