@@ -95,25 +95,18 @@ $(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/li
 # ECO
 # Setup and hold are repaired on the routed database with its extracted parasitics, and the touched nets routed
 # again.
-eco: $(BUILD)/5_4_eco.odb
+eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl \
     flow/lib/reports.tcl)
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
 	@grep -h "^SUMMARY\|^eco:\|DRT-0199" $(LOGS)/5_3_eco.log | tail -n 14
 
-# A second round starts from the first round's extraction. The first round's changed nets were estimated from their
-# global routes, and in run 14 its setup of -0.018 ns read -0.777 ns once extracted.
-$(BUILD)/5_4_eco.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl \
-    flow/lib/reports.tcl)
-	$(call run_stage,5_4_eco,env ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) flow/lib/eco.tcl)
-	@grep -h "^SUMMARY\|^eco:\|DRT-0199" $(LOGS)/5_4_eco.log | tail -n 14
-
 # FINISHING
 # The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.
 finish gds: $(BUILD)/6_final.odb $(REPORTS)/6_final.png
 
-$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_4_eco.odb $(SETUP) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py)
+$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(SETUP) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py)
 	$(call run_stage,6_finish,$(OPENROAD) flow/lib/finish.tcl)
 	@grep -h "^wrote" $(LOGS)/6_finish.log
 

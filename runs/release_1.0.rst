@@ -119,9 +119,8 @@ the clone still held run 10's views.
 After the run
 -------------
 
-The name clash and the fanout of 16 are fixed in the flow (commits 3609c04 and after), and the ECO has a
-second round that repairs again from the first round's extraction. Those changes are not part of release
-1.0 and have not been through a whole sign-off run. Run 14's views are committed in ``views/``. The
+The name clash and the fanout of 16 are fixed in the flow (commits 3609c04 and f826051). Those changes are not
+part of release 1.0 and have not been through a whole sign-off run (runs, Closure on the frozen outline, run 15). Run 14's views are committed in ``views/``. The
 pictures ``release_1.0_layout.png``, ``release_1.0_density.png``, ``release_1.0_clock.png`` and
 ``release_1.0_placement_density.png`` were drawn from run 14's databases by ``make pictures``, and the
 README's small picture is ``release_1.0_layout.png`` scaled to 45% with ImageMagick.

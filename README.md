@@ -21,8 +21,7 @@ with 17 checks passed. Timing and the clock tree are much improved over the firs
 corner in both modes, the port registers lie within 0.35 ns of their clock's mean (limit 0.5 ns), and setup misses
 by 0.777 ns on 5 endpoints (run 10: 1.114 ns on 437). Eight checks errored on one flow fault, a clock trim buffer
 and its net that shared a name, which Yosys refused when it read the final netlist back. That fault and a
-fanout fault of the clock tree are fixed in the flow after the release, together with a second ECO round, and are
-not yet signed off. Every open item stands in `signoff/pending` with its figure.
+fanout fault of the clock tree are fixed in the flow after the release (run 15), and are not yet signed off. Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -79,7 +78,7 @@ The project needs the tools installed on the build machine and nothing else:
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/lavenham_mcc/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages (the ECO in two rounds), up to the filled database, the GDS and the routed picture |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, up to the filled database, the GDS and the routed picture |
 | `make pictures` | layout, density and clock-tree pictures of a database (`PICTURE_DB`) |
 | `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`) |
