@@ -240,11 +240,64 @@ could not run on run 14, because each clock trim buffer and its net shared a nam
 reads the final netlist back. The utilization miss follows from the outline: it was fixed at RTL freeze from run
 10's area, whose tree used sg13g2_buf_16 throughout and whose hold repair added far more cells.
 
-After run 14
-------------
+After run 14 (run 15)
+---------------------
 
-Three changes follow from run 14's reports. The trim nets are named apart from their buffers. The ECO splits a
-clock net that the tree builder left with more than 8 loads, giving each group of at most 8 its own
-sg13g2_buf_16 at its centroid. And the ECO runs a second round from the first round's extraction, because the
-first round judged its changed nets on global-route estimates (-0.018 ns) that extraction read as -0.777 ns.
-Run 15 builds them from run 13's clock-tree database.
+Two changes follow from run 14's reports. The trim nets are named apart from their buffers, and the ECO splits a
+clock net that the tree builder left with more than 8 loads, giving each group of at most 8 its own sg13g2_buf_16
+at its centroid (six nets, twelve buffers). Run 15 builds them from run 13's clock-tree database, at 8 threads from
+global route on. We also tried a second ECO round from the first round's extraction, because the first round
+judged its changed nets on global-route estimates (-0.018 ns) that extraction read as -0.777 ns. Its repair stopped
+at once:
+
+::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place21247/X' and net 'net21247'
+  at grid (752400, 874800): found route to 7 pins, expected 8
+
+The round is left out again, and run 15 finishes from the first round. A sign-off run of the checks that run 14
+could not complete, with timing, clocks and electrical (``--only``, not drc, lvs or the bench), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 14
+     - Run 15
+   * - gatesim, equiv, rtl, structure, crossings
+     - error, name clash
+     - pass
+   * - power at slow
+     - error
+     - 93.90 mW (run 10: 118.09 mW)
+   * - drop at 1.25 times peak power
+     - error
+     - 7.77 mV (run 10: 10.24 mV), grid report pass, worst density 29.8% on a Metal1 rail
+   * - parasitics
+     - 16 nets without parasitics
+     - pass
+   * - fanout on clock nets
+     - 6 buffers at 16
+     - pass
+   * - setup at slow
+     - -0.777 ns, 5 endpoints
+     - -0.761 ns, 6 endpoints, TNS -1.41 ns
+   * - hold at fast
+     - +0.018 ns
+     - +0.020 ns
+   * - port registers from the mean
+     - 0.349 ns
+     - 0.354 ns
+   * - slews and loads over at slow
+     - 31 and 34
+     - 31 and 32
+   * - scan shift, eight chains
+     - could not read the netlist
+     - pass, 128 bits in 1,570 cycles
+   * - utilization
+     - 51.03%
+     - 51.04%
+
+Run 15's views are committed in ``views/``, and sign-off's rebuilt check passes on them. Setup, the slews and loads
+on the broadcast nets, two clock pins at 184 ps, the spread budgets of the clock report and the utilization stay
+open (signoff/pending).

@@ -177,3 +177,11 @@ explain the runs that decided something (Trial placement, First pass to GDS, Clo
      - 0
      - 0 (router), drc pass
      - 2,443,273
+   * - run 15, 3609c04 and f826051 on run 13's tree, one ECO round
+     - GDS and sign-off of 15 checks
+     - -0.761 (sign-off)
+     - -1.41
+     - 0.020 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - -

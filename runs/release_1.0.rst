@@ -120,7 +120,7 @@ After the run
 -------------
 
 The name clash and the fanout of 16 are fixed in the flow (commits 3609c04 and f826051). Those changes are not
-part of release 1.0 and have not been through a whole sign-off run (runs, Closure on the frozen outline, run 15). Run 14's views are committed in ``views/``. The
+part of release 1.0 and have not been through a whole sign-off run (runs, Closure on the frozen outline, run 15). Run 14's views were committed after the run (656bc34) and later replaced by run 15's. The
 pictures ``release_1.0_layout.png``, ``release_1.0_density.png``, ``release_1.0_clock.png`` and
 ``release_1.0_placement_density.png`` were drawn from run 14's databases by ``make pictures``, and the
 README's small picture is ``release_1.0_layout.png`` scaled to 45% with ImageMagick.

@@ -21,7 +21,10 @@ with 17 checks passed. Timing and the clock tree are much improved over the firs
 corner in both modes, the port registers lie within 0.35 ns of their clock's mean (limit 0.5 ns), and setup misses
 by 0.777 ns on 5 endpoints (run 10: 1.114 ns on 437). Eight checks errored on one flow fault, a clock trim buffer
 and its net that shared a name, which Yosys refused when it read the final netlist back. That fault and a
-fanout fault of the clock tree are fixed in the flow after the release (run 15), and are not yet signed off. Every open item stands in `signoff/pending` with its figure.
+fanout fault of the clock tree are fixed in the flow after the release. Run 15 built the fixed flow from the
+same clock-tree database, and a sign-off run of the affected checks with timing, clocks and electrical (not drc,
+lvs or the bench) passed gatesim, equiv, rtl, structure, crossings, power (93.90 mW), ir (7.77 mV at 1.25 times
+peak power) and parasitics, with setup at -0.761 ns on 6 endpoints (runs/closure.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -43,7 +46,7 @@ otherwise.
 | Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
 | Setup at slow, 1.08 V, 125 C | slack at least 0 | -0.777 ns, 5 of 22,258 endpoints | open |
 | Hold at fast and slow, func and shift | slack at least 0 | +0.018 ns (fast) | pass |
-| Slew, capacitance and fanout | Liberty's limits, fanout 8 | 31 slews and 34 loads over at slow, 6 clock buffers at fanout 16 | open |
+| Slew, capacitance and fanout | Liberty's limits, fanout 8 | 31 slews and 34 loads over at slow, 6 clock buffers at fanout 16 (run 15: 31, 32 and none) | open |
 | Clock slew at typical | at most 150 ps | 184 ps on 2 of 10,476 register clock pins | open |
 | Port register arrival | within 0.5 ns of the mean | 0.349 ns | pass |
 | Clock register spread at slow (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.717 ns, 0.743 ns | open (project clock report) |
@@ -52,13 +55,14 @@ otherwise.
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
 | Synthesized cells | under the size bar | 48,229 (run 10: 98,701) | pass |
 | Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 51.03% | open |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | not measured in run 14 (errored); run 10: 10.24 mV | open |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | errored in run 14; run 15: 7.77 mV, worst current density 29.8% of the LEF limit | pass in run 15 |
+| Power at the workload | none | errored in run 14; run 15: 93.90 mW at slow | recorded |
 | DRC and LVS | clean | clean (macro interiors not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
-| Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | errored on the name clash | open |
+| Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | errored on the name clash in run 14; pass in run 15 | pass in run 15 |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.2% branches | pass |
 | Mutants caught | 26 of 30, 14 of 20 | pass | pass |
-| Scan shift through all eight chains, final netlist | 128 bits | errored on the name clash (run 10: pass) | open (project script) |
+| Scan shift through all eight chains, final netlist | 128 bits | errored on the name clash in run 14; run 15: 128 bits, no error | pass in run 15 (project script) |
 
 ## Tools
 
