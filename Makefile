@@ -68,7 +68,8 @@ $(REPORTS)/3_place.png: $(call hashes,$(BUILD)/3_place.odb flow/lib/image.tcl)
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/4_1_cts.odb: $(call hashes,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/cts.tcl flow/lavenham_mcc/clock.tcl \
-    flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl flow/lib/reports.tcl)
+    flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl flow/lib/reports.tcl scripts/floorplan_regions.tcl \
+    flow/lib/clock_repair.tcl)
 	$(call run_stage,4_1_cts,$(OPENROAD) flow/lib/cts.tcl)
 	@grep -h "^SUMMARY" $(LOGS)/4_1_cts.log
 
@@ -85,7 +86,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 
 $(BUILD)/5_1_grt.odb: $(call hashes,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/lib/route.tcl flow/lib/reports.tcl \
-    flow/lib/parasitics.tcl)
+    flow/lib/parasitics.tcl flow/lib/mouth.tcl flow/lib/clock_repair.tcl scripts/floorplan_regions.tcl)
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/lib/route.tcl)
 	@grep -h "^SUMMARY" $(LOGS)/5_1_grt.log
 
@@ -100,7 +101,7 @@ $(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/li
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl \
-    flow/lib/reports.tcl flow/lib/parasitics.tcl)
+    flow/lib/reports.tcl flow/lib/parasitics.tcl flow/lib/mouth.tcl flow/lib/clock_repair.tcl scripts/floorplan_regions.tcl)
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
 	@grep -h "^SUMMARY\|^eco:\|DRT-0199" $(LOGS)/5_3_eco.log | tail -n 14
 

@@ -1,9 +1,12 @@
 # CLOCK TREE
 # Liberty limits every net to a fanout of 8, clock nets included, so a leaf cluster holds at most 8 sinks. Leaves
 # are sg13g2_buf_4, which holds a full cluster under the 150 ps clock-pin limit at slow, and the trunk is
-# sg13g2_buf_8 every 300 um, under 100 ps at slow.
+# sg13g2_buf_8 every 300 um. The tree builder also takes the root buffer for the level above the clusters in every
+# branch, and with sg13g2_buf_16 there an sg13g2_buf_8 drove eight of their inputs (0.13 pF) over 550 to 760 um,
+# which missed 150 ps at slow on 216 clock pins of run 21's routed tree, and the tree took 77,000 um2. With
+# sg13g2_buf_8 as the root it takes 53,000 um2 (run 25), and the driver sizes below enlarge the roots that need it.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_8
 set cts_tree_buffer sg13g2_buf_8
 set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
@@ -103,12 +106,76 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets \
   -dont_use_dummy_load
 
+# GATES BESIDE THEIR ROOT BUFFERS
+# An sg13g2_slgcp_1 holds its output under 150 ps at slow only within about 25 um of the sg13g2_buf_16 that roots
+# its branch, and the tree builder puts that buffer at the centre of the branch's sinks, up to 160 um from the gate
+# (run 21). Each gate therefore moves beside its root buffer.
+set gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
+  set inst [sta::sta_to_db_inst $gate]
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+  set box [[lindex $loads 0] getBBox]
+  $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth]}] [$box yMin]
+  incr gates
+}
+puts "clock gates: $gates moved beside their root buffers"
+
+# TREE BUFFERS IN THE OPENINGS
+# The tree builder puts buffers at geometric points, some of them inside a channel or gap, from where every route
+# to sinks outside it runs round a macro (run 21: 1,213 um routed to reach a point 347 um away). Such a buffer moves
+# west into the spine at the same height.
+source scripts/floorplan_regions.tcl
+set opening_boxes {}
+foreach region [floorplan_regions $block] {
+  lassign $region name kind left bottom right top
+  if {$kind in {channel gap}} {
+    lappend opening_boxes [list $left $bottom $right $top]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set opening {}
+  foreach candidate $opening_boxes {
+    lassign $candidate left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      set opening $candidate
+      break
+    }
+  }
+  if {![llength $opening]} continue
+  lassign $opening left bottom right top
+  set outside 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {$load_x < $left - $pin_reach || $load_y < $bottom - $pin_reach || $load_y > $top + $pin_reach} {
+      set outside 1
+      break
+    }
+  }
+  if {!$outside} continue
+  $inst setLocation [expr {$left - 10 * $dbu - [$box getDX]}] [$box yMin]
+  incr moved
+}
+puts "tree buffers: $moved moved out of the openings"
+
 # CONTROL CLOCK DELAY
 # The paths between core_clk and axil_clk are timed as synchronous across the 0 to 0.6 ns window, but the tree of
 # core_clk's 6,000 registers is about 1.2 ns deeper at slow than that of axil_clk's 400. Buffers at the axil_clk root
 # bring its mean register arrival, the window's mean included, up to core_clk's, so that hold across the window is
 # not left to delay cells on the datapath's configuration inputs. A delay cell adds up to 1 ns at slow, so the last
-# steps are buffers of about 0.1 ns.
+# steps are buffers of about 0.1 ns, sg13g2_buf_8 because the last one drives the whole tree (an sg13g2_buf_4 there
+# reached 0.16 pF over 706 um in run 21).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -121,7 +188,7 @@ set root_net [[$block findBTerm axil_clk] getNet]
 set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axil_clk slow]}]
 set count 0
 while {$gap > 0.06 && $count < 40} {
-  set cell [expr {$gap > 1.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+  set cell [expr {$gap > 1.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
   insert_buffer -net [$root_net getName] -buffer_cell $cell -location [list $root_x $root_y] \
     -buffer_name axil_clk_delay_$count -net_name axil_clk_delayed_$count
   estimate_parasitics -placement

@@ -69,6 +69,7 @@ set clock_insertion_target 3.0
 # TIMING REPAIR
 set setup_margin 0.1
 set hold_margin 0.05
+set data_slew_limit 0.70                 ;# the SDCs' set_max_transition
 
 # WIRE PARASITICS
 # Wire resistance and capacitance per um at slow (kohm and pF) for each routing layer, and each via's resistance,
@@ -88,10 +89,9 @@ set layer_rc {
 set via_rc {Via1 20.1e-3 Via2 20.1e-3 Via3 20.1e-3 Via4 20.2e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
 set wire_rc_signal {1.5e-3 0.23e-3}
 set wire_rc_clock {1.35e-3 0.19e-3}
-# Placement, the tree and global route still repair on the platform's values. With the fitted ones their repairs
-# added 74,000 um2 of buffers (55% at the tree stage) and still read -1.44 ns, and global routing overflowed at the
-# channels (run 20: 98). The ECO repairs on the extraction, estimating changed nets with the fitted values, and
-# closed run 16's routed database from -1.321 ns to +0.102 ns in three rounds.
+# Placement and the tree still repair on the platform's values. With the fitted ones their repairs added 74,000 um2
+# of buffers (55% at the tree stage) and still read -1.44 ns, and global routing overflowed at the channels (run 20:
+# 98). Global route and the ECO estimate routes with the fitted values.
 set pre_route_rc_script $platform_dir/setRC.tcl
 
 # ROUTING

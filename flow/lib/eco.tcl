@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 source flow/lib/parasitics.tcl
+source flow/lib/mouth.tcl
+source flow/lib/clock_repair.tcl
+source scripts/floorplan_regions.tcl
 set_dont_use $dont_use
 
 # STARTING POINT
@@ -71,12 +74,15 @@ estimate_parasitics -placement
 
 # ROUNDS
 # Each round reads the extraction of the routed database, repairs, routes the changed nets and extracts again. The
-# rounds stop when setup, hold and the electrical limits are met, when the extracted worst setup slack gains less
-# than 5 ps, or after eco_rounds. The best round's database becomes the stage's result.
-set eco_rounds 3
+# rounds stop when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup slack nor
+# mends an electrical miss without losing setup or hold, or after eco_rounds. The best round's database becomes the
+# stage's result.
+set eco_rounds 5
 set route_options [list -output_drc $reports/${eco_to}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 set best_round 0
 set best_setup -1e9
+set best_hold -1e9
+set best_misses -1
 set spef_stem $eco_from
 for {set round 1} {1} {incr round} {
   if {$round > 1} {
@@ -87,18 +93,24 @@ for {set round 1} {1} {incr round} {
     read_spef -corner $corner $build/${spef_stem}_$corner.spef
   }
   report_timing_summary "ECO round $round extracted"
+  report_clock_branches
   lassign [eco_figures] setup hold misses
   puts [format "eco: round %d extracted setup %.3f ns hold %.3f ns, %d electrical misses" $round $setup $hold $misses]
-  if {$round > 1 && $setup < $best_setup + 0.005 && !($setup >= 0 && $hold >= 0 && $misses == 0)} {
-    puts "eco: round $round gained less than 5 ps of setup, so round $best_round stands"
+  set met [expr {$setup >= 0 && $hold >= 0 && $misses == 0}]
+  set gained [expr {$setup >= $best_setup + 0.005 ||
+    $misses < $best_misses && $setup >= min($best_setup - 0.005, 0) && $hold >= min($best_hold, 0)}]
+  if {$round > 1 && !$gained && !$met} {
+    puts "eco: round $round gained less than 5 ps of setup and mended no electrical miss, so round $best_round stands"
     break
   }
   set best_round $round
   set best_setup $setup
+  set best_hold $hold
+  set best_misses $misses
   if {$round > 1} {
     file copy -force $build/${eco_to}_round$round.odb $build/$eco_to.odb
   }
-  if {$setup >= 0 && $hold >= 0 && $misses == 0} {
+  if {$met} {
     puts "eco: round $round meets setup, hold and the electrical limits"
     break
   }
@@ -123,6 +135,16 @@ for {set round 1} {1} {incr round} {
     puts "eco: round $round repair stopped: $message"
     break
   }
+
+  # MOUTH REPEATERS AND CLOCK BRANCHES
+  # These edit the database, which the resizer cannot follow (EST-0104), so they come after the repairs. The first
+  # round balances the clock branches on their routed latencies, and the next round repairs what that moves. Tree
+  # buffers whose extracted loads miss 0.14 ns at slow take the next size.
+  mouth_repeaters eco$round 0.65 $data_slew_limit
+  if {$round == 1} {
+    trim_clock_branches eco_trim 0.08
+  }
+  size_clock_drivers 0.14 0
 
   # CLOCK FANOUT
   # The tree builder merges H-tree levels that need no wire, so a few tree buffers drive 16 others (run 14: six nets

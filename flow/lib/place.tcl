@@ -10,6 +10,40 @@ set rc_script $pre_route_rc_script
 source flow/lib/parasitics.tcl
 set_dont_use $dont_use
 
+# BIST CONTROLLER
+# The controller reaches all twelve macros through the register stage beside each channel, so it is fenced into the
+# center band just west of the channel mouths, half-way between the stacks. Left to the placer, it lay in the
+# channels of carriers 1 and 2 (run 21), and its gated clock branch arrived 0.69 ns after the rest of core_clk. Only
+# the named cells join the fence, and its logic follows them.
+source scripts/floorplan_regions.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set regions [floorplan_regions $block]
+lassign [lsearch -inline -index 0 $regions "center band"] name kind band_left band_bottom band_right band_top
+set mouth_x [lindex [lsearch -inline -index 1 $regions channel] 2]
+set site_width [expr {round(0.48 * $dbu)}]
+set row_height [expr {round(3.78 * $dbu)}]
+set fence_left [expr {[$core xMin] + ($mouth_x - 100 * $dbu - [$core xMin]) / $site_width * $site_width}]
+set fence_right [expr {$fence_left + 80 * $dbu / $site_width * $site_width}]
+set fence_bottom [expr {[$core yMin] + (($band_bottom + $band_top) / 2 - 30 * $dbu - [$core yMin]) / $row_height * $row_height}]
+set fence_top [expr {$fence_bottom + 16 * $row_height}]
+set region [odb::dbRegion_create $block mbist]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
+set group [odb::dbGroup_create $region mbist]
+foreach inst [$block getInsts] {
+  if {[string match {u_mbist.*} [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts [format "BIST fence: %d cells in %.2f %.2f %.2f %.2f" [llength [$group getInsts]] \
+  [expr {$fence_left / double($dbu)}] [expr {$fence_bottom / double($dbu)}] \
+  [expr {$fence_right / double($dbu)}] [expr {$fence_top / double($dbu)}]]
+if {![llength [$group getInsts]]} {
+  error "no BIST controller cell matched u_mbist.*"
+}
+
 # GLOBAL PLACEMENT
 set options [list -density $place_density -pad_left $cell_padding -pad_right $cell_padding]
 if {$place_timing_driven} {
@@ -23,7 +57,56 @@ write_db $build/3_1_global.odb
 # most of carrier 5's write registers in channel 4). A channel cell outside its own pair's span goes back into that
 # span, into its own channel when it lies east of the spine, before the chains are stitched and the cells legalized.
 # Legalization can push a few of them into a gap again, so the step is repeated after it.
-source scripts/floorplan_regions.tcl
+# Timing-driven global placement keeps the buffers of its own repair (7,512 in run 21), and those of carrier 5's
+# macro pins stayed in carrier 4's channel when their registers went back (0.74 to 0.80 ns at the pins). A buffer,
+# inverter or delay cell therefore goes with a carrier's channel cells when every cell that it reaches through other
+# such cells is one of that carrier's channel cells or macros.
+proc buffer_carrier {inst ports} {
+  set buffer_masters {^sg13g2_(buf|inv|dlygate)}
+  if {![regexp $buffer_masters [[$inst getMaster] getName]]} {
+    return -1
+  }
+  set carriers [dict create]
+  set seen [dict create [$inst getName] 1]
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        return -1
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[dict exists $seen [$other_inst getName]]} continue
+        dict set seen [$other_inst getName] 1
+        if {[dict size $seen] > 32} {
+          return -1
+        }
+        if {[regexp $buffer_masters [[$other_inst getMaster] getName]]} {
+          lappend queue $other_inst
+          continue
+        }
+        set carrier -1
+        if {[[$other_inst getMaster] isBlock]} {
+          regexp {^g_carrier\\?\[(\d+)\\?\]} [$other_inst getName] -> carrier
+        } else {
+          set carrier [channel_carrier $other_inst $ports]
+        }
+        if {$carrier < 0} {
+          return -1
+        }
+        dict set carriers $carrier 1
+      }
+    }
+  }
+  if {[dict size $carriers] != 1} {
+    return -1
+  }
+  return [lindex [dict keys $carriers] 0]
+}
+
 proc return_channel_cells {} {
   set block [ord::get_db_block]
   set channel_ports [channel_inputs]
@@ -46,6 +129,9 @@ proc return_channel_cells {} {
   set moved 0
   foreach inst [$block getInsts] {
     set carrier [channel_carrier $inst $channel_ports]
+    if {$carrier < 0} {
+      set carrier [buffer_carrier $inst $channel_ports]
+    }
     if {$carrier < 0} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -12,6 +12,9 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set rc_script $pre_route_rc_script
 source flow/lib/parasitics.tcl
+source flow/lib/mouth.tcl
+source flow/lib/clock_repair.tcl
+source scripts/floorplan_regions.tcl
 set_dont_use $dont_use
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
@@ -55,6 +58,29 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# CLOCK TRUNK RULE
+# Most of a clock net's load at slow is wire capacitance, and a third of it couples to neighbours. Nets that drive
+# only other clock buffers and gates take double width and spacing on Metal3 to Metal5. TopMetal1's tracks already
+# stand a full width apart.
+create_ndr -name clock_trunk -width {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1 *1} \
+  -spacing {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1 *1}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]] &&
+        [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunks
+}
+puts "clock trunk rule: $trunks nets"
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -88,52 +114,23 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
-# CLOCK BRANCHES
-# Routed, some channel branches no longer arrive with the rest of their clock (run 13: the north channels' core_clk
+# MOUTH REPEATERS AND CLOCK BRANCHES
+# From here the routes are estimated with the layer values fitted to the extraction. The platform's give TopMetal1
+# no capacitance, so a net routed over the macros into a channel read 0.70 ns here and 1.28 ns extracted (run 21,
+# place23448/A). The repairs above keep the platform's, because with the fitted ones they took utilization from
+# 53.5% to 54.0% at this stage. The repeater threshold leaves room for coupling, which the estimate omits. Routed,
+# some channel branches no longer arrive with the rest of their clock (run 13: the north channels' core_clk
 # registers 0.30 to 0.50 ns ahead of the mean), because the placement estimate misjudges the wire from the mouth
-# into the channel. A branch head, a channel mouth or a clock gate, that is more than 0.1 ns early gets a chain of
-# sg13g2_buf_4 at its clock input, each about 0.105 ns at slow. They are made in the database, because the
-# resizer's own insertion crashes in the detailed placer's macro check at this point, and after every repair,
-# because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited. A net
-# must not share its buffer's name, or the netlist cannot be read back (Yosys stops on the clash).
+# into the channel, so each branch head that is early gets a delay at its clock input, and tree buffers whose
+# routed loads miss 0.13 ns at slow take the next size. These edit the database, which the resizer cannot follow
+# (EST-0104), so they come after the repairs.
+unset rc_script
+source flow/lib/parasitics.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-set block [ord::get_db_block]
-set trim_cell [[ord::get_db] findMaster sg13g2_buf_4]
-set trims 0
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set all {}
-  set branches [dict create]
-  dict for {pin corners} $pins {
-    if {![dict exists $corners slow]} continue
-    lappend all [dict get $corners slow]
-    dict lappend branches [branch_head $pin] [dict get $corners slow]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  dict for {head arrivals} $branches {
-    set offset [expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean) * 1e9}]
-    set head_inst [$block findInst $head]
-    if {$offset >= -0.1 || $head_inst eq "NULL"} continue
-    set input [$head_inst findITerm [expr {[[$head_inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
-    set count [expr {int((-$offset - 0.05) / 0.105) + 1}]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block $trim_cell clock_trim_$trims]
-      set net [odb::dbNet_create $block clock_trim_net_$trims]
-      $net setSigType CLOCK
-      set source [$input getNet]
-      $input disconnect
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm X] connect $net
-      $input connect $net
-      $buffer setLocation {*}[$head_inst getLocation]
-      $buffer setPlacementStatus PLACED
-      set input [$buffer findITerm A]
-      incr trims
-    }
-    puts [format "clock trim: %s %.3f ns early, %d buffers" $head $offset $count]
-  }
-}
-puts "clock trim: $trims buffers"
+mouth_repeaters grt 0.60 $data_slew_limit
+trim_clock_branches clock_trim 0.1
+size_clock_drivers 0.13 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_trim.rpt
 estimate_parasitics -global_routing
