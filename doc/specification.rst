@@ -728,10 +728,23 @@ register well inside sign-off's 0.5 ns from the mean. The insertion target keeps
 the tree under 0.15 ns a side.
 
 Every register clock pin must see at most 150 ps of transition at typical. The SDCs set that limit
-on the clock paths for every corner, and the tree is built to meet it at slow:
+on the clock paths for every corner, but the timer applies a clock-path limit only while clocks are
+ideal. Once the tree is built, it checks every clock-network pin against the 0.70 ns data limit, so the
+repair never holds the tree to 150 ps. The tree is therefore built to meet it at slow, and our clock
+report measures it on the routed design:
 
-- The root is an sg13g2_buf_16 at the pin. The trunk uses sg13g2_buf_8, one every 300 um, which
-  switches in under 100 ps at slow over that span.
+- The trunk uses sg13g2_buf_8 about every 300 um. On run 21's routed tree every sg13g2_buf_8 net
+  under 241 um of route switched in under 100 ps at slow and every one under 427 um under 150 ps.
+  Nets with several loads route about 1.8 times their Steiner length, so the 100 ps held over a
+  300 um span only for two-pin segments (up to about 490 um), and 124 of 549 nets were slower.
+- The tree builder takes the root buffer for the level above the clusters in every branch as well,
+  so the root buffer is an sg13g2_buf_8. With sg13g2_buf_16 there, an sg13g2_buf_8 drove eight
+  sg13g2_buf_16 inputs (0.13 pF) over 550 to 760 um and missed 150 ps at 216 clock pins (run 21).
+- Each tree buffer whose loads exceed 0.10 ns at slow on the placement estimate takes the next size,
+  with the clock wire values fitted to the extraction, and again at 0.13 ns on global route and at
+  0.14 ns on each extraction of the ECO.
+- Nets that drive only other clock buffers and gates take double width and spacing on Metal3 to
+  Metal5, which reduces the coupling that makes up about a third of their capacitance.
 - Liberty limits every net to a fanout of 8, clock nets included. Leaves are sg13g2_buf_4, each
   driving at most 8 sinks within 50 um, which is about 30 fF and 75 ps at slow.
 - The channels lie 700 um deep between the macros and can be entered only from the spine. Each
@@ -740,9 +753,14 @@ on the clock paths for every corner, and the tree is built to meet it at slow:
   channel, and no clock net crosses a macro. In the first pass one net joined sinks of three channels
   and carried 0.75 pF, and its registers arrived 1.5 ns after the placement estimate.
 - Each clock gate (context, register bank, descriptors, memory test, scheduler and rate loop) is placed
-  at the centroid of its registers before the tree is built. The tree builder's latency balancing then
-  puts delay buffers at the heads of the earlier branches, gated and free alike, until their mean
-  arrivals match.
+  at the centroid of its registers before the tree is built, and beside its branch's root buffer
+  after. An sg13g2_slgcp_1 holds 150 ps at slow only within about 25 um of an sg13g2_buf_16 input.
+- Tree buffers that the tree builder puts inside a channel or gap, with loads outside it, move west
+  into the spine, since their routes would run round a macro.
+- The tree builder balances the branches on the placement estimate. Once the clock nets are routed,
+  each branch head (a mouth or a gate) whose registers arrive more than 0.1 ns before their clock's
+  mean gets a chain of sg13g2_buf_4 at its input, on global route and again on the ECO's first
+  extraction (0.08 ns).
 - axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
   core_clk's, so that hold across the window is not left to delay cells on the data paths.
 
@@ -827,7 +845,9 @@ a fifth of its height lands on the 5 nm grid). The core is 1,141.4 um wide and h
 - The center band lies between the stacks and runs the full width. It is 1,697 um tall. The ingress sits at its west edge,
   then the history mux and context where the read data arrives, the datapath flowing east, and the
   summer and output registers at the east edge. The register bank, scheduler, rate loop and MBIST
-  controller sit in it too.
+  controller sit in it too. The MBIST controller's registers are fenced into an 80 x 60 um region
+  just west of the channel mouths, half-way between the stacks, because the placer otherwise drew the
+  controller into the channels of carriers 1 and 2 (run 21), and its clock branch and bus with it.
 - The south band is about 100 um tall and holds the AXI-Lite slave and the test logic beside their pins.
 - The south band, the two stacks and the center band take 100 + 1,122 + 1,697 + 1,122 = 4,041 um, the
   core's height.
