@@ -229,7 +229,7 @@ acknowledge toggle. The scheduler releases a carrier's space at most once per vi
    * - 93, the condition at line 231 stuck at 1 for ``release_send_q`` (carrier 0)
      - ``release_send_q`` follows the release pointer one core cycle behind, while the request
        toggles as before.
-     - None seen.
+     - None, proved in functional mode (section Mutant 93).
    * - 101, the same condition inverted for ``release_req_q`` (carrier 1)
      - The request toggles in every core cycle while no release waits.
      - Space reaches the ingress up to 2 pkt_clk cycles sooner or 1 cycle later.
@@ -312,11 +312,11 @@ release. design.json and its bench are unchanged, so the gate-level runs build a
 built the testbench with the checker against the synthesized netlist in Verilator, and it builds,
 because the bind finds no ``mcc_slot_queue`` there and attaches nowhere.
 
-The sign-off command simulates its mutants on one flattened module that keeps no internal names
-(``mutants/mutated.v`` of a run). The bind finds no ``mcc_slot_queue`` there either, so the checker
-cannot change the draw. To see the checker fail, we applied ``tests/bad/release_faults.patch``
-(``patch -p1``) to a copy of the checkout. It adds the changes of mutants 92, 93 and 101 on the
-carriers that the draw named, and four faults of our own on carrier 1, each selected by ``+fault=N``:
+The sign-off command simulates its mutants on one flattened module (section The checker in the mutant
+draw), so the bind finds no ``mcc_slot_queue`` there. To see the checker fail, we applied
+``tests/bad/release_faults.patch`` (``patch -p1``) to a copy of the checkout. It adds the changes of
+mutants 92, 93 and 101 on the carriers that the draw named, and four faults of our own on carrier 1,
+each selected by ``+fault=N``:
 
 1. The release pointer moves by the same length again one core cycle after each release.
 2. A third synchronizer stage delays the acknowledge by one pkt_clk cycle.
@@ -367,17 +367,157 @@ Both draws caught 30 of 30 mutants over all modules and 17 of 20 in control logi
 bench gave the same verdicts, and so did a draw with the bind in the main bench, which the design
 check then rejected.
 
-Mutant 93 survives the checker too, and we found no test of the block that can catch it. It differs
-from the RTL only when the release pointer moves while a request is outstanding. A request is raised
-in the core cycle after the pointer moves, and its acknowledge has come back through the core's
-synchronizer within 38.5 ns (three pkt_clk cycles and two core cycles). The scheduler moves a
-carrier's pointer only in that carrier's slot, so at most once in 43.6 ns, and the handshake is
-always idle when the pointer next moves. The second rule of the table holds that premise. The
-draw's equivalence proof stopped undecided at its frame limit (``mutants/proofs/proof93.log``), so
-the command counts 93 as a survivor and not as equivalent.
+The checker in the mutant draw
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We looked for a way to let the draw's runs carry the checker, in the output of
+``signoff run signoff/lavenham_mcc.toml --only mutants`` on the present sources. None holds:
+
+- ``mutants/mutated.v`` is one module, ``lavenham_mcc``, with the 150 candidate mutants behind a
+  select. Apart from the ports, every reg and wire has a number for its name (``_07351_``). Only the
+  67 instances of kit cells keep theirs, the 12 macros and 55 clock gates such as
+  ``g_carrier[0].u_slot_queue.u_head_clock_gate.u_cell``, and none of them carries a signal of the
+  handshake.
+- The extra bench is built from the RTL modules, ``mutated.v`` and the checker
+  (``mutants/bench1/build.log.cmd``). ``mcc_slot_queue`` is compiled but never instantiated, because
+  the ``lavenham_mcc`` of ``mutated.v`` takes the place of the RTL top, which is renamed in
+  ``mutants/rtl19.v``. The bind attaches nowhere, and the built model holds no ``mcc_release_check``.
+- A bind into ``lavenham_mcc`` by hierarchical names (``g_carrier[0].u_slot_queue.release_req_q`` and
+  the rest) does not elaborate on that netlist. With the bench's own Verilator command and
+  ``--lint-only``, Verilator stops with ``Can't find definition of scope/variable: 'g_carrier'``.
+- A bind by the numbered names would not build on the RTL, where the same extra bench runs for
+  coverage, and the numbers move with every edit of the RTL.
+
+A rule at the ports would need a bound on when released space reaches the ingress, and the
+Lavenham-MCC interface, section Flow control, sets none. The draw therefore keeps 92, 93 and 101 as
+survivors. The evidence of the checker for 92 and 101 stays the patched copy above, and mutant 93 is
+settled by the proof below.
+
+Mutant 93
+^^^^^^^^^
+
+The draw names mutant 93 as the condition at line 231 stuck at 1 in the logic of
+``g_carrier[0].u_slot_queue.release_send_q`` (``mutants/mutants.csv``), and
+``tests/formal/mutant93.patch`` makes the same change to a copy of the queue. The mutant can differ
+from the RTL only when the release pointer moves while a request is outstanding. It then changes the
+sent pointer in the middle of a handshake and raises no request for the new value. The draw's own
+proof leaves every input free, so nothing keeps the pointer still during a handshake, and it stopped
+at its frame limit (``mutants/proofs/proof93.log``: "No output failed in 7 frames"). The command
+therefore counts 93 as a survivor.
+
+We prove with SymbiYosys that the mutant changes no output of the queue in functional mode.
+``make proof_mutant93`` runs the tasks in ``tests/formal/`` and fails unless each of them ends in
+PASS, so a counterexample, an undecided proof, a time-out (one hour a task) or a missing tool fails
+it. ``slot_queue_pair.sv`` places the queue and its mutated copy side by side on the same inputs, with
+the design's own reset synchronizers, packet-ready synchronizer and ingress (for slot_clear) around
+them. Both copies start from zeros, every other input is free, and the outputs are compared in every
+step of a global clock of 1.82 ns, a quarter of the core period. The proof rests on these premises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Premise
+     - Source
+     - How it is held
+   * - core_clk has a period of 7.27 ns, and every pkt_clk period is 7.27 or 9.09 ns, chosen anew
+       in each cycle.
+     - Specification, section Clocks and crossings (8.0 ns, asynchronous)
+     - Built into the model. The choice gives the packet edges every order against the core edges
+       that an asynchronous 8.0 ns clock takes, coincident edges included.
+   * - test_mode is low.
+     - Specification, section Modes (func)
+     - Tied low. Scan mode bypasses the reset synchronizers and is not covered.
+   * - q_release of carrier 0 is high at most once in six core edges between core resets.
+     - Specification, section Clocks and crossings (once per visit, 43.6 ns)
+     - ``release_spacing.sv`` proves it of ``mcc_scheduler`` with every input free.
+   * - ring_clear stays high for eight core edges once it has risen, unless a core reset clears it.
+     - Specification, section Memory test
+     - ``ring_clear_hold.sv`` proves it of ``mcc_mbist`` with every input free.
+   * - Every other input of the queue (commit, descriptor fields, hold, pop, release length) is a
+       register of its clock, and the raw resets are free.
+     - The RTL, where these are registers of the ingress, scheduler and memory test
+     - Free inputs, changed at their clock's edge.
+   * - A synchronizer stage takes the value before the edge, as in simulation.
+     - Specification, section Clocks and crossings (the ingress samples the pointer within three
+       packet cycles)
+     - Not modeled. A stage that resolves a cycle late is outside the proof.
+
+The equivalence takes two steps. The lemma task proves of the unchanged queue that, while its core side
+runs, the release pointer equals the sent pointer whenever a request is outstanding
+(``release_held.patch`` adds this property to a copy of the queue). This is what the premises buy,
+and it fails when the clock, release or ring clear premise is loosened (below). It needs ring_clear
+for five core edges, and the memory test holds it for eight. The outputs task then assumes the lemma
+and shows by induction that every register and latch of the two copies, and so every output, stays
+equal. Without the lemma the induction fails at ``release_send_q``. Carrier 0's queue is the only
+place of the mutant, so equal outputs of the queue leave every port of the block unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Task
+     - Engine
+     - Result
+     - What it shows
+   * - ``release_spacing`` proof
+     - abc pdr
+     - PASS
+     - Carrier 0's releases are six core edges apart at least.
+   * - ``release_spacing`` cover
+     - smtbmc yices
+     - PASS, step 21
+     - Two releases exactly six edges apart are reachable, so the bound is tight.
+   * - ``ring_clear_hold`` proof
+     - abc pdr
+     - PASS
+     - ring_clear lasts eight core edges at least.
+   * - ``ring_clear_hold`` cover
+     - smtbmc yices
+     - PASS, step 23
+     - A ring clear of exactly eight edges is reachable.
+   * - ``slot_queue_pair`` lemma
+     - abc pdr
+     - PASS
+     - The release pointer holds while a request is outstanding.
+   * - ``slot_queue_pair`` outputs
+     - smtbmc yices, induction depth 8
+     - PASS
+     - The two copies keep equal registers and outputs in every step.
+
+``make proof_mutant93_bad`` passes only when every bad input fails with the expected assertion. It
+compares the ring space with mutant 92 in place of 93, runs the lemma with each premise loosened, and
+runs the two premise proofs with their bounds raised by one core edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Failed assertion
+   * - Mutant 92 (``mutant92.patch``)
+     - ``space_equal``: the ring space differs
+   * - pkt_clk periods up to 10.9 ns (6 steps)
+     - ``release_held``
+   * - Releases five core edges apart
+     - ``release_held``
+   * - ring_clear held for four core edges
+     - ``release_held``
+   * - Release spacing claimed as seven edges
+     - ``spacing``
+   * - ring_clear claimed to last nine edges
+     - ``hold``
+
+We ran both targets on copies of the checkout at commits b2ce3bb and 7d27b7a, whose RTL is the same,
+with these files. The last run took 37 s for ``proof_mutant93``, 30 s of it the lemma, and 37 s for
+``proof_mutant93_bad``, one process at a time. The lemma's time varies from run to run (24 to 49 s so
+far), because abc pdr does not always take the same path.
+Mutant 93 stays a survivor of the draw, because the command's own proof cannot use the premises, and
+the bars allow it.
 
 The CI run of commit 9ebdb48 caught 30 of 30 mutants over all modules and 17 of 20 in control logic.
-Its survivors are 92, 93 and 101. Survivors 25 (bit 0 of the second descriptor's start address) and
+Its survivors are 92, 93 and 101, and so are those of a mutant run of commit b2ce3bb, which gave the
+same counts in 300 s. Survivors 25 (bit 0 of the second descriptor's start address) and
 94 (the early verdict on the packet behind a one-sample start stuck at 0) of earlier draws are
 caught by the extended ``step_one`` case.
 
@@ -512,8 +652,8 @@ Known weaknesses and what was not run
 - The unit bench of the carrier engine (``tb/unit/mcc_core_tb.v``) does not drive the slot queue's
   second descriptor, so its own model never reaches a follow behind a one-sample start. The top-level
   ``step_one`` run covers that case.
-- Survivors 92, 93 and 101 stay in the draw, because the draw's flattened model has no
-  ``mcc_slot_queue`` for the release handshake checker to bind to. The checker catches 92 and 101 on
-  the RTL. We found no input of the block under which 93 differs from the RTL (section Surviving
-  mutants).
+- Survivors 92, 93 and 101 stay in the draw, because the draw's flattened model keeps no internal
+  names for the release handshake checker to bind to. The checker catches 92 and 101 on the RTL, and
+  93 is proved to change no output in functional mode, but not under metastability or in scan mode
+  (section Mutant 93).
 - The counters' wrap at 2^16 packets and two writes of one register between visits are not tested.

@@ -27,6 +27,9 @@ step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
 # FOUR-STATE RESET CHECK
+step proof_mutant93 make proof_mutant93
+step proof_mutant93_bad make proof_mutant93_bad
+
 step four_state make four_state
 step four_state_bad make four_state_bad
 
