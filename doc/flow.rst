@@ -32,16 +32,20 @@ Stages
      - ``3_place.odb``
      - ``4_1_cts.odb`` (func repair), ``4_cts.odb`` (shift hold repair)
    * - ``grt``
-     - ``flow/lib/route.tcl``
+     - ``flow/lib/route.tcl``, ``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``
      - ``4_cts.odb``
      - ``5_1_grt.odb``
    * - ``route``
      - ``flow/lib/detail_route.tcl``, ``flow/lib/extract.tcl``
      - ``5_1_grt.odb``
      - ``5_route.odb``, ``5_route_*.spef``
+   * - ``eco``
+     - ``flow/lib/eco.tcl``, ``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``
+     - ``5_route.odb``, ``5_route_*.spef``
+     - ``5_3_eco.odb``, ``5_3_eco_*.spef``
    * - ``finish`` (also ``gds``)
      - ``flow/lib/finish.tcl``, ``flow/lib/extract.tcl``, ``flow/lib/gds.py``
-     - ``5_route.odb``
+     - ``5_3_eco.odb``
      - ``6_final.odb``, ``.def``, ``.v``, ``.gds``, ``6_final_*.spef``
    * - ``views`` (``lef``, ``lib``, ``spef``, ``sdc``, ``netlist``)
      - ``flow/lib/handoff.tcl``
@@ -52,9 +56,8 @@ Stages
      - everything above
      - ``build/signoff/lavenham_mcc/``
 
-The block's own settings are in ``flow/lavenham_mcc/setup.tcl``, grouped by stage. Its floorplan, clock tree
-settings and ECO steps are in ``floorplan.tcl``, ``clock.tcl`` and ``eco.tcl`` beside it. The functional SDC
-serves every stage. A stage fails when a constraint matches nothing or ``check_setup`` reports anything, for
+The block's own settings are in ``flow/lavenham_mcc/setup.tcl``, grouped by stage. Its floorplan and clock tree
+settings are in ``floorplan.tcl`` and ``clock.tcl`` beside it. The functional SDC serves every stage. A stage fails when a constraint matches nothing or ``check_setup`` reports anything, for
 example an unconstrained endpoint, and placement fails on an unconnected supply (``check_power_grid``).
 
 A stage depends on MD5 sums of its inputs (``build/lavenham_mcc/hashes/``), which are rewritten only when the
@@ -90,10 +93,17 @@ with one of 500 um its 3,489 repeaters were legalized into the channel mouths an
 (runs, Closure on the frozen outline). The SDC's limit of 0.70 ns on data transitions makes it buffer the long nets
 along the spine instead.
 
-Cells of other units that the placer puts into a channel or gap (the BIST controller, and repeaters of nets that
-run from one channel to another) draw wires round the macros that no estimate sees. Moving them to the spine
-beside the mouths before the repairs (runs 17 to 20) crowded the mouths until global routing overflowed, so the
-flow leaves them where the placer puts them and the ECO repairs their nets on the extraction.
+Timing-driven global placement keeps the buffers of its own repair. A buffer, inverter or delay cell that reaches
+only one carrier's channel cells and macros, through other such cells, goes back with the channel cells, because
+buffers made while carrier 5's registers sat in carrier 4's channel stayed there once the registers were returned
+(run 21).
+
+The BIST controller's named cells (registers, clock gate and synchronizer) are fenced into an exclusive region of
+80 x 60 um in the center band, just west of the channel mouths and half-way between the stacks. The region is
+found from the macro rows (``scripts/floorplan_regions.tcl``). Other cells of other units that the placer puts into
+a channel or gap draw wires round the macros that no estimate sees. Moving them all to the spine beside the mouths
+(runs 17 to 20) crowded the mouths until global routing overflowed, so the flow leaves the rest where the placer
+puts them, and mouth repeaters drive their nets into the channels (section Routing).
 
 Scan
 ----
@@ -144,7 +154,14 @@ every clock pin inside it. The mouths are marked as netlist cells, because the t
 drives a buffer of its own list, and a macro's clock pins, which lie just inside the macro's edge, count as inside
 the opening. The tree builder then builds each mouth's and each gate's branch on its own and balances them with
 delay buffers. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters hold at most 8 sinks within
-50 um. Leaves are sg13g2_buf_4, the trunk sg13g2_buf_8 every 300 um and the root sg13g2_buf_16.
+50 um. Leaves are sg13g2_buf_4, the trunk sg13g2_buf_8 every 300 um, and the root buffer sg13g2_buf_8, because the
+tree builder takes the root buffer for the level above the clusters in every branch too.
+
+After the tree is built, each clock gate moves beside its branch's root buffer, and each tree buffer that lies in a
+channel or gap with loads outside it moves west into the spine. The timer checks the SDC's 150 ps clock-path limit
+only while clocks are ideal, so neither the tree builder nor the repair holds the built tree to it.
+``flow/lib/clock_repair.tcl`` sizes each tree buffer whose loads exceed 0.10 ns at slow one size up, in up to three
+passes, on the placement estimate with the clock wire values fitted to the extraction.
 
 The paths between core_clk and axil_clk are timed as synchronous across the 0 to 0.6 ns window, but core_clk's
 6,000 registers sit about 1.2 ns deeper in their tree than axil_clk's 400. ``clock.tcl`` therefore adds delay cells
@@ -175,12 +192,18 @@ are repaired again on global-route parasitics, but hold is not. Those parasitics
 does (-1.13 ns against -0.92 ns in run 10), and the 1,900 delay cells that repair added there overflowed the
 incremental route. Then come antennas, with ``repair_antennas`` at a ratio margin of 30%.
 
-Last, the stage measures each clock's branches on the global-route parasitics. A channel mouth or clock gate whose
-registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its clock input, about
-0.105 ns each at slow, and an incremental route of its own. The placement estimate misjudges the wire from a mouth
-into its channel by up to 0.5 ns. The buffers are made in the database, because the resizer's own insertion crashes
-in the detailed placer at this point, and after every repair, because the resizer reads an inconsistent parasitics
-state (EST-0104) once the database has been edited.
+Clock nets that drive only other clock buffers and gates take a non-default rule of double width and spacing on
+Metal3 to Metal5 before the global route.
+
+Last, the stage switches to the layer values fitted to the extraction and works on three things in one incremental
+route (``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``). Each net that enters a channel from elsewhere and
+reads over 0.60 ns at slow there gets an sg13g2_buf_4 at that channel's mouth, which drives its loads inside. The
+resizer buffers such nets on a Steiner tree across the macros, while their routes go round them. A channel mouth or
+clock gate whose registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
+clock input, about 0.105 ns each at slow, because the placement estimate misjudges the wire from a mouth into its
+channel by up to 0.5 ns. Tree buffers whose loads read over 0.13 ns take the next size. The cells are made in the
+database, because the resizer's own insertion crashes in the detailed placer at this point, and after every
+repair, because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited.
 While both routers run, a Metal4 obstruction covers each macro. The macro's own Metal4 is all obstruction and
 supply bars, but the first detailed route kept taking nets to Metal4 inside a macro's edge, where a gcell of the
 guides straddles it, and stalled on shorts with the macro's supply bars. The obstructions are removed before
@@ -194,13 +217,26 @@ sign-off's -1.3206 ns.
 
 ``flow/lavenham_mcc/setup.tcl`` holds resistance and capacitance per um for each layer and each via's resistance
 fitted at slow to the extraction of a routed database (``scripts/rc_fit.py``), and wire values for the Steiner
-length that add the vias and the routes' detour. The ECO estimates the nets that it changes with them. Placement,
-the tree and global route still repair on the platform's values: with the fitted ones their repairs added 74,000
-um2 of buffers and global routing overflowed (run 20). ``scripts/rc_compare.tcl`` and
+length that add the vias and the routes' detour. The ECO estimates the nets that it changes with them, and the
+global route's last steps read its routes with them. Placement, the tree and global route still repair on the
+platform's values: with the fitted ones their repairs added 74,000 um2 of buffers and global routing overflowed
+(run 20), and at global route alone they took utilization to 54.00% (run 23). ``scripts/rc_compare.tcl`` and
 ``scripts/rc_table.py`` compare both estimates with an extraction on the nets of the worst 100 setup paths and
 on the clock nets (runs, Closure, second round). The platform's values, correlated on small designs, had read run
 16's worst paths 0.71 ns early at placement and its setup at -0.274 ns at global route, against -1.321 ns
 extracted.
+
+ECO
+---
+
+The ECO stage (``flow/lib/eco.tcl``) repairs the routed design in rounds. Each round reads the extraction of the
+round before, repairs slews, setup (margin 0.1 ns) and hold (0.05 ns) with the resizer, and then edits the
+database. Nets that read over 0.65 ns at slow into a channel get mouth repeaters, the first round trims clock
+branches that arrive more than 0.08 ns early, and tree buffers whose loads read over 0.14 ns take the next size.
+Tree buffers that drive more than eight loads are split. Only new and resized cells are legalized, the changed nets'
+wires are destroyed, and those nets are routed globally and in detail before the next extraction. The rounds stop
+when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup nor mends an electrical
+miss without losing setup or hold, or after five rounds, and the best round stands.
 
 Finishing and hand-off views
 ----------------------------
