@@ -93,10 +93,10 @@ with one of 500 um its 3,489 repeaters were legalized into the channel mouths an
 (runs, Closure on the frozen outline). The SDC's limit of 0.70 ns on data transitions makes it buffer the long nets
 along the spine instead.
 
-Timing-driven global placement keeps the buffers of its own repair. A buffer, inverter or delay cell that reaches
-only one carrier's channel cells and macros, through other such cells, goes back with the channel cells, because
-buffers made while carrier 5's registers sat in carrier 4's channel stayed there once the registers were returned
-(run 21).
+Timing-driven global placement keeps the buffers of its own repair, and only registers keep their names. An unnamed
+cell in a channel or gap whose loads, through other unnamed logic, are all one carrier's channel cells or macros
+goes back with the channel cells, because buffers and logic made while carrier 5's registers sat in carrier 4's
+channel stayed there once the registers were returned (runs 21 and 28).
 
 The BIST controller's named cells (registers, clock gate and synchronizer) are fenced into an exclusive region of
 80 x 60 um in the center band, just west of the channel mouths and half-way between the stacks. The region is
@@ -196,8 +196,8 @@ Clock nets that drive only other clock buffers and gates take a non-default rule
 Metal3 to Metal5 before the global route.
 
 Last, the stage switches to the layer values fitted to the extraction and works on three things in one incremental
-route (``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``). Each net that enters a channel from elsewhere and
-reads over 0.60 ns at slow there gets an sg13g2_buf_4 at that channel's mouth, which drives its loads inside. The
+route (``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``). Each net that enters a channel or gap from elsewhere
+and reads over 0.60 ns at slow there gets an sg13g2_buf_4 at its west mouth, which drives its loads inside. The
 resizer buffers such nets on a Steiner tree across the macros, while their routes go round them. A channel mouth or
 clock gate whose registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
 clock input, about 0.105 ns each at slow, because the placement estimate misjudges the wire from a mouth into its

@@ -21,13 +21,19 @@ proc trim_clock_branches {prefix threshold} {
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     dict for {head arrivals} $branches {
       set offset [expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean) * 1e9}]
-      set head_inst [$block findInst $head]
-      if {$offset >= -$threshold || $head_inst eq "NULL"} continue
+      # The head is named as the timer names it, without the database's escapes.
+      set head_cell [get_cells -quiet $head]
+      if {$offset >= -$threshold || $head_cell eq ""} continue
+      set head_inst [sta::sta_to_db_inst $head_cell]
       set input [$head_inst findITerm [expr {[[$head_inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
       set count [expr {int((-$offset - 0.05) / 0.105) + 1}]
       for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $trim_cell ${prefix}_$trims]
-        set net [odb::dbNet_create $block ${prefix}_net_$trims]
+        set index $trims
+        while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+          incr index
+        }
+        set buffer [odb::dbInst_create $block $trim_cell ${prefix}_$index]
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
         $net setSigType CLOCK
         set source [$input getNet]
         $input disconnect

@@ -168,8 +168,12 @@ for {set round 1} {1} {incr round} {
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set buffer [odb::dbInst_create $block $split_cell clock_split_${round}_$splits]
-      set group_net [odb::dbNet_create $block clock_split_net_${round}_$splits]
+      set index $splits
+      while {[$block findInst clock_split_${round}_$index] ne "NULL" || [$block findNet clock_split_net_${round}_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $split_cell clock_split_${round}_$index]
+      set group_net [odb::dbNet_create $block clock_split_net_${round}_$index]
       $group_net setSigType CLOCK
       set sum_x 0
       set sum_y 0

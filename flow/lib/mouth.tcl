@@ -1,8 +1,8 @@
 # MOUTH REPEATERS
 # The resizer buffers a net that reaches into a channel on a Steiner tree across the macros, while its route goes out
 # along the spine and in through the channel's west mouth, so such nets kept their slew misses through every repair
-# (run 21: 155 at slow). Each net that enters a channel from elsewhere and misses the threshold there at slow gets an
-# sg13g2_buf_4 at that channel's mouth, which drives the net's loads inside it. The caller legalizes the new cells
+# (run 21: 155 at slow). Each net that enters a channel or gap from elsewhere and misses the threshold there at slow
+# gets an sg13g2_buf_4 at its west mouth, which drives the net's loads inside it. The caller legalizes the new cells
 # and routes the changed nets. Returns the changed nets.
 proc mouth_repeaters {prefix threshold limit} {
   set block [ord::get_db_block]
@@ -14,34 +14,37 @@ proc mouth_repeaters {prefix threshold limit} {
   report_check_types -max_slew -violators -scene slow
   set text [sta::redirect_string_end]
   set_max_transition $limit [current_design]
+  # The timer's names lack the database's escapes, so the nets are taken over by object.
   set nets [dict create]
   foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
     if {$net ne ""} {
-      dict set nets [get_full_name $net] 1
+      set db_net [sta::sta_to_db_net $net]
+      dict set nets [$db_net getName] $db_net
     }
   }
 
-  # Channels
-  set channels {}
+  # Channels and gaps
+  set openings {}
   set mouth_x ""
   foreach region [floorplan_regions $block] {
     lassign $region name kind left bottom right top
-    if {$kind eq "channel"} {
-      lappend channels [list [lindex $name 1] $bottom $top]
+    if {$kind in {channel gap}} {
+      lappend openings [list $name $bottom $top]
       set mouth_x $left
     }
   }
-  if {![llength $channels]} {
+  if {![llength $openings]} {
     error "mouth repeaters: no channel found"
   }
 
+  # A macro's pins lie just inside its edge, so an opening reaches 2 um into the macros on either side.
+  set reach [expr {2 * $dbu}]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set added 0
   set changed {}
-  dict for {name flag} $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  dict for {name net} $nets {
+    if {[$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -50,19 +53,23 @@ proc mouth_repeaters {prefix threshold limit} {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
       if {$x <= $mouth_x} continue
-      foreach channel $channels {
-        lassign $channel carrier bottom top
-        if {$y >= $bottom && $y <= $top} {
-          dict lappend groups $carrier $iterm
+      foreach opening $openings {
+        lassign $opening opening_name bottom top
+        if {$y >= $bottom - $reach && $y <= $top + $reach} {
+          dict lappend groups $opening_name $iterm
           break
         }
       }
     }
-    dict for {carrier loads} $groups {
-      lassign [lsearch -inline -index 0 $channels $carrier] carrier bottom top
+    dict for {opening_name loads} $groups {
+      lassign [lsearch -inline -index 0 $openings $opening_name] opening_name bottom top
       if {$driver_x > $mouth_x && $driver_y >= $bottom && $driver_y <= $top} continue
-      set buffer [odb::dbInst_create $block $master ${prefix}_repeater_$added]
-      set branch [odb::dbNet_create $block ${prefix}_repeater_net_$added]
+      set index $added
+      while {[$block findInst ${prefix}_repeater_$index] ne "NULL" || [$block findNet ${prefix}_repeater_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master ${prefix}_repeater_$index]
+      set branch [odb::dbNet_create $block ${prefix}_repeater_net_$index]
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $branch

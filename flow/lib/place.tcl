@@ -57,13 +57,13 @@ write_db $build/3_1_global.odb
 # most of carrier 5's write registers in channel 4). A channel cell outside its own pair's span goes back into that
 # span, into its own channel when it lies east of the spine, before the chains are stitched and the cells legalized.
 # Legalization can push a few of them into a gap again, so the step is repeated after it.
-# Timing-driven global placement keeps the buffers of its own repair (7,512 in run 21), and those of carrier 5's
-# macro pins stayed in carrier 4's channel when their registers went back (0.74 to 0.80 ns at the pins). A buffer,
-# inverter or delay cell therefore goes with a carrier's channel cells when every cell that it reaches through other
-# such cells is one of that carrier's channel cells or macros.
-proc buffer_carrier {inst ports} {
-  set buffer_masters {^sg13g2_(buf|inv|dlygate)}
-  if {![regexp $buffer_masters [[$inst getMaster] getName]]} {
+# Timing-driven global placement keeps the buffers of its own repair (7,512 in run 21), and the buffers and logic of
+# carrier 5's macro pins stayed in carrier 4's channel when their registers went back (0.74 to 0.80 ns at the pins).
+# Only registers keep their names, so a cell in a channel or gap without a channel name goes with a carrier's channel
+# cells when every load that it reaches through other unnamed logic is one of that carrier's channel cells or macros.
+proc logic_carrier {inst ports} {
+  set sequential {^sg13g2_(sdf|df|dl|slgcp|lgcp|tie)}
+  if {[regexp $sequential [[$inst getMaster] getName]]} {
     return -1
   }
   set carriers [dict create]
@@ -72,27 +72,29 @@ proc buffer_carrier {inst ports} {
   while {[llength $queue]} {
     set queue [lassign $queue current]
     foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
         return -1
       }
       foreach other [$net getITerms] {
+        if {![$other isInputSignal]} continue
         set other_inst [$other getInst]
         if {[dict exists $seen [$other_inst getName]]} continue
         dict set seen [$other_inst getName] 1
         if {[dict size $seen] > 32} {
           return -1
         }
-        if {[regexp $buffer_masters [[$other_inst getMaster] getName]]} {
-          lappend queue $other_inst
-          continue
-        }
         set carrier -1
         if {[[$other_inst getMaster] isBlock]} {
           regexp {^g_carrier\\?\[(\d+)\\?\]} [$other_inst getName] -> carrier
         } else {
           set carrier [channel_carrier $other_inst $ports]
+          if {$carrier < 0 && ![regexp $sequential [[$other_inst getMaster] getName]] &&
+              ![regexp {^g_carrier\\?\[} [$other_inst getName]]} {
+            lappend queue $other_inst
+            continue
+          }
         }
         if {$carrier < 0} {
           return -1
@@ -125,17 +127,18 @@ proc return_channel_cells {} {
       dict lappend pairs $carrier [$box yMin] [$box yMax]
     }
   }
+  set macro_west [lindex [dict get $channels 0] 0]
   set margin [expr {8 * [$block getDbUnitsPerMicron]}]
   set moved 0
   foreach inst [$block getInsts] {
-    set carrier [channel_carrier $inst $channel_ports]
-    if {$carrier < 0} {
-      set carrier [buffer_carrier $inst $channel_ports]
-    }
-    if {$carrier < 0} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set carrier [channel_carrier $inst $channel_ports]
+    if {$carrier < 0 && $x > $macro_west && ![[$inst getMaster] isBlock]} {
+      set carrier [logic_carrier $inst $channel_ports]
+    }
+    if {$carrier < 0} continue
     set pair [lsort -integer [dict get $pairs $carrier]]
     lassign [dict get $channels $carrier] channel_left channel_bottom channel_right channel_top
     if {$y >= [lindex $pair 0] && $y <= [lindex $pair end]} continue
