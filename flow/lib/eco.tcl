@@ -136,14 +136,12 @@ for {set round 1} {1} {incr round} {
     break
   }
 
-  # MOUTH REPEATERS AND CLOCK BRANCHES
-  # These edit the database, which the resizer cannot follow (EST-0104), so they come after the repairs. The first
-  # round balances the clock branches on their routed latencies, and the next round repairs what that moves. Tree
-  # buffers whose extracted loads miss 0.14 ns at slow take the next size.
+  # MOUTH REPEATERS AND CLOCK DRIVERS
+  # These edit the database, which the resizer cannot follow (EST-0104), so they come after the repairs. Tree
+  # buffers whose extracted loads miss 0.14 ns at slow take the next size. The clock branches are trimmed on global
+  # route only: trimmed here on run 28's second extraction, the gated branches' trunk nets, which carry the
+  # non-default rule, broke the detailed route (checkConnectivity on 92 of them).
   mouth_repeaters eco$round 0.65 $data_slew_limit
-  if {$round == 1} {
-    trim_clock_branches eco_trim 0.08
-  }
   size_clock_drivers 0.14 0
 
   # CLOCK FANOUT
