@@ -231,8 +231,8 @@ ECO
 
 The ECO stage (``flow/lib/eco.tcl``) repairs the routed design in rounds. Each round reads the extraction of the
 round before, repairs slews, setup (margin 0.1 ns) and hold (0.05 ns) with the resizer, and then edits the
-database. Nets that read over 0.65 ns at slow into a channel get mouth repeaters, the first round trims clock
-branches that arrive more than 0.08 ns early, and tree buffers whose loads read over 0.14 ns take the next size.
+database. Nets that read over 0.65 ns at slow into a channel or gap get mouth repeaters, and tree buffers whose
+loads read over 0.14 ns take the next size. Clock branches are trimmed on global route only.
 Tree buffers that drive more than eight loads are split. Only new and resized cells are legalized, the changed nets'
 wires are destroyed, and those nets are routed globally and in detail before the next extraction. The rounds stop
 when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup nor mends an electrical

@@ -759,8 +759,7 @@ report measures it on the routed design:
   into the spine, since their routes would run round a macro.
 - The tree builder balances the branches on the placement estimate. Once the clock nets are routed,
   each branch head (a mouth or a gate) whose registers arrive more than 0.1 ns before their clock's
-  mean gets a chain of sg13g2_buf_4 at its input, on global route and again on the ECO's first
-  extraction (0.08 ns).
+  mean on global route gets a chain of sg13g2_buf_4 at its input.
 - axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
   core_clk's, so that hold across the window is not left to delay cells on the data paths.
 

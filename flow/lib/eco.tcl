@@ -139,8 +139,7 @@ for {set round 1} {1} {incr round} {
   # MOUTH REPEATERS AND CLOCK DRIVERS
   # These edit the database, which the resizer cannot follow (EST-0104), so they come after the repairs. Tree
   # buffers whose extracted loads miss 0.14 ns at slow take the next size. The clock branches are trimmed on global
-  # route only: trimmed here on run 28's second extraction, the gated branches' trunk nets, which carry the
-  # non-default rule, broke the detailed route (checkConnectivity on 92 of them).
+  # route only.
   mouth_repeaters eco$round 0.65 $data_slew_limit
   size_clock_drivers 0.14 0
 
