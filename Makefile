@@ -163,6 +163,7 @@ SIGNOFF_CHECKS :=
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include scripts/reports.mk
 include tests/formal/mutant93.mk
 
 signoff: views
