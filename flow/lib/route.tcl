@@ -58,28 +58,8 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# CLOCK TRUNK RULE
-# Most of a clock net's load at slow is wire capacitance, and a third of it couples to neighbours. Nets that drive
-# only other clock buffers and gates take double width and spacing on Metal3 to Metal5. TopMetal1's tracks already
-# stand a full width apart.
-create_ndr -name clock_trunk -width {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1 *1} \
-  -spacing {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1 *1}
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]] &&
-        [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} continue
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  incr trunks
-}
-puts "clock trunk rule: $trunks nets"
+# The clock nets keep the default rule. A trunk rule of double width and spacing on Metal3 to Metal5 routed clean in
+# the first detailed route, but the ECO's incremental route then left pkt_clk unconnected (run 29).
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
