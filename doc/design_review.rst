@@ -260,3 +260,52 @@ findings below came from their reports and from runs 16 to 21 (runs, Closure, se
      - partly fixed: mutants 92 and 101 fail the checker on a patched copy; 93 changes nothing that a
        rule or port can see; the draw itself, which flattens the design, still counts all three as
        survivors (verification notes, Surviving mutants)
+
+Closure, third round
+--------------------
+
+Run 21, the closing run of the second round, was read against the requirements and the
+specification. The findings below came from its reports and from runs 23 to 30 (runs, Closure, third
+round).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F10. The BIST controller lay in the channels of carriers 1 and 2: clock pins at 213 ps at
+       typical, 0.69 ns of core_clk's spread, 1.00 ns at its gate's output.
+     - serious
+     - An exclusive region fences the controller's registers and gate into the center band beside the
+       channel mouths. Each gate moves beside its branch's root buffer after the tree is built. The
+       gate's output was checked against the data limit because the timer applies a clock-path limit
+       only to ideal clocks, and the SDC stays as it is.
+     - fixed (runs 28 and 29: unit map 80.5% center band and none in the
+       channels; run 29 routed, before the ECO: the branch 0.006 ns from core_clk's mean, 0.145 ns
+       at the gate's output at slow, no register clock pin over 150 ps at slow)
+   * - F11. The mouth repeaters were not part of the flow that make signoff runs.
+     - moderate
+     - The global route places them on the layer values fitted to the extraction, and every ECO round
+       places them again on its extraction.
+     - fixed (run 29: 160 repeaters on global route and 10 in the ECO's first round,
+       with the fixes of 7a3f744); the nets that enter no channel still reach the ECO with their misses
+       (904 on run 29's first extraction)
+   * - F12. Carrier 5's channel registers drove its macros' pins at 0.74 to 0.80 ns against 0.60 ns.
+     - moderate
+     - The cause was buffers and logic that global placement had made while the registers sat in
+       carrier 4's channel. Placement returns unnamed cells with the channel cells by their loads.
+     - fixed (run 29 routed, before the ECO: carrier 5's macro inputs at 0.553 ns
+       at worst, every macro input at 0.577 ns or less against 0.60 ns)
+   * - F13. The tree was not built for its own 150 ps limit at slow: 349 network pins over, no
+       non-default rule.
+     - serious
+     - The timer checks the clock-path limit only on ideal clocks, so the flow sizes tree buffers
+       itself on the fitted clock wire values, on global route and on each extraction. The root buffer
+       is an sg13g2_buf_8, gates sit beside their root buffers, and no tree buffer stays in a channel
+       that its loads are not in.
+     - partly fixed (run 29 routed, before the ECO: 6 clock-network pins over 150
+       ps at slow, all on core_clk's root net from its pin, none at fast); the trunk rule was taken off
+       again after it broke the ECO's route of pkt_clk (run 29)

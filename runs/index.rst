@@ -5,7 +5,7 @@ Each row is a run of the flow on the RTL of the named commit, at the slow corner
 flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells without fill plus the
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
 explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline,
-Closure, second round).
+Closure, second round, Closure, third round).
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,51 @@ Closure, second round).
      - 0
      - 0 (router), drc pass
      - 2,478,124
+   * - run 23, scratch, BIST fence and fitted values at global route
+     - global route
+     - -0.215 (global route, fitted values)
+     - -2.97
+     - -
+     - 0
+     - -
+     - 2,490,836
+   * - run 24, scratch, root sg13g2_buf_16 and driver sizes
+     - global route
+     - -1.092 (global route, fitted values)
+     - -15.4
+     - -
+     - 0
+     - -
+     - 2,485,126
+   * - run 25, scratch, root sg13g2_buf_8
+     - global route
+     - -0.530 (global route, fitted values)
+     - -35.2
+     - -
+     - 0
+     - -
+     - 2,462,689
+   * - run 26, scratch, ECO of this round on run 21's routed database
+     - ECO, four extractions
+     - -0.115 (extracted)
+     - -
+     - -0.014 (fast, extracted)
+     - -
+     - 0 (router)
+     - -
+   * - run 27, scratch, buffers at the clock pins
+     - tree stage
+     - -1.586 (tree stage)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run 28, 7d27b7a from a clean clone, stopped in the ECO
+     - ECO, two extractions
+     - +0.116 (extracted)
+     - 0
+     - -0.041 (fast, extracted)
+     - 0
+     - 0 (router)
+     - -

@@ -76,13 +76,14 @@ The project needs the tools installed on the build machine and nothing else:
 | Yosys (with read_slang), OpenROAD, KLayout | synthesis, place and route, GDS |
 | Verilator 5, Icarus Verilog | testbench, unit benches and the project's own simulations |
 | Python 3 with pytest | the reference model and its tests (`.ci/run` installs pytest) |
+| SymbiYosys with Yosys's ABC and yices | the proof on mutant 93 |
 | IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts platform in `$FLOW_HOME` | cells, macros, technology files |
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the proof on mutant 93 and its bad inputs, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/lavenham_mcc/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, up to the filled database, the GDS and the routed picture |
 | `make pictures` | layout, density and clock-tree pictures of a database (`PICTURE_DB`) |
@@ -90,6 +91,8 @@ The project needs the tools installed on the build machine and nothing else:
 | `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`) |
 | `make script_failures` | shows each project check failing on its bad input |
+| `make proof_mutant93` | the SymbiYosys proof that mutant 93 of the sign-off draw changes no output in function (`tests/formal/`) |
+| `make port_report` | slacks by port group and the port registers' clock offsets, per mode and corner, on the final database |
 | `make carriers` | synthesis at 5, 6 and 8 carriers |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files.
