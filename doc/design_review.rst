@@ -285,7 +285,8 @@ round).
        only to ideal clocks, and the SDC stays as it is.
      - fixed (runs 28 and 29: unit map 80.5% center band and none in the
        channels; run 29 routed, before the ECO: the branch 0.006 ns from core_clk's mean, 0.145 ns
-       at the gate's output at slow, no register clock pin over 150 ps at slow)
+       at the gate's output at slow, no register clock pin over 150 ps at slow; run 30: the sign-off
+       clocks check finds none over 150 ps at typical)
    * - F11. The mouth repeaters were not part of the flow that make signoff runs.
      - moderate
      - The global route places them on the layer values fitted to the extraction, and every ECO round
@@ -306,6 +307,7 @@ round).
        itself on the fitted clock wire values, on global route and on each extraction. The root buffer
        is an sg13g2_buf_8, gates sit beside their root buffers, and no tree buffer stays in a channel
        that its loads are not in.
-     - partly fixed (run 29 routed, before the ECO: 6 clock-network pins over 150
-       ps at slow, all on core_clk's root net from its pin, none at fast); the trunk rule was taken off
-       again after it broke the ECO's route of pkt_clk (run 29)
+     - partly fixed (run 29 routed, before the ECO, with the trunk rule: 6 clock-network pins over
+       150 ps at slow, all on core_clk's root net from its pin, none at fast); the trunk rule was taken
+       off again after it broke the ECO's route of pkt_clk (run 29), and without it run 30 has 27 over
+       at slow and none at fast (open, pending row scripts:clock_report)

@@ -332,3 +332,130 @@ the first extraction, against 0.688, 0.400 and 0.316 ns in run 28. core_clk's mo
 arrived 0.52 to 0.54 ns before the mean there, after seven trim buffers each on global route, where
 they had read 0.70 to 0.75 ns early. The global route's estimate of the branches from the mouths into
 the north channels is still far from the extraction, and the trim cannot make up for it.
+
+Run 30
+------
+
+Run 30 is the flow of 67b2c57, with the trunk rule off, from run 29's tree-stage database: its build
+folder took run 29's stages up to the tree, whose inputs are the same files, and ``make views
+NUM_THREADS=12`` ran from the global route on. The global route placed 153 mouth repeaters on 612 nets
+over 0.60 ns and trimmed 26 heads, and its utilization was 53.38% (53.40% after the detailed route).
+The detailed route ended with no marker. The ECO read:
+
+::
+
+   eco: round 1 extracted setup -0.416 ns hold -0.150 ns, 924 electrical misses
+   mouth repeaters: 167 nets over 0.65 ns at slow, 14 repeaters
+   eco: round 2 extracted setup -0.363 ns hold 0.010 ns, 123 electrical misses
+   mouth repeaters: 140 nets over 0.65 ns at slow, 1 repeaters
+   eco: round 2, 157 nets to route again
+   Signal 11 received
+
+OpenROAD crashed in the second round's incremental global route (``global_route -end_incremental``),
+after 70 new and resized cells had been legalized. The ECO stage has run the same steps for four
+rounds before (runs 21 and 26), and the cause is not found. On the second extraction every macro input
+read 0.594 ns or less at slow (carrier 5's 0.556 ns), the BIST gate's output 0.147 ns, and the 121 slew
+misses were long nets outside the channels and the wires from far drivers to their mouth repeaters
+(eco1_repeater_9/A 1.28 ns), which the next round's repair would have buffered. core_clk spread 0.957
+ns, pkt_clk 0.555 ns and axil_clk 0.275 ns on the first extraction.
+
+The second round's database was then finished by hand (``flow/lib/finish.tcl``) to read it with the
+sign-off command (section Sign-off checks on run 30).
+
+Slew misses by stage
+--------------------
+
+The placement and tree figures are on the platform's values, the global route's at the end of the
+stage, and the rest on the flow's own extraction, which agrees with sign-off's within
+1 ps (run 21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 21
+     - Run 29
+     - Run 30
+   * - placement
+     - 32
+     - 63
+     - 63 (run 29's)
+   * - tree
+     - 39
+     - 23
+     - 23 (run 29's)
+   * - global route, end
+     - 17 (platform's values)
+     - 826 (fitted values)
+     - 699 (fitted values)
+   * - first extraction (electrical misses)
+     - 995
+     - 904
+     - 924
+   * - second extraction
+     - 193
+     - -
+     - 123
+   * - last extraction
+     - 155 (fourth)
+     - -
+     - -
+
+Sign-off checks on run 30
+-------------------------
+
+The sign-off command read run 30's finished database with ``signoff run signoff/lavenham_mcc.toml
+--only timing,layout -j 12 --out build/signoff_run30`` (about 7 minutes). The function, logic and deck
+groups were not run, nor drc and lvs.
+
+::
+
+   SIGNOFF FAIL lavenham_mcc (not signed off): 11 passed; failed: antenna, slack, clocks; open: electrical
+   fail setup/func/slow_1p08V_125C: -0.36284 ns (at least 0), u_context.head_step[1]$_DFF_P_/Q to
+     u_context.visit_s[10]$_SDFF_PP0_/D; 3 of 22258 endpoints miss, by 0.6175 ns in all
+   fail pending/slew/*: nothing fails under the pending row lavenham_mcc:clocks:slew/*: remove the row
+   fail slew/func/slow_1p08V_125C: 121 pins over; worst place26575/A 1.336 ns (at most 0.7)
+   fail slew/func/typ_1p20V_25C: 13 pins over; worst eco1_repeater_9/A 0.8107 ns (at most 0.7)
+   fail nets: 1 nets break an antenna rule: net26826 on Metal2 at grt_repeater_117/A (ratio 233.40)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21 (whole sign-off run)
+     - Run 30 (timing and layout groups)
+   * - Setup at slow (ns)
+     - +0.031
+     - -0.363
+   * - Hold at fast (ns)
+     - +0.047
+     - +0.010
+   * - Slew misses at slow, typical, fast
+     - 155, 8, 2
+     - 121, 13, 0
+   * - Register clock pins over 150 ps at typical
+     - 11 (worst 213 ps)
+     - none
+   * - Port register skew (ns)
+     - 0.299
+     - 0.465
+   * - Utilization (project script)
+     - 53.73%
+     - 53.60%
+   * - Power at the workload (mW)
+     - 94.70
+     - 93.76
+   * - core_clk and pkt_clk spread at slow (ns)
+     - 1.125, 0.426
+     - 0.888, 0.638
+   * - Clock-tree pins over 150 ps at slow, fast
+     - 349, 13
+     - 27, 0
+   * - Antenna nets
+     - 0
+     - 1
+
+The clocks check failed only on its pending row, which had nothing left under it, so the row is gone.
+Setup, the slews and the antenna net are what the ECO's missing rounds would have worked on. The IR
+check passed at 6.405 mV. The grid report, which reads a whole run's drop, was not made, so the
+Metal1 rail under core_clk's leaf buffers has no figure this round.

@@ -274,3 +274,19 @@ Closure, second round, Closure, third round).
      - 0
      - 0 (router)
      - -
+   * - run 29, 8d0fa87 from a clean clone, stopped in the ECO
+     - ECO, one extraction (the second one's SPEF unreadable)
+     - -0.901 (extracted)
+     - -4.5
+     - -0.184 (fast, extracted)
+     - 0
+     - 0 (router)
+     - -
+   * - run 30, 67b2c57 from run 29's tree stage, ECO stopped in round 2, finished by hand
+     - finished database, sign-off timing and layout groups
+     - -0.363 (sign-off)
+     - -0.618
+     - 0.010 (fast, flow extraction)
+     - 0
+     - 0 (router)
+     - 2,472,160

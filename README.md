@@ -15,16 +15,21 @@ is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
 
 ## Status
 
-The block is **not signed off**. The closing run of the second closure round is run 21: `make signoff
-NUM_THREADS=12` from a clean clone of commit 7aa2a22 with an empty `build/` (runs/closure_round2.rst). It ended
-SIGNOFF FAIL with 26 checks passed. Setup and hold pass at every corner in both modes (+0.031 ns at slow, +0.047 ns
-at fast), and DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants pass. What fails is 155
-slews over the SDC's 0.70 ns data-transition limit at slow, 11 register clock pins over 150 ps at typical, and the
-clock tree's spread against the specification's budgets (project clock report). The slack and electrical checks
-also failed on pending rows that had nothing left to fail, and the rebuilt check on the views then committed,
-which were run 15's; the rows are gone and `views/` now holds run 21's views. Every open item stands in `signoff/pending` with its
-figure. Release 1.0 (commit 0e61664, run 14, runs/release_1.0.rst) stays the last release, and no release 1.1 was
-made, because run 21 is not a SIGNOFF PASS.
+The block is **not signed off**. The last whole sign-off run is run 21 (commit 7aa2a22,
+runs/closure_round2.rst), which ended SIGNOFF FAIL with 26 checks passed. Its figures fill the table below,
+and `views/` holds its views. Setup and hold passed, and what failed was 155 slews over the SDC's 0.70 ns at slow,
+11 register clock pins over 150 ps at typical, and the clock tree against the specification's budgets.
+
+The third closure round (runs/closure_round3.rst) fixed those causes in the flow. The BIST controller is fenced
+into the center band, carrier 5's stray channel logic goes back to its channel, mouth repeaters are placed on
+global route and in every ECO round, and the clock tree is sized for 150 ps at slow. Mutant 93 is proved to change
+no output in function (`make proof_mutant93`). On run 29's routed database every macro input is under its 0.60 ns
+and only the six pins of core_clk's root net are over 150 ps at slow. None of the round's runs reached a sign-off
+run. Run 28 was stopped on faults found in its ECO, run 29's ECO stopped on a clock net that the trunk rule left
+unconnected, and run 30's ECO crashed in its second round's incremental global route. On run 30's second-round
+database, finished by hand, the sign-off command's timing and layout groups found no register clock pin over
+150 ps at typical, hold met, setup at -0.363 ns, 121 slews over 0.70 ns at slow and one antenna net (runs/closure_round3.rst). Every open item stands in `signoff/pending` with its figure. Release 1.0
+(commit 0e61664, run 14, runs/release_1.0.rst) stays the last release, and no release 1.1 was made.
 
 ## RTL freeze
 
