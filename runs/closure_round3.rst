@@ -3,9 +3,9 @@ Closure, third round
 
 These runs build the RTL of the freeze (rtl/ unchanged since 17a8e5d) on the locked outline. Runs 23 to
 27 are scratch runs of single stages on copies of the scripts, from run 23's placement or from run 21's
-databases, and run 28 is ``make signoff NUM_THREADS=12`` from a clean clone. The scratch runs used 4 to 8
-threads, so their figures are not repeated exactly by run 28. Figures are at the slow corner unless a
-line says otherwise.
+databases. Runs 28 and 29 are ``make signoff NUM_THREADS=12`` from clean clones, and run 30 continued
+run 29's build from the tree stage. The scratch runs used 3 to 8 threads, so their figures need not
+repeat in the later runs. Figures are at the slow corner unless a line says otherwise.
 
 BIST controller (runs 23 and 28)
 --------------------------------
@@ -24,7 +24,6 @@ placement keep every other cell out of it. The logic follows the registers. Run 
 run 23's (2,369,744 um2, -0.073 ns), and its unit map (``make unit_map``, runs/run28_units.png) gives:
 
 .. image:: run28_units.png
-
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +61,13 @@ Carrier 5's channel (run 23)
 
 Carrier 5's channel registers drove its macros' pins through buffers that lay in carrier 4's channel
 (place29361, place29393 and place29413 among them). Such buffers come from timing-driven global
-placement, which keeps the buffers of its own repair (7,512 in run 21). Global placement had put carrier 5's write and read-address registers
-into carrier 4's channel (y 3,500 um in run 21's 3_1_global.odb), and the buffers that it made for
-them stayed there when the flow returned the registers to their own channel. Each such net then ran
+placement, which keeps the buffers of its own repair (7,512 in run 21). Global placement had put
+carrier 5's write and read-address registers into carrier 4's channel (y 3,500 um in run 21's
+3_1_global.odb), and the buffers that it made for them stayed there when the flow returned the
+registers to their own channel. Each such net then ran
 from carrier 5's channel out through the mouth, along the spine to carrier 4's channel and back, and
-reached the macros' pins at 0.74 to 0.80 ns against their 0.60 ns. Carriers 0 to 4 had no such
-buffers, because global placement left their registers in their own channels.
+reached the macros' pins at 0.74 to 0.80 ns against their 0.60 ns. The pins of carriers 0 to 4 that
+we sampled (A_ADDR, A_DIN and B_ADDR bits) were all driven from their own channels.
 
 Placement first returned, with the channel cells, every buffer, inverter or delay cell that reaches
 only one carrier's channel cells and macros through other such cells (run 23: 207 cells in the first
@@ -78,12 +78,12 @@ scratch placement of 7a3f744 (8 threads) that moved 395 cells in the first retur
 legalization, and every driver of carrier 5's macro pins then lay in carrier 5's channel. Worst setup
 at placement went from -0.073 to -0.153 ns.
 
-Mouth repeaters (runs 24 to 26)
+Mouth repeaters (runs 24 to 30)
 -------------------------------
 
 ``flow/lib/mouth.tcl`` is now a step of the global route and of every ECO round. It reads the slew
-misses at slow against a threshold, and gives each net that enters a channel from elsewhere an
-sg13g2_buf_4 at that channel's mouth for its loads inside. On global route it runs on the layer values
+misses at slow against a threshold, and gives each net that enters a channel or, since 7a3f744, a gap
+from elsewhere an sg13g2_buf_4 at its west mouth for its loads inside. On global route it runs on the layer values
 fitted to the extraction, because the platform's give TopMetal1 no capacitance: run 21's global route
 read 0.70 ns on place23448/A, which the extraction read at 1.28 ns. The threshold there is 0.60 ns,
 and 0.65 ns on the extraction. Both edit the database after the repairs, because the resizer stops with
@@ -180,8 +180,9 @@ ps held only for two-pin segments, and it now says so. An sg13g2_slgcp_1 holds 1
 25 um of an sg13g2_buf_16 input.
 
 The sg13g2_buf_16 level above the clusters is the tree builder's root buffer, which it uses at the top
-of every branch: taking sg13g2_buf_16 out of the buffer list changed nothing (run 23: 828 of them named
-``__f_``), while the root buffer set to sg13g2_buf_8 left 30 (run 25). The changes, each at its cause:
+of every branch. Taking sg13g2_buf_16 out of the buffer list changed nothing (run 23 had 932 of them and
+the same arrivals as run 24, whose tree had 828 named ``__f_``), while the root buffer set to
+sg13g2_buf_8 left 30 (run 25). The changes, each at its cause:
 
 - The root buffer is sg13g2_buf_8. The clock buffers took 52,835 um2 at the tree stage of run 25,
   against 76,889 um2 with sg13g2_buf_16 in run 24.
@@ -192,9 +193,10 @@ of every branch: taking sg13g2_buf_16 out of the buffer list changed nothing (ru
 - Tree buffers inside a channel or gap whose loads lie outside it move west into the spine (2 in
   run 23).
 - axil_clk's root delay ends in sg13g2_buf_8.
-- Nets that drive only clock buffers and gates take double width and spacing on Metal3 to Metal5
-  (814 nets in run 25). Global and detailed routing accepted the rule, and no repair stopped on
-  ODB-0445.
+- Nets that drive only clock buffers and gates took double width and spacing on Metal3 to Metal5 in
+  runs 24 to 29 (814 nets in run 25). The global and first detailed routes accepted the rule, and no
+  repair stopped on ODB-0445, but run 29's ECO left pkt_clk unconnected under it, so the rule is off
+  again (section Run 29).
 
 A buffer at each clock pin (run 27: two sg13g2_buf_16 for core_clk and pkt_clk, 15 um inside the pin
 and half-way to the sinks) was taken out again. The changed arrivals sent the tree stage's setup repair
