@@ -96,14 +96,33 @@ $(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/li
 	@grep -h "^SUMMARY\|DRT-0199\|Total wire length =" $(LOGS)/5_2_route.log | tail -n 12
 
 # ECO
-# Setup and hold are repaired on the routed database with its extracted parasitics, and the touched nets routed
-# again.
+# Setup, hold and the electrical limits are repaired on the routed database with its extracted parasitics, in up to
+# five rounds. Each round is a stage of two sessions: the repair, which lists the nets it changed, and the route and
+# extraction of those nets, which loads no timing. A stop costs one round, and a round restarts from the database of
+# the round before it. A round after the rounds have stopped passes its input through, and 5_3_eco is the best
+# round's database.
+ECO_ROUNDS := 1 2 3 4 5
+ECO_INPUTS := $(SETUP) $(SDC) flow/lib/eco_state.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl \
+    flow/lib/extract.tcl flow/lib/reports.tcl flow/lib/parasitics.tcl flow/lib/mouth.tcl flow/lib/clock_repair.tcl \
+    scripts/floorplan_regions.tcl
+eco_stem = $(if $(filter 0,$(1)),5_route,5_3_eco_$(1))
+
+define eco_round
+$$(BUILD)/5_3_eco_$(1)_repair.odb: $$(call hashes,$$(BUILD)/$$(call eco_stem,$(2)).odb $$(ECO_INPUTS))
+	$$(call run_stage,5_3_eco_$(1)_repair,env ECO_ROUND=$(1) $$(OPENROAD) flow/lib/eco_repair.tcl)
+	@grep -h "^eco:" $$(LOGS)/5_3_eco_$(1)_repair.log
+
+$$(BUILD)/5_3_eco_$(1).odb: $$(call hashes,$$(BUILD)/5_3_eco_$(1)_repair.odb $$(ECO_INPUTS))
+	$$(call run_stage,5_3_eco_$(1)_route,env ECO_ROUND=$(1) $$(OPENROAD) flow/lib/eco_route.tcl)
+	@grep -h "^eco:\|DRT-0199" $$(LOGS)/5_3_eco_$(1)_route.log | tail -n 3
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
+
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_route.odb $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl \
-    flow/lib/reports.tcl flow/lib/parasitics.tcl flow/lib/mouth.tcl flow/lib/clock_repair.tcl scripts/floorplan_regions.tcl)
-	$(call run_stage,5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
-	@grep -h "^SUMMARY\|^eco:\|DRT-0199" $(LOGS)/5_3_eco.log | tail -n 14
+$(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_3_eco_5.odb $(ECO_INPUTS) flow/lib/eco_select.tcl)
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/lib/eco_select.tcl)
+	@grep -h "^SUMMARY\|^eco:" $(LOGS)/5_3_eco.log
 
 # FINISHING
 # The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.

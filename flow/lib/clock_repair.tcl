@@ -84,3 +84,57 @@ proc size_clock_drivers {target resize} {
   puts "clock driver sizes: $resized buffers one size up for loads over $target ns at slow"
   return $resized
 }
+
+# CLOCK FANOUT
+# The tree builder merges H-tree levels that need no wire, so a few tree buffers drive 16 others (run 14: six nets in
+# the channel branches), against Liberty's fanout limit of 8. The loads of such a net are split by position into
+# groups of at most 8, and each group gets an sg13g2_buf_16 at its centroid. The buffers are made in the database,
+# because the resizer's own insertion crashes in the detailed placer's macro check. The caller legalizes the new
+# cells and routes the changed nets.
+proc split_clock_fanout {prefix} {
+  set block [ord::get_db_block]
+  set split_cell [[ord::get_db] findMaster sg13g2_buf_16]
+  set splits 0
+  foreach driver [$block getInsts] {
+    if {![string match clkbuf_* [$driver getName]]} continue
+    set net [[$driver findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [$iterm getAvgXY] 2] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set index $splits
+      while {[$block findInst ${prefix}_$index] ne "NULL" ||
+             [$block findNet ${prefix}_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $split_cell ${prefix}_$index]
+      set group_net [odb::dbNet_create $block ${prefix}_net_$index]
+      $group_net setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        set iterm [lindex $load 1]
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr splits
+    }
+    puts "clock fanout: [$net getName] drove [llength $loads], now $groups buffers"
+  }
+  puts "clock fanout: $splits buffers"
+}

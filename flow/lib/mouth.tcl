@@ -2,8 +2,8 @@
 # The resizer buffers a net that reaches into a channel on a Steiner tree across the macros, while its route goes out
 # along the spine and in through the channel's west mouth, so such nets kept their slew misses through every repair
 # (run 21: 155 at slow). Each net that enters a channel or gap from elsewhere and misses the threshold there at slow
-# gets an sg13g2_buf_4 at its west mouth, which drives the net's loads inside it. The caller legalizes the new cells
-# and routes the changed nets. Returns the changed nets.
+# gets an sg13g2_buf_4 at its west mouth, which drives the net's loads inside it, and an antenna diode at the
+# repeater's input. The caller legalizes the new cells and routes the changed nets. Returns the changed nets.
 proc mouth_repeaters {prefix threshold limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,6 +41,7 @@ proc mouth_repeaters {prefix threshold limit} {
   # A macro's pins lie just inside its edge, so an opening reaches 2 um into the macros on either side.
   set reach [expr {2 * $dbu}]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set diode_master [[ord::get_db] findMaster $::antenna_diode]
   set added 0
   set changed {}
   dict for {name net} $nets {
@@ -78,6 +79,13 @@ proc mouth_repeaters {prefix threshold limit} {
       [$buffer findITerm X] connect $branch
       $buffer setLocation [expr {$mouth_x - 8 * $dbu}] [expr {($bottom + $top) / 2}]
       $buffer setPlacementStatus PLACED
+      # The net from a far driver reaches the repeater's input on a long wire, which broke the antenna ratio on
+      # Metal2 after two repairs (run 30: net26826 at grt_repeater_117/A, 233 against 200), so the input gets its
+      # diode here.
+      set diode [odb::dbInst_create $block $diode_master ${prefix}_repeater_diode_$index]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {$mouth_x - 8 * $dbu - [$diode_master getWidth]}] [expr {($bottom + $top) / 2}]
+      $diode setPlacementStatus PLACED
       lappend changed $net $branch
       incr added
     }

@@ -76,3 +76,28 @@ proc report_clock_branches {} {
     }
   }
 }
+
+# STAGE FIGURES
+# Worst setup slack at slow, worst hold slack at fast, the count of slew, capacitance and fanout misses, and the
+# utilization, on one line for the stage record.
+proc report_figures {title} {
+  set setup [sta::worst_slack -max -scene slow]
+  set hold [sta::worst_slack -min -scene fast]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set misses [llength [regexp -all -inline -line {\(VIOLATED\)$} $text]]
+  # Cell and macro area over core area, fill, decap and tap cells left out, as scripts/utilization.tcl reckons it.
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isFiller]
+        || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  set utilization [format %.2f [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]]
+  puts [format "FIGURES %-24s setup %.3f ns  hold %.3f ns  %d electrical misses  utilization %s%%" $title \
+    $setup $hold $misses $utilization]
+}

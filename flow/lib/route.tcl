@@ -67,9 +67,17 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# From here the routes are estimated with the layer values fitted to the extraction. The platform's give TopMetal1
+# no capacitance, so a net routed over the macros into a channel read 0.70 ns on them and 1.28 ns extracted (run 21,
+# place23448/A), and the repairs below, made on the platform's values until run 30, left the first extraction 900 to
+# 1,000 electrical misses and setup at -0.4 to -0.9 ns.
+unset rc_script
+source flow/lib/parasitics.tcl
 estimate_parasitics -global_routing
 report_clock_branches
 report_timing_summary "global route"
+report_figures "global route"
 
 # REPAIR
 # Hold is left to the ECO stage. Global-route parasitics read fast hold at -1.13 ns where the tree stage had left
@@ -95,32 +103,42 @@ check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
 # MOUTH REPEATERS AND CLOCK BRANCHES
-# From here the routes are estimated with the layer values fitted to the extraction. The platform's give TopMetal1
-# no capacitance, so a net routed over the macros into a channel read 0.70 ns here and 1.28 ns extracted (run 21,
-# place23448/A). The repairs above keep the platform's, because with the fitted ones they took utilization from
-# 53.5% to 54.0% at this stage. The repeater threshold leaves room for coupling, which the estimate omits. Routed,
-# some channel branches no longer arrive with the rest of their clock (run 13: the north channels' core_clk
-# registers 0.30 to 0.50 ns ahead of the mean), because the placement estimate misjudges the wire from the mouth
-# into the channel, so each branch head that is early gets a delay at its clock input, and tree buffers whose
-# routed loads miss 0.13 ns at slow take the next size. These edit the database, which the resizer cannot follow
-# (EST-0104), so they come after the repairs.
-unset rc_script
-source flow/lib/parasitics.tcl
-estimate_parasitics -global_routing
+# The repeater threshold leaves room for coupling, which the estimate omits. Routed, some channel branches no longer
+# arrive with the rest of their clock (run 13: the north channels' core_clk registers 0.30 to 0.50 ns ahead of the
+# mean), because the placement estimate misjudges the wire from the mouth into the channel, so each branch head that
+# is early gets a delay at its clock input, and tree buffers whose routed loads miss 0.13 ns at slow take the next
+# size. These edit the database, which the resizer cannot follow (EST-0104), so they come after the repairs.
 global_route -start_incremental
 mouth_repeaters grt 0.60 $data_slew_limit
 trim_clock_branches clock_trim 0.1
 size_clock_drivers 0.13 0
+split_clock_fanout clock_split_grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_trim.rpt
 estimate_parasitics -global_routing
 report_clock_branches
+report_figures "global route repeaters"
+
+# SECOND REPAIR
+# The wires from far drivers to their new mouth repeaters are repaired once the repeaters stand.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+if {[catch {repair_design} message]} {
+  puts "second repair_design stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second_repair.rpt
+estimate_parasitics -global_routing
 
 # REPORTS
 report_cell_usage
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_timing_summary "global route repaired"
+report_figures "global route repaired"
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -digits 3 -fields {slew cap fanout}

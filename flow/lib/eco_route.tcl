@@ -1,0 +1,82 @@
+source flow/lavenham_mcc/setup.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_THREADS)
+
+# ECO ROUND, ROUTE SESSION
+# Routes the nets that the round's repair session listed, and extracts. The session loads no timing views, so no
+# parasitics are annotated while the router works.
+source flow/lib/eco_state.tcl
+set round $::env(ECO_ROUND)
+set from [eco_stem [expr {$round - 1}]]
+set to [eco_stem $round]
+set file [open $build/$to.nets]
+set names [split [string trim [read $file]] \n]
+close $file
+set state [eco_read_state $build $round]
+
+# A round that repairs nothing passes its input and its extraction through.
+if {![llength $names]} {
+  if {![dict get $state stopped]} {
+    error "ECO round $round changed no net and has not stopped"
+  }
+  puts "eco: round $round routes nothing: [dict get $state reason]"
+  file copy -force $build/$from.odb $build/$to.odb
+  foreach corner {slow typ fast} {
+    file copy -force $build/${from}_$corner.spef $build/${to}_$corner.spef
+  }
+  exit 0
+}
+
+read_db $build/${to}_repair.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# ROUTING OBSTRUCTIONS
+# As in the routing stage, Metal4 over each macro is closed to the routers while they work.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE OF THE CHANGED NETS
+# The incremental router takes the nets that change while it listens, so each listed net has one pin disconnected
+# and connected again.
+global_route -start_incremental
+set touched 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO round $round: listed net $name is not in the database"
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  $iterm disconnect
+  $iterm connect $net
+  incr touched
+}
+puts "eco: round $round, $touched of [llength $names] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+set route_options [list -output_drc $reports/${to}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+for {set antenna_round 1} {$antenna_round <= 2 && [check_antennas]} {incr antenna_round} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/${to}_antennas.rpt
+
+# The database is written without the Metal4 obstructions, which served routing only, and ahead of extraction,
+# which drops the router's patches.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_db $build/$to.odb
+set spef_stem $to
+source flow/lib/extract.tcl
