@@ -40,7 +40,8 @@ Stages
      - ``5_1_grt.odb``
      - ``5_route.odb``, ``5_route_*.spef``
    * - ``eco``
-     - ``flow/lib/eco.tcl``, ``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``
+     - ``flow/lib/eco_repair.tcl``, ``flow/lib/eco_route.tcl``, ``flow/lib/eco_select.tcl``,
+       ``flow/lib/eco_state.tcl``, ``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``
      - ``5_route.odb``, ``5_route_*.spef``
      - ``5_3_eco.odb``, ``5_3_eco_*.spef``
    * - ``finish`` (also ``gds``)
@@ -155,7 +156,9 @@ drives a buffer of its own list, and a macro's clock pins, which lie just inside
 the opening. The tree builder then builds each mouth's and each gate's branch on its own and balances them with
 delay buffers. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters hold at most 8 sinks within
 50 um. Leaves are sg13g2_buf_4, the trunk sg13g2_buf_8 every 300 um, and the root buffer sg13g2_buf_8, because the
-tree builder takes the root buffer for the level above the clusters in every branch too.
+tree builder takes the root buffer for the level above the clusters in every branch too. The tree builder puts
+each root buffer at the centre of its sinks, so core_clk's and pkt_clk's ports each get an sg13g2_buf_16 just
+inside the core at the pin, which drives the root net.
 
 After the tree is built, each clock gate moves beside its branch's root buffer, and each tree buffer that lies in a
 channel or gap with loads outside it moves west into the spine. The timer checks the SDC's 150 ps clock-path limit
@@ -192,16 +195,20 @@ are repaired again on global-route parasitics, but hold is not. Those parasitics
 does (-1.13 ns against -0.92 ns in run 10), and the 1,900 delay cells that repair added there overflowed the
 incremental route. Then come antennas, with ``repair_antennas`` at a ratio margin of 30%.
 
-Clock nets that drive only other clock buffers and gates take a non-default rule of double width and spacing on
-Metal3 to Metal5 before the global route.
+The clock nets keep the default rule. A trunk rule of double width and spacing on Metal3 to Metal5 routed clean in
+the first detailed route of run 29, but that run's ECO then left pkt_clk unconnected under it, and the rule was
+taken off.
 
-Last, the stage switches to the layer values fitted to the extraction and works on three things in one incremental
+After the global route the stage switches to the layer values fitted to the extraction, and slews and setup are
+repaired on them; until run 30 they were repaired on the platform's values, which give TopMetal1 no capacitance, so
+the first extraction started with 900 to 1,000 electrical misses. Last, it works on four things in one incremental
 route (``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``). Each net that enters a channel or gap from elsewhere
 and reads over 0.60 ns at slow there gets an sg13g2_buf_4 at its west mouth, which drives its loads inside. The
 resizer buffers such nets on a Steiner tree across the macros, while their routes go round them. A channel mouth or
 clock gate whose registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
 clock input, about 0.105 ns each at slow, because the placement estimate misjudges the wire from a mouth into its
-channel by up to 0.5 ns. Tree buffers whose loads read over 0.13 ns take the next size. The cells are made in the
+channel by up to 0.5 ns. Tree buffers whose loads read over 0.13 ns take the next size, and those that drive more
+than eight loads are split. A second slew repair then buffers the wires from far drivers to the new repeaters. The cells are made in the
 database, because the resizer's own insertion crashes in the detailed placer at this point, and after every
 repair, because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited.
 While both routers run, a Metal4 obstruction covers each macro. The macro's own Metal4 is all obstruction and
@@ -217,10 +224,9 @@ sign-off's -1.3206 ns.
 
 ``flow/lavenham_mcc/setup.tcl`` holds resistance and capacitance per um for each layer and each via's resistance
 fitted at slow to the extraction of a routed database (``scripts/rc_fit.py``), and wire values for the Steiner
-length that add the vias and the routes' detour. The ECO estimates the nets that it changes with them, and the
-global route's last steps read its routes with them. Placement, the tree and global route still repair on the
-platform's values: with the fitted ones their repairs added 74,000 um2 of buffers and global routing overflowed
-(run 20), and at global route alone they took utilization to 54.00% (run 23). ``scripts/rc_compare.tcl`` and
+length that add the vias and the routes' detour. The global route's repairs and the ECO estimate with them.
+Placement and the tree still repair on the platform's values: with the fitted ones their repairs added 74,000 um2 of
+buffers and global routing overflowed (run 20). ``scripts/rc_compare.tcl`` and
 ``scripts/rc_table.py`` compare both estimates with an extraction on the nets of the worst 100 setup paths and
 on the clock nets (runs, Closure, second round). The platform's values, correlated on small designs, had read run
 16's worst paths 0.71 ns early at placement and its setup at -0.274 ns at global route, against -1.321 ns
@@ -229,14 +235,33 @@ extracted.
 ECO
 ---
 
-The ECO stage (``flow/lib/eco.tcl``) repairs the routed design in rounds. Each round reads the extraction of the
-round before, repairs slews, setup (margin 0.1 ns) and hold (0.05 ns) with the resizer, and then edits the
-database. Nets that read over 0.65 ns at slow into a channel or gap get mouth repeaters, and tree buffers whose
-loads read over 0.14 ns take the next size. Clock branches are trimmed on global route only.
-Tree buffers that drive more than eight loads are split. Only new and resized cells are legalized, the changed nets'
-wires are destroyed, and those nets are routed globally and in detail before the next extraction. The rounds stop
-when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup nor mends an electrical
-miss without losing setup or hold, or after five rounds, and the best round stands.
+The ECO stage repairs the routed design in up to five rounds, each a make stage of its own with its own
+databases and logs, so that a stop costs one round and a round restarts from the database of the round before it.
+A round runs two OpenROAD sessions. The repair session (``flow/lib/eco_repair.tcl``) reads the database of the
+round before (``5_route.odb`` for the first) with its extraction, judges it, and repairs slews, setup (margin 0.1
+ns) and hold (0.05 ns) with the resizer; nets that the repair changes are estimated from placement with the fitted
+layer values, every other net keeps its extracted parasitics. Rebuffers that the setup repair strings one behind
+the other are removed and setup is repaired again without buffering. The session then edits the database: nets
+that read over 0.65 ns at slow into a channel or gap get mouth repeaters, each with a diode at its input, tree
+buffers whose loads read over 0.14 ns take the next size, and tree buffers that drive more than eight loads are
+split. In the first round only, each branch head whose registers arrive more than 0.1 ns before their clock's mean
+on the first extraction gets delay at its clock input, because the estimate at global route misjudges the branches
+from the mouths into the north channels. Only new and resized cells are legalized, the changed nets lose their
+wires, and the session writes ``5_3_eco_<k>_repair.odb`` and the list of changed nets. The route session
+(``flow/lib/eco_route.tcl``) loads no timing views: it routes the listed nets globally and in detail, repairs
+antennas in up to two rounds, and writes ``5_3_eco_<k>.odb`` and its extraction.
+
+The two sessions replace one session for all rounds, in which OpenROAD stopped on signal 11 in the second round's
+incremental global route (run 30; reproduced from run 30's routed database in a scratch build). That session had
+read two extractions and repaired twice, and OpenROAD's issue tracker describes a crash at this point when nets
+that a repair destroyed keep their parasitic networks while the incremental router re-enters the timer; the
+installed release (26Q2) predates the fix. The same round, started in a fresh session from the database that the
+first round had written, routed clean.
+
+The rounds stop when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup nor
+mends an electrical miss without losing setup or hold, or after five rounds. A round after a stop passes its input
+through, and the last stage (``flow/lib/eco_select.tcl``) copies the best round's database and extraction to
+``5_3_eco.odb``. A round's state, the best round with its figures, is a Tcl dict in ``5_3_eco_<k>.state``.
 
 Finishing and hand-off views
 ----------------------------

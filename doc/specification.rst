@@ -743,8 +743,14 @@ report measures it on the routed design:
 - Each tree buffer whose loads exceed 0.10 ns at slow on the placement estimate takes the next size,
   with the clock wire values fitted to the extraction, and again at 0.13 ns on global route and at
   0.14 ns on each extraction of the ECO.
-- Nets that drive only other clock buffers and gates take double width and spacing on Metal3 to
-  Metal5, which reduces the coupling that makes up about a third of their capacitance.
+- The clock nets keep the default routing rule. Double width and spacing on the nets that drive
+  only clock buffers and gates routed clean in a first detailed route, but an ECO's incremental
+  route then left pkt_clk unconnected under it (run 29), so the rule is not applied.
+- The tree builder puts each clock's root buffer at the centre of its sinks, and core_clk's port then
+  drove 831 um of wire to it through the input's driving cell (run 30: 0.27 to 0.28 ns at slow on
+  the pin and the root net's two loads). core_clk and pkt_clk therefore each get an sg13g2_buf_16
+  just inside the core at their pin, which drives the root net; axil_clk's root delay is built at
+  its pin.
 - Liberty limits every net to a fanout of 8, clock nets included. Leaves are sg13g2_buf_4, each
   driving at most 8 sinks within 50 um, which is about 30 fF and 75 ps at slow.
 - The channels lie 700 um deep between the macros and can be entered only from the spine. Each

@@ -74,6 +74,16 @@ if {[catch {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Run 30's first round strung 26 sg13g2_buf_1 rebuffers one behind the other on the path from
+  # u_context.head_step[1] to u_context.visit_s[10] (2.9 ns), which then read -0.363 ns. Every rebuffer that drives
+  # or is driven by another goes, and setup is repaired again without buffering.
+  set chained [rebuffer_chains $block]
+  puts "eco: round $round, [llength $chained] chained rebuffers removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+    puts "eco: round $round, [llength [rebuffer_chains $block]] chained rebuffers after the second setup repair"
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 } message]} {
   # A repair that stops on an error ends the rounds, and the best round so far stands.

@@ -127,3 +127,25 @@ proc eco_changed_nets {block cells_before pins_before} {
   }
   return $changed
 }
+
+# Rebuffers that drive or are driven by another rebuffer. remove_buffers strips every buffer when given no names, so
+# the caller runs it only on a list that is not empty.
+proc rebuffer_chains {block} {
+  set chained {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name ne $name && [string match rebuffer* $other_name]} {
+          lappend chained $name
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $chained]
+}
