@@ -100,12 +100,13 @@ if {[catch {
 # These edit the database, which the resizer cannot follow (EST-0104), so they come after the repairs. In the first
 # round, the branch heads that arrive more than 0.1 ns early on the first extraction take delay at their clock input,
 # since the estimate at global route misjudges the branches from the mouths into the north channels. Tree buffers
-# whose loads miss 0.14 ns at slow take the next size.
+# whose loads miss 0.14 ns at slow take the next size, and those that are the biggest already have their loads split.
 mouth_repeaters eco$round 0.65 $data_slew_limit
 if {$round == 1} {
   trim_clock_branches eco_trim 0.1
 }
 size_clock_drivers 0.14 0
+split_clock_loads clock_load_$round 0.14
 split_clock_fanout clock_split_$round
 
 # LEGALIZATION
