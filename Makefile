@@ -118,17 +118,36 @@ $$(BUILD)/5_3_eco_$(1).odb: $$(call hashes,$$(BUILD)/5_3_eco_$(1)_repair.odb $$(
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
 
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_3_eco_5.odb $(ECO_INPUTS) flow/lib/eco_select.tcl)
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/lib/eco_select.tcl)
 	@grep -h "^SUMMARY\|^eco:" $(LOGS)/5_3_eco.log
 
+# The closing round repairs the best round's database once more, with no edit of the clock tree or the mouths, and
+# its route session is the rounds' own, as round 6. An input that meets every limit passes through.
+$(BUILD)/5_3_eco_6_repair.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(ECO_INPUTS) flow/lib/eco_close.tcl)
+	$(call run_stage,5_3_eco_6_repair,$(OPENROAD) flow/lib/eco_close.tcl)
+	@grep -h "^eco:" $(LOGS)/5_3_eco_6_repair.log
+
+$(BUILD)/5_4_eco.odb: $(call hashes,$(BUILD)/5_3_eco_6_repair.odb $(ECO_INPUTS) flow/lib/eco_close.tcl)
+	@if [ -s $(BUILD)/5_3_eco_6.nets ]; then \
+	  $(MAKE) --no-print-directory eco_close_route; \
+	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco_6$$suffix $(BUILD)/5_4_eco$$suffix; done; \
+	else \
+	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco$$suffix $(BUILD)/5_4_eco$$suffix; done; \
+	fi
+
+.PHONY: eco_close_route
+eco_close_route:
+	$(call run_stage,5_3_eco_6_route,env ECO_ROUND=6 $(OPENROAD) flow/lib/eco_route.tcl)
+	@grep -h "^eco:\|DRT-0199" $(LOGS)/5_3_eco_6_route.log | tail -n 3
+
 # FINISHING
 # The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.
 finish gds: $(BUILD)/6_final.odb $(REPORTS)/6_final.png
 
-$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(SETUP) $(SDC) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py \
+$(BUILD)/6_final.odb: $(call hashes,$(BUILD)/5_4_eco.odb $(SETUP) $(SDC) flow/lib/finish.tcl flow/lib/extract.tcl flow/lib/gds.py \
     flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/reports.tcl)
 	$(call run_stage,6_finish,$(OPENROAD) flow/lib/finish.tcl)
 	@grep -h "^wrote\|^SUMMARY" $(LOGS)/6_finish.log

@@ -2,7 +2,7 @@ source flow/lavenham_mcc/setup.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-read_db $build/5_3_eco.odb
+read_db $build/5_4_eco.odb
 
 # FILL
 # Fill cells only, because the kit's decap cells break rule M1.b.

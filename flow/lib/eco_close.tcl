@@ -1,0 +1,95 @@
+source flow/lavenham_mcc/setup.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_THREADS)
+
+# ECO CLOSING ROUND, REPAIR SESSION
+# The best round's database (5_3_eco) gets one more round that repairs slews, setup and hold only, with no mouth
+# repeaters and no edit of the clock tree. In run 31 the rounds stood at setup -0.001 ns, hold -0.027 ns and 4
+# electrical misses after their second round, and the third round made them worse (-0.090 ns, -0.043 ns, 8): its
+# clock load splits had put another buffer level on four clock nets, which moved their registers' arrivals. The
+# changed nets are routed by the round stage's route session as round 6 (eco_route.tcl). An input that already meets
+# setup, hold and the electrical limits passes through, and the list of changed nets is then empty.
+source flow/lib/eco_state.tcl
+set round 6
+set to [eco_stem $round]
+read_db $build/5_3_eco.odb
+source flow/lib/views.tcl
+source flow/lib/constraints.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+source flow/lib/parasitics.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_$corner.spef
+}
+report_timing_summary "ECO closing round start"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+lassign [eco_figures] setup hold misses
+puts [format "eco: closing round starts at setup %.3f ns hold %.3f ns, %d electrical misses" $setup $hold $misses]
+set state [dict create best_round 6 best_setup $setup best_hold $hold best_misses $misses stopped 0 reason ""]
+if {$setup >= 0 && $hold >= 0 && $misses == 0} {
+  puts "eco: closing round repairs nothing: its input meets setup, hold and the electrical limits"
+  dict set state stopped 1
+  dict set state reason "the input of the closing round meets setup, hold and the electrical limits"
+  eco_write_state $build $round $state
+  eco_write_nets $build/$to.nets {}
+  file copy -force $build/5_3_eco.odb $build/${to}_repair.odb
+  exit 0
+}
+
+# REPAIR
+set cells_before [eco_cells $block]
+set pins_before [eco_pins $block]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+set chained [rebuffer_chains $block]
+puts "eco: closing round, [llength $chained] chained rebuffers removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+report_timing_summary "ECO closing round repaired"
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed [eco_changed_nets $block $cells_before $pins_before]
+set names {}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend names [$net getName]
+}
+if {![llength $names]} {
+  error "the closing round's repair changed no net although its input misses"
+}
+puts "eco: closing round, [llength $names] nets to route again"
+eco_write_nets $build/$to.nets $names
+eco_write_state $build $round $state
+write_db $build/${to}_repair.odb
