@@ -104,7 +104,7 @@ $(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/li
 ECO_ROUNDS := 1 2 3 4 5
 ECO_INPUTS := $(SETUP) $(SDC) flow/lib/eco_state.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl \
     flow/lib/extract.tcl flow/lib/reports.tcl flow/lib/parasitics.tcl flow/lib/mouth.tcl flow/lib/clock_repair.tcl \
-    scripts/floorplan_regions.tcl
+    flow/lib/clock_split.tcl scripts/floorplan_regions.tcl
 eco_stem = $(if $(filter 0,$(1)),5_route,5_3_eco_$(1))
 
 define eco_round

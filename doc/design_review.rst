@@ -311,3 +311,43 @@ round).
        150 ps at slow, all on core_clk's root net from its pin, none at fast); the trunk rule was taken
        off again after it broke the ECO's route of pkt_clk (run 29), and without it run 30 has 27 over
        at slow and none at fast (open, pending row scripts:clock_report)
+
+Closure, fourth round
+---------------------
+
+The third round's runs were read against the requirements and the specification. The findings below
+came from run 30's logs and databases and from the scratch runs and run 31 of this round (runs,
+Closure, fourth round).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F14. The ECO repairs in a session whose nets carry the extraction while the repair destroys
+       and creates nets; run 30 crashed in round 2's incremental global route.
+     - serious
+     - Each ECO round is a make stage of two sessions: the repair reads the extraction and never
+       routes, and the route loads no timing. A stop costs one round, and a round restarts from the
+       round before it.
+     - RUN31_F14
+   * - F15. Global route repairs on values that give TopMetal1 no capacitance, so the first
+       extraction starts with 900 or more electrical misses and setup at -0.4 to -0.9 ns.
+     - moderate
+     - The global route repairs on the layer values fitted to the extraction, splits the merged
+       tree levels, and repairs slews again after the mouth repeaters.
+     - RUN31_F15
+   * - F16. core_clk's pin drives 831 um to its root buffer through the port's driving cell; 27
+       clock-tree pins over 150 ps at slow.
+     - moderate
+     - An sg13g2_buf_16 at the core_clk and pkt_clk pins drives each root net, and each ECO round
+       splits the loads of sg13g2_buf_16 tree buffers that still miss 0.14 ns at slow.
+     - RUN31_F16
+   * - F17. The specification and flow notes describe a trunk rule that the flow no longer applies.
+     - minor
+     - The specification's Clock tree section and the flow notes now say that the clock nets keep the
+       default rule, and why.
+     - fixed (specification, Clock tree; flow notes, Routing)

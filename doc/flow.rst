@@ -41,12 +41,13 @@ Stages
      - ``5_route.odb``, ``5_route_*.spef``
    * - ``eco``
      - ``flow/lib/eco_repair.tcl``, ``flow/lib/eco_route.tcl``, ``flow/lib/eco_select.tcl``,
-       ``flow/lib/eco_state.tcl``, ``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``
+       ``flow/lib/eco_close.tcl``, ``flow/lib/eco_state.tcl``, ``flow/lib/mouth.tcl``,
+       ``flow/lib/clock_repair.tcl``, ``flow/lib/clock_split.tcl``
      - ``5_route.odb``, ``5_route_*.spef``
-     - ``5_3_eco.odb``, ``5_3_eco_*.spef``
+     - ``5_4_eco.odb``, ``5_4_eco_*.spef``
    * - ``finish`` (also ``gds``)
      - ``flow/lib/finish.tcl``, ``flow/lib/extract.tcl``, ``flow/lib/gds.py``
-     - ``5_3_eco.odb``
+     - ``5_4_eco.odb``
      - ``6_final.odb``, ``.def``, ``.v``, ``.gds``, ``6_final_*.spef``
    * - ``views`` (``lef``, ``lib``, ``spef``, ``sdc``, ``netlist``)
      - ``flow/lib/handoff.tcl``
@@ -243,13 +244,18 @@ ns) and hold (0.05 ns) with the resizer; nets that the repair changes are estima
 layer values, every other net keeps its extracted parasitics. Rebuffers that the setup repair strings one behind
 the other are removed and setup is repaired again without buffering. The session then edits the database: nets
 that read over 0.65 ns at slow into a channel or gap get mouth repeaters, each with a diode at its input, tree
-buffers whose loads read over 0.14 ns take the next size, and tree buffers that drive more than eight loads are
-split. In the first round only, each branch head whose registers arrive more than 0.1 ns before their clock's mean
+buffers whose loads read over 0.14 ns take the next size, those that are sg13g2_buf_16 already have their loads
+split in two groups, each with an sg13g2_buf_16 (``flow/lib/clock_split.tcl``; a group of one load gets its buffer
+half-way from the driver, and no split buffer is split again), and tree buffers that drive more than eight loads
+are split. In the first round only, each branch head whose registers arrive more than 0.1 ns before their clock's mean
 on the first extraction gets delay at its clock input, because the estimate at global route misjudges the branches
 from the mouths into the north channels. Only new and resized cells are legalized, the changed nets lose their
 wires, and the session writes ``5_3_eco_<k>_repair.odb`` and the list of changed nets. The route session
 (``flow/lib/eco_route.tcl``) loads no timing views: it routes the listed nets globally and in detail, repairs
-antennas in up to two rounds, and writes ``5_3_eco_<k>.odb`` and its extraction.
+antennas in up to two rounds, and writes ``5_3_eco_<k>.odb`` and its extraction. The incremental global router
+routes only nets that are made or change while it listens, and a net made by the repair session has no guides, so
+each listed net is made anew while it listens; the session stops if a listed net has no guides after the global
+route or no wires after the detailed route.
 
 The two sessions replace one session for all rounds, in which OpenROAD stopped on signal 11 in the second round's
 incremental global route (run 30; reproduced from run 30's routed database in a scratch build). That session had
@@ -260,8 +266,11 @@ first round had written, routed clean.
 
 The rounds stop when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup nor
 mends an electrical miss without losing setup or hold, or after five rounds. A round after a stop passes its input
-through, and the last stage (``flow/lib/eco_select.tcl``) copies the best round's database and extraction to
-``5_3_eco.odb``. A round's state, the best round with its figures, is a Tcl dict in ``5_3_eco_<k>.state``.
+through, and ``flow/lib/eco_select.tcl`` copies the best round's database and extraction to ``5_3_eco.odb``. A
+round's state, the best round with its figures, is a Tcl dict in ``5_3_eco_<k>.state``. A closing round
+(``flow/lib/eco_close.tcl``, routed by the same route session as round 6) then repairs ``5_3_eco.odb`` once more
+for slews, setup and hold only, with no repeater, trim, size or split, and writes ``5_4_eco.odb``, which the
+finishing stage reads; an input that meets every limit passes through.
 
 Finishing and hand-off views
 ----------------------------

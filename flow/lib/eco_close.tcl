@@ -39,7 +39,7 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
   dict set state reason "the input of the closing round meets setup, hold and the electrical limits"
   eco_write_state $build $round $state
   eco_write_nets $build/$to.nets {}
-  file copy -force $build/5_3_eco.odb $build/${to}_repair.odb
+  eco_copy $build/5_3_eco.odb $build/${to}_repair.odb
   exit 0
 }
 

@@ -20,7 +20,7 @@ set state [eco_read_state $build [expr {$round - 1}]]
 if {[dict exists $state stopped] && [dict get $state stopped]} {
   puts "eco: round $round repairs nothing: [dict get $state reason]"
   eco_write_state $build $round $state
-  file copy -force $build/$from.odb $build/${to}_repair.odb
+  eco_copy $build/$from.odb $build/${to}_repair.odb
   eco_write_nets $build/$to.nets {}
   exit 0
 }
@@ -35,6 +35,7 @@ set_propagated_clock [all_clocks]
 source flow/lib/parasitics.tcl
 source flow/lib/mouth.tcl
 source flow/lib/clock_repair.tcl
+source flow/lib/clock_split.tcl
 source scripts/floorplan_regions.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -58,7 +59,7 @@ set state [eco_judge $state [expr {$round - 1}] $setup $hold $misses]
 if {[dict get $state stopped]} {
   puts "eco: round $round repairs nothing: [dict get $state reason]"
   eco_write_state $build $round $state
-  file copy -force $build/$from.odb $build/${to}_repair.odb
+  eco_copy $build/$from.odb $build/${to}_repair.odb
   eco_write_nets $build/$to.nets {}
   exit 0
 }
@@ -91,7 +92,7 @@ if {[catch {
   dict set state stopped 1
   dict set state reason "the repair of round $round stopped: $message"
   eco_write_state $build $round $state
-  file copy -force $build/$from.odb $build/${to}_repair.odb
+  eco_copy $build/$from.odb $build/${to}_repair.odb
   eco_write_nets $build/$to.nets {}
   exit 0
 }

@@ -21,9 +21,9 @@ if {![llength $names]} {
     error "ECO round $round changed no net and has not stopped"
   }
   puts "eco: round $round routes nothing: [dict get $state reason]"
-  file copy -force $build/$from.odb $build/$to.odb
+  eco_copy $build/$from.odb $build/$to.odb
   foreach corner {slow typ fast} {
-    file copy -force $build/${from}_$corner.spef $build/${to}_$corner.spef
+    eco_copy $build/${from}_$corner.spef $build/${to}_$corner.spef
   }
   exit 0
 }
@@ -45,23 +45,40 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE OF THE CHANGED NETS
-# The incremental router takes the nets that change while it listens, so each listed net has one pin disconnected
-# and connected again.
+# The incremental router routes the nets that are made or change while it listens. A net that the repair session
+# made has no guides, and touching one of its pins left it unrouted (run 31: 303 of round 1's 771 nets had neither
+# guides nor wires after the round), so each listed net is made again while the router listens: a new net takes its
+# pins, type and flags, the old one is destroyed, and the new one takes its name.
 global_route -start_incremental
-set touched 0
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO round $round: listed net $name is not in the database"
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  $iterm disconnect
-  $iterm connect $net
-  incr touched
+  set fresh [odb::dbNet_create $block ${name}__eco_route]
+  $fresh setSigType [$net getSigType]
+  if {[$net isDoNotTouch]} {
+    $fresh setDoNotTouch 1
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
 }
-puts "eco: round $round, $touched of [llength $names] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
+
+# Every listed net that joins two or more pins must have guides now.
+set missing [unrouted_nets $block $names guides]
+if {[llength $missing]} {
+  error "ECO round $round: [llength $missing] listed nets have no guides: [lrange $missing 0 9]"
+}
+puts "eco: round $round, [llength $names] nets routed globally again"
 
 # DETAILED ROUTE AND ANTENNAS
 set route_options [list -output_drc $reports/${to}_drc.rpt -drc_report_iter_step 10 -verbose 1]
@@ -71,6 +88,10 @@ for {set antenna_round 1} {$antenna_round <= 2 && [check_antennas]} {incr antenn
   detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/${to}_antennas.rpt
+set missing [unrouted_nets $block $names wires]
+if {[llength $missing]} {
+  error "ECO round $round: [llength $missing] listed nets have no wires after the detailed route: [lrange $missing 0 9]"
+}
 
 # The database is written without the Metal4 obstructions, which served routing only, and ahead of extraction,
 # which drops the router's patches.

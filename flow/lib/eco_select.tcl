@@ -29,9 +29,9 @@ set best [dict get $state best_round]
 puts "eco: [dict get $state reason]"
 puts [format "eco: round %d stands: setup %.3f ns hold %.3f ns, %d electrical misses" $best \
   [dict get $state best_setup] [dict get $state best_hold] [dict get $state best_misses]]
-file copy -force $build/[eco_stem $best].odb $build/5_3_eco.odb
+eco_copy $build/[eco_stem $best].odb $build/5_3_eco.odb
 foreach corner {slow typ fast} {
-  file copy -force $build/[eco_stem $best]_${corner}.spef $build/5_3_eco_$corner.spef
+  eco_copy $build/[eco_stem $best]_${corner}.spef $build/5_3_eco_$corner.spef
 }
 if {[eco_stem $best] eq $stem} {
   report_timing_summary "after ECO"

@@ -8,6 +8,13 @@ proc eco_stem {round} {
   return [expr {$round == 0 ? "5_route" : "5_3_eco_$round"}]
 }
 
+# Copies a file and dates the copy now: Tcl's file copy keeps the source's time, and make would then take a stage
+# whose result is a copy for out of date at every run.
+proc eco_copy {source target} {
+  file copy -force $source $target
+  file mtime $target [clock seconds]
+}
+
 proc eco_read_state {build round} {
   if {$round == 0} {
     return [dict create]
@@ -148,4 +155,18 @@ proc rebuffer_chains {block} {
     }
   }
   return [lsort -unique $chained]
+}
+
+# The listed nets that join two or more pins and have no guides (kind guides) or no wires (kind wires).
+proc unrouted_nets {block names kind} {
+  set missing {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set routed [expr {$kind eq "guides" ? [llength [$net getGuides]] > 0 : [$net getWire] ne "NULL"}]
+    if {!$routed} {
+      lappend missing $name
+    }
+  }
+  return $missing
 }
