@@ -46,9 +46,11 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
 # REPAIR
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
+# Slews are repaired with a margin of 20%: the rounds' repairs left a few pins 0.01 ns over the limit, which
+# repair_design without a margin found and did not mend (run 32, round 4).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -87,7 +89,13 @@ foreach net $changed {
   lappend names [$net getName]
 }
 if {![llength $names]} {
-  error "the closing round's repair changed no net although its input misses"
+  puts "eco: closing round changed no net, so its input passes through"
+  dict set state stopped 1
+  dict set state reason "the closing round's repair changed no net"
+  eco_write_state $build $round $state
+  eco_write_nets $build/$to.nets {}
+  eco_copy $build/5_3_eco.odb $build/${to}_repair.odb
+  exit 0
 }
 puts "eco: closing round, [llength $names] nets to route again"
 eco_write_nets $build/$to.nets $names

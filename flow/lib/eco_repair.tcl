@@ -141,6 +141,17 @@ set names {}
 foreach net $changed {
   lappend names [$net getName]
 }
+# A repair that changed nothing ends the rounds, and the round before it stands (run 32: round 4 found two slews
+# 0.01 ns over and two holds inside the margin, and changed no net).
+if {![llength $names]} {
+  puts "eco: round $round changed no net, so round [dict get $state best_round] stands"
+  dict set state stopped 1
+  dict set state reason "the repair of round $round changed no net, so round [dict get $state best_round] stands"
+  eco_write_state $build $round $state
+  eco_write_nets $build/$to.nets {}
+  eco_copy $build/$from.odb $build/${to}_repair.odb
+  exit 0
+}
 puts "eco: round $round, [llength $names] nets to route again"
 eco_write_nets $build/$to.nets $names
 eco_write_state $build $round $state
