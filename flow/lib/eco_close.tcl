@@ -46,11 +46,39 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
 # REPAIR
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
-# Slews are repaired with a margin of 20%: the rounds' repairs left a few pins 0.01 ns over the limit, which
-# repair_design without a margin found and did not mend (run 32, round 4).
+# Slews are repaired with a margin of 5%: the rounds' repairs left a few pins 0.01 ns over the limit, which
+# repair_design without a margin found and did not mend (run 32, round 4). A margin of 20% changed 1,296 nets in a
+# scratch on run 32's third round, and 5% changed 144.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20
+repair_design -slew_margin 5
+# A pin that the repair still reads over the limit gets a buffer right at its net's driver, which then drives only
+# that buffer's input: repair_design left two sg13g2_a22oi_1 outputs at 0.71 ns on 121 um nets, even with a margin.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    error "closing round: no net found for the slew miss at $pin"
+  }
+  dict set slew_nets [get_full_name $net] [sta::sta_to_db_net $net]
+}
+set index 0
+dict for {name db_net} $slew_nets {
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "closing round: the slew miss on $name has no cell driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net $name -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_close_slew_$index -net_name eco_close_slew_net_$index
+  incr index
+}
+puts "eco: closing round, $index buffers at the drivers of nets still over the slew limit"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -62,6 +90,7 @@ if {[llength $chained]} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 report_timing_summary "ECO closing round repaired"
+report_figures "ECO closing round repaired"
 
 # LEGALIZATION
 set locked {}
