@@ -5,7 +5,7 @@ Each row is a run of the flow on the RTL of the named commit, at the slow corner
 flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells without fill plus the
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
 explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline,
-Closure, second round, Closure, third round).
+Closure, second round, Closure, third round, Closure, fourth round).
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +290,11 @@ Closure, second round, Closure, third round).
      - 0
      - 0 (router)
      - 2,472,160
+   * - run 31, 99f2841 from a clean clone (ECO scripts of 6463ad0), to sign-off
+     - sign-off run on ECO round 2 (383 nets left open by the ECO's route)
+     - -0.001 (sign-off)
+     - -0.001
+     - -0.027 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 2,473,146
