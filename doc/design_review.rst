@@ -333,19 +333,26 @@ Closure, fourth round).
      - Each ECO round is a make stage of two sessions: the repair reads the extraction and never
        routes, and the route loads no timing. A stop costs one round, and a round restarts from the
        round before it.
-     - RUN31_F14
+     - fixed (run 32: every round and the closing round completed, each route session found its
+       listed nets routed, and the sign-off routing, LVS and parasitics checks pass; run 31 found the
+       route session's first form leaving 383 nets open, fixed in 0cb8f32)
    * - F15. Global route repairs on values that give TopMetal1 no capacitance, so the first
        extraction starts with 900 or more electrical misses and setup at -0.4 to -0.9 ns.
      - moderate
      - The global route repairs on the layer values fitted to the extraction, splits the merged
        tree levels, and repairs slews again after the mouth repeaters.
-     - RUN31_F15
+     - partly fixed (runs 31 and 32: the first extraction starts with 336 electrical misses and setup
+       at -0.296 ns, against 924 and -0.416 ns in run 30, and the aim of under 100 and within 0.15 ns
+       is not met; utilization 53.45% at global route and 53.61% at the end; no miss after the
+       closing round)
    * - F16. core_clk's pin drives 831 um to its root buffer through the port's driving cell; 27
        clock-tree pins over 150 ps at slow.
      - moderate
      - An sg13g2_buf_16 at the core_clk and pkt_clk pins drives each root net, and each ECO round
        splits the loads of sg13g2_buf_16 tree buffers that still miss 0.14 ns at slow.
-     - RUN31_F16
+     - partly fixed (run 32: one clock-tree pin over 150 ps at slow, clkbuf_leaf_7_core_clk/A at
+       0.154 ns, against 27 in run 30, and none at fast; the sign-off clocks check passes at 95.9 ps
+       on register clock pins at typical; open in the pending row scripts:clock_report)
    * - F17. The specification and flow notes describe a trunk rule that the flow no longer applies.
      - minor
      - The specification's Clock tree section and the flow notes now say that the clock nets keep the

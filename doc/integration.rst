@@ -5,20 +5,17 @@ Lavenham-MCC is hardened as one flat block on IHP SG13G2 and placed between the 
 west side and the DUC on its east side. The chip feeds it at ten TopMetal2 taps on its center line,
 drives its three clocks and three resets, and reaches its registers over AXI4-Lite from the south.
 
-Every figure below comes from run 21, the closing run (runs, Closure, second round). It was
-``make signoff NUM_THREADS=12`` from a clean clone of 7aa2a22, which built the block to GDS and views
+Every figure below comes from run 32 (runs, Closure, fourth round). Run 32 continued run 31's build,
+``make signoff NUM_THREADS=12`` from a clean clone, from its detailed route with the fourth round's ECO,
 and then ran the sign-off command and our own checks. Each figure sits in a table column or sentence
-that names run 21.
+that names its run.
 
-The block is not signed off. Run 21's sign-off ended with::
+The block passes the sign-off command. Run 32's sign-off ended with::
 
-   SIGNOFF FAIL lavenham_mcc (not signed off): 26 passed; failed: slack, electrical, rebuilt; open: clocks
+   SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-Timing closes in run 21 (section Port budgets). The sign-off fails because data slews miss at every
-corner (electrical), because two pending rows no longer matched a failure (slack and electrical), and
-because the views then committed were run 15's (rebuilt). ``views/`` now holds run 21's views. Clock
-slews at typical stay open. Of our own checks, the clock report fails (section Clocks) and the others
-pass.
+Of our own checks, the clock report fails on the specification's spread budgets and on one clock-tree
+pin over 150 ps at slow (section Clocks); the others pass. ``views/`` holds run 32's views.
 
 Outline
 -------
@@ -46,7 +43,7 @@ Pins
 ----
 
 Signal pins are 1.0 um deep and 0.3 um wide, on Metal3 on the west and east edges and on Metal2 on the
-south edge. The north edge has no pins. The exact position of every pin is in run 21's pin-order view,
+south edge. The north edge has no pins. The exact position of every pin is in run 32's pin-order view,
 which ``make views`` writes to ``build/lavenham_mcc/views/lavenham_mcc_pins.csv`` and ``views/`` holds.
 
 .. list-table::
@@ -55,7 +52,7 @@ which ``make views`` writes to ``build/lavenham_mcc/views/lavenham_mcc_pins.csv`
    * - Edge
      - Ports
      - Layer
-     - Span in run 21
+     - Span in run 32
    * - west
      - s_axis_tdata[31:0], s_axis_tvalid, s_axis_tlast, s_axis_tready, pkt_clk, pkt_rst_n
      - Metal3
@@ -88,46 +85,46 @@ must connect every one of them.
    :header-rows: 1
 
    * - Tap
-     - VDD pin center, run 21 (um)
-     - VSS pin center, run 21 (um)
-     - VDD current, run 21 (mA)
-     - VSS current, run 21 (mA)
+     - VDD pin center, run 32 (um)
+     - VSS pin center, run 32 (um)
+     - VDD current, run 32 (mA)
+     - VSS current, run 32 (mA)
    * - 10%
      - (580.8, 421.56)
      - (580.8, 391.56)
-     - 5.87
-     - 5.65
+     - 5.59
+     - 5.38
    * - 30%
      - (580.8, 1,234.68)
      - (580.8, 1,204.68)
-     - 15.21
-     - 14.70
+     - 15.44
+     - 14.85
    * - 50%
      - (580.8, 2,047.80)
      - (580.8, 2,017.80)
-     - 33.38
-     - 33.12
+     - 33.60
+     - 33.52
    * - 70%
      - (580.8, 2,860.92)
      - (580.8, 2,830.92)
-     - 35.36
-     - 34.93
+     - 34.28
+     - 34.04
    * - 90%
      - (580.8, 3,674.04)
      - (580.8, 3,644.04)
-     - 19.78
-     - 21.20
+     - 19.50
+     - 20.62
    * - all
      -
      -
-     - 109.60
-     - 109.60
+     - 108.40
+     - 108.40
 
-The currents are at 1.25 times the peak workload's power at slow, from the grid report on run 21
-and its sign-off run. A TopMetal2 feed 4 um wide carries the busiest tap within 70% of the
+The currents are at 1.25 times the peak workload's power at slow, from the grid report on run 32
+and its sign-off run (runs/grid_report_run32.txt). A TopMetal2 feed 4 um wide carries the busiest tap within 70% of the
 LEF's DC limit, so every pin can be fed across its full 20 um with a wide margin.
 
-The block's static drop at 1.25 times peak power is 8.07 mV on VDD and 8.29 mV on VSS (run 21),
+The block's static drop at 1.25 times peak power is 8.03 mV on VDD and 8.79 mV on VSS (run 32),
 against 21.6 mV. The limit is the block's own, measured from these pins. The chip's drop from its
 supply to the taps adds to it, so the chip must share its own budget out accordingly.
 
@@ -135,7 +132,7 @@ Layers over the block
 ---------------------
 
 The chip may route nothing over the block, on any layer. The LEF abstract obstructs Metal1 to
-TopMetal2 over the whole outline. In run 21 the block's signals use Metal2 to TopMetal1, and TopMetal2
+TopMetal2 over the whole outline. In run 32 the block's signals use Metal2 to TopMetal1, and TopMetal2
 carries the ten tap straps across the full width. No run has shown a layer that could be
 given up.
 
@@ -169,7 +166,7 @@ are closed inside the block across it. The Liberty models carry no source latenc
 timing must bring the window in.
 
 The insertion delay below runs from each clock pin to the clock pins of the block's registers and
-macros. It comes from the clock report on run 21 (``make clock_report``, mode func), which reads the
+macros. It comes from the clock report on run 32 (``make clock_report``, mode func), which reads the
 routed database with the sign-off parasitics and the block's SDC. Each arrival lies midway between its
 early and late value, as the sign-off measures it for the port budgets, and axil_clk's include 0.3 ns,
 the middle of its window.
@@ -179,44 +176,44 @@ the middle of its window.
 
    * - Clock
      - Sinks
-     - Slow, min / mean / max (ns), run 21
-     - Fast, min / mean / max (ns), run 21
+     - Slow, min / mean / max (ns), run 32
+     - Fast, min / mean / max (ns), run 32
    * - core_clk
      - 8,143 registers
-     - 2.647 / 3.022 / 3.772
-     - 1.109 / 1.276 / 1.531
+     - 2.344 / 2.699 / 3.164
+     - 1.008 / 1.147 / 1.343
    * - core_clk
      - 36 macro clock pins
-     - 2.827 / 3.011 / 3.124
-     - 1.204 / 1.281 / 1.321
+     - 2.441 / 2.704 / 3.049
+     - 1.062 / 1.182 / 1.345
    * - axil_clk
      - 891 registers
-     - 2.938 / 3.142 / 3.253
-     - 1.418 / 1.500 / 1.555
+     - 2.722 / 2.898 / 2.955
+     - 1.356 / 1.426 / 1.452
    * - pkt_clk
      - 1,442 registers
-     - 2.290 / 2.469 / 2.717
-     - 0.975 / 1.040 / 1.148
+     - 2.215 / 2.459 / 2.703
+     - 0.924 / 1.038 / 1.135
    * - pkt_clk
      - 12 macro clock pins
-     - 2.400 / 2.489 / 2.607
-     - 1.001 / 1.042 / 1.088
+     - 2.321 / 2.451 / 2.612
+     - 1.002 / 1.050 / 1.107
 
-Note that core_clk's registers spread over 1.125 ns at slow in run 21, against the clock report's
-budget of 0.360 ns. Most of it comes from the gated branches: the MBIST gate's registers arrive 0.688 ns
-after the mean, and those of the scheduler and rate loop gates up to 0.371 ns before it. pkt_clk spreads
-over 0.426 ns against 0.400 ns. The clock report therefore fails on run 21, also on core_clk's
-insertion delay (3.022 ns against 3.000 ns at slow), on core_clk's spread at fast (0.422 ns) and on
-clock-tree slews over 150 ps (349 pins at slow, 13 at fast). These budgets stay open with these
-figures (runs, Closure, second round).
+Note that core_clk's registers spread over 0.820 ns at slow in run 32, against the clock report's
+budget of 0.360 ns. Most of it comes from the branches into the north channels, whose registers arrive
+0.17 to 0.35 ns before the mean after the ECO's trim, and from branches that arrive late. pkt_clk
+spreads over 0.488 ns against 0.400 ns. The clock report therefore fails on run 32, also on one
+clock-tree pin at 0.154 ns against 150 ps at slow (clkbuf_leaf_7_core_clk/A); at fast it passes.
+Insertion is 2.699 ns for core_clk, 2.598 ns for axil_clk after its window and 2.459 ns for pkt_clk at
+slow, within 3.0 ns. These budgets stay open with these figures (runs, Closure, fourth round).
 
 Port budgets
 ------------
 
 The chip must deliver and take the signals with the external delays below. Each budget counts from
 the mean arrival of its clock at the block's registers, as the block's SDC states with a reference pin
-on each interface. In run 21's sign-off that mean is 3.022 ns for core_clk, 2.469 ns for pkt_clk and
-3.142 ns for axil_clk (window included) at slow. Every input is timed with an sg13g2_buf_4 driver and
+on each interface. In run 32's sign-off that mean is 2.699 ns for core_clk, 2.459 ns for pkt_clk and
+2.898 ns for axil_clk (window included) at slow. Every input is timed with an sg13g2_buf_4 driver and
 every output with a 20 fF load. Every data input goes straight to a register near its pin, and every
 output is driven by a register.
 
@@ -318,7 +315,7 @@ test_mode at 1 and all three resets held high. No chain crosses a clock domain.
 
    * - Chains
      - Clock
-     - Length in run 21 (flops)
+     - Length in run 32 (flops)
    * - 0 to 4 (scan_in[4:0], scan_out[4:0])
      - core_clk
      - 1,358 each
@@ -332,7 +329,7 @@ test_mode at 1 and all three resets held high. No chain crosses a clock domain.
      - axil_clk
      - 891
 
-The longest chain takes 1,442 shift cycles, 57.7 us at 25 MHz. The chain lengths are those of run 21's
+The longest chain takes 1,442 shift cycles, 57.7 us at 25 MHz. The chain lengths are those of run 32's
 netlist, and a scan shift simulation of that netlist passed 128 bits through every chain. In function
 test_mode and scan_en must be 0.
 
@@ -349,26 +346,12 @@ The memory test runs March C- on all twelve macros from software:
 Power
 -----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Peak workload at slow, func, run 21
-     - mW
-   * - total
-     - 94.70
-   * - internal
-     - 64.27
-   * - switching
-     - 30.34
-   * - leakage
-     - 0.09
-   * - of which clock network
-     - 24.73
-   * - of which macros
-     - 0.34
+The peak workload draws 93.66 mW at slow in func (run 32's sign-off power check, on the run
+test=workload). Run 32's sign-off reports the total only; the split by kind and by part is not
+repeated here.
 
 The peak workload is all six carriers at full rate with full-scale random samples and 100 M samples/s
-of ingress. At 1.25 times, as the grid is judged, that is 118.37 mW and 109.6 mA per rail.
+of ingress. At 1.25 times, as the grid is judged, that is 117.08 mW and 108.4 mA per rail.
 
 Hand-off views
 --------------
@@ -391,24 +374,22 @@ Hand-off views
    * - pin order
      - ``views/lavenham_mcc_pins.csv``
    * - grid report
-     - ``make grid_report``, run 21's in ``runs/grid_report_run21.txt``
+     - ``make grid_report``, run 32's in ``runs/grid_report_run32.txt``
 
 Not checked
 -----------
 
-- DRC did not check the macro interiors or metal density (run 21 sign-off). LVS took the macros as
+- DRC did not check the macro interiors or metal density (run 32 sign-off). LVS took the macros as
   black boxes.
-- The drop at a macro is taken at the supply bars of its LEF abstract (2.83 mV on VDD, 3.01 mV on VSS
-  at 1.25 times, run 21), so it is an estimate. The macro's own grid inside is not modelled.
+- The drop at a macro is taken at the supply bars of its LEF abstract (2.37 mV on VDD, 2.57 mV on VSS
+  at 1.25 times, run 32), so it is an estimate. The macro's own grid inside is not modelled.
 - The split of the drop by part of the grid in the grid report is rebuilt from the solver's currents,
   so it is an estimate. The totals are the solver's.
 - The macros have slow, typical and fast Liberty in the PDK, so no figure here rests on a typical-only
   SRAM model. The fast figures use the macro's fast view at -55 C beside the cells' at -40 C.
 - The insertion delays above are midpoints of early and late arrival, so they show no OCV spread.
-- Run 21's clock slews miss the specification's 150 ps at typical on 11 of 10,476 clock pins (worst
-  213 ps, at bist_address[3]). Data slews exceed 0.70 ns on 155 pins at slow (worst 1.282 ns) and on 8
-  at typical, and 2 macro address pins miss their 0.38 ns limit at fast (0.399 ns).
-- The views in ``views/`` are run 21's. Run 21's sign-off compared its views with the previously
-  committed ones, which were run 15's, so its rebuilt check failed. The model check passed on the
-  models of run 21 at slow and fast (291 arcs within 5% or 20 ps each), as it did on those of runs 14
-  and 15.
+- Run 32 continued run 31's build from its detailed route instead of starting from an empty build
+  folder (runs, Closure, fourth round, Run 32).
+- The views in ``views/`` are run 32's, and run 32's sign-off compared them with those it rebuilt
+  (rebuilt check passed). The model check passed on them at slow and fast (291 arcs within 5% or 20 ps
+  each).

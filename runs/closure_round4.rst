@@ -250,3 +250,115 @@ are one reason. Round 2 stood. The flow then gained a closing round (``flow/lib/
 best round's database is repaired once more for slews, setup and hold, with no repeater, trim, size or
 split. The antenna row no longer matched a failure: with the diodes at the mouth repeaters' inputs,
 run 31 has no antenna net over the ratio.
+
+Run 32
+------
+
+Run 32 continues run 31's build from its detailed route (``5_route.odb`` and its extraction), with the
+ECO scripts of 3b0c135 and the closing round of 48874e2, in a copy of run 31's build folder, at 12
+threads. No file that the stages up to the detailed route read differs from 99f2841 in content
+(``git diff 99f2841 48874e2`` on them is empty). One hash file of make, that of
+``flow/lib/clock_repair.tcl``, had been rewritten by a stopped make while the file held 6463ad0's
+extra procedure; it was written again for the file's present content, which is 99f2841's, and dated
+back by hand, so that make did not build the tree stage again. The rounds and the closing round read:
+
+::
+
+   eco: round 1 starts at setup -0.296 ns hold -0.154 ns, 336 electrical misses
+   eco: round 1, 18 chained rebuffers removed
+   eco: round 1, 771 nets to route again
+   eco: round 2 starts at setup -0.053 ns hold 0.018 ns, 33 electrical misses
+   eco: round 3 starts at setup 0.148 ns hold 0.018 ns, 13 electrical misses
+   eco: round 4 starts at setup 0.151 ns hold 0.032 ns, 4 electrical misses
+   eco: round 4 changed no net, so round 3 stands
+   eco: closing round starts at setup 0.151 ns hold 0.032 ns, 4 electrical misses
+   eco: closing round, 2 buffers at the drivers of nets still over the slew limit
+   FIGURES ECO closing round repaired setup 0.151 ns  hold 0.050 ns  0 electrical misses  utilization 53.61%
+   eco: closing round, 148 nets to route again
+   SUMMARY final                    slow  setup worst slack 0.151
+   SUMMARY final                    fast  hold  worst slack 0.030
+
+Round 4 of an earlier start of this run found two slews 0.01 ns over the limit and two holds inside
+the margin, changed nothing, and the route session stopped on the empty list (``ECO round 4 changed no
+net and has not stopped``). Such a round now ends the rounds. The four misses left after round 3 were
+two two-pin nets driven by sg13g2_a22oi_1 over 121 um (0.71 ns), which repair_design found and did
+not mend; the closing round repairs slews at a 5% margin and then puts an sg13g2_buf_4 at the driver
+of each net still over. In a scratch on round 3's database (3 threads) a margin of 20% changed 1,296
+nets and 5% changed 144. Every route session of the run found its listed nets routed. Stage times:
+ECO rounds 173 + 319 s, 124 + 240 s, 118 + 131 s, 135 s, closing round 91 + 235 s, finishing 87 s,
+views 198 s.
+
+.. list-table:: Electrical misses, setup and utilization by stage (runs 31 and 32 share the stages up to the detailed route)
+   :header-rows: 1
+
+   * - Stage
+     - Electrical misses
+     - Setup at slow (ns)
+     - Utilization
+   * - placement (platform's values)
+     - 57
+     - -0.153
+     - 51.39%
+   * - tree (platform's values; the scratch's log, whose figures run 31's equal, since a stopped make
+       overwrote run 31's)
+     - 29
+     - +0.107
+     - 53.12%
+   * - global route, end (fitted values)
+     - 27
+     - -0.520
+     - 53.45%
+   * - first extraction
+     - 336
+     - -0.296
+     - 53.46%
+   * - second extraction (run 32)
+     - 33
+     - -0.053
+     - -
+   * - third extraction (run 32)
+     - 13
+     - +0.148
+     - -
+   * - fourth extraction (run 32, standing round)
+     - 4
+     - +0.151
+     - -
+   * - closing round, repaired (estimate)
+     - 0
+     - +0.151
+     - 53.61%
+
+Sign-off on run 32
+------------------
+
+``make signoff NUM_THREADS=12`` ran the sign-off command on run 32's views and database (views copied
+into ``views/`` by ``make handoff`` first, and committed as 318dc09), then the project's checks:
+
+::
+
+   SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock, frozen, levels, faults, record
+   figures: ... power_mw=93.661 period_ns=7.2727 setup_slack_ns=0.15102 hold_slack_ns=0.030246 ... ir_drop_peak125_mv=8.7937
+
+The lock check had nothing to compare in the build's own clone, which has no shared lock beside it;
+the locked limits are the project's copy under ``signoff/``, which matches. drc took 2,090 s and lvs
+814 s. Slews: none over at any corner (worst 0.693 ns at slow); register clock pins at typical 95.9 ps at
+worst; port registers within 0.332 ns of their clock's mean (core_clk, slow); IR 6.42 mV on VDD and
+7.03 mV on VSS at the worst instance; power 93.66 mW at slow on the workload.
+
+.. image:: run32_layout.png
+
+The project's checks: scan shift (8 chains, 128 bits each, 1,570 cycles), four-state, utilization
+(53.61%, every region's local density at most 65%), grid report, model check (291 arcs at slow and at
+fast within 5% or 20 ps) and the proof on mutant 93 pass. The clock report fails at slow in both modes:
+
+::
+
+   FAIL clock report: 1 clock-tree pins over their slew limit in mode func at slow
+   FAIL clock report: core_clk register arrivals spread 0.820 ns (2.344 to 3.164) in mode func at slow, over the budget of 0.360 ns
+   FAIL clock report: pkt_clk register arrivals spread 0.488 ns (2.215 to 2.703) in mode func at slow, over the budget of 0.400 ns
+   PASS clock report, mode func, corner fast
+
+The one pin is clkbuf_leaf_7_core_clk/A at 0.154 ns (run 30: 27 pins, up to 0.283 ns). axil_clk
+spreads 0.233 ns, and the insertion delays are 2.699 ns (core_clk), 2.598 ns (axil_clk, after its 0.3
+ns window) and the rest in the clock report, against 3.0 ns.

@@ -298,3 +298,11 @@ Closure, second round, Closure, third round, Closure, fourth round).
      - 0
      - 0 (router)
      - 2,473,146
+   * - run 32, run 31's build from its detailed route with 3b0c135's ECO and 48874e2's closing round
+     - sign-off run: SIGNOFF PASS
+     - +0.151 (sign-off)
+     - 0
+     - +0.030 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,472,732

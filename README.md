@@ -11,25 +11,26 @@ AXI4-Lite at half the core clock.
 The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, and
 is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
 
-![Routed layout](runs/run21_layout.png)
+![Routed layout](runs/run32_layout.png)
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run is run 21 (commit 7aa2a22,
-runs/closure_round2.rst), which ended SIGNOFF FAIL with 26 checks passed. Its figures fill the table below,
-and `views/` holds its views. Setup and hold passed, and what failed was 155 slews over the SDC's 0.70 ns at slow,
-11 register clock pins over 150 ps at typical, and the clock tree against the specification's budgets.
+The block passes the sign-off command: run 32 ended **SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock,
+frozen, levels, faults, record** (runs/closure_round4.rst). Run 32 continued run 31's build from its detailed route,
+so it is not the clean-clone run that a release needs; run 33, `make signoff` from a clean clone of the same flow, was
+still running when this was written. Of the project's own checks, scan shift,
+four-state, utilization, grid report, model check and the proof on mutant 93 pass, and the clock report fails on
+the specification's own budgets at slow, which the sign-off command does not judge: core_clk's registers spread
+over 0.820 ns and pkt_clk's over 0.488 ns against 0.36 and 0.40 ns, and one clock-tree pin reads 0.154 ns against
+150 ps. These stand in `signoff/pending`. `views/` holds run 32's views.
 
-The third closure round (runs/closure_round3.rst) fixed those causes in the flow. The BIST controller is fenced
-into the center band, carrier 5's stray channel logic goes back to its channel, mouth repeaters are placed on
-global route and in every ECO round, and the clock tree is sized for 150 ps at slow. Mutant 93 is proved to change
-no output in function (`make proof_mutant93`). On run 29's routed database every macro input is under its 0.60 ns
-and only the six pins of core_clk's root net are over 150 ps at slow. None of the round's runs reached a sign-off
-run. Run 28 was stopped on faults found in its ECO, run 29's ECO stopped on a clock net that the trunk rule left
-unconnected, and run 30's ECO crashed in its second round's incremental global route. On run 30's second-round
-database, finished by hand, the sign-off command's timing and layout groups found no register clock pin over
-150 ps at typical, hold met, setup at -0.363 ns, 121 slews over 0.70 ns at slow and one antenna net (runs/closure_round3.rst). Every open item stands in `signoff/pending` with its figure. Release 1.0
-(commit 0e61664, run 14, runs/release_1.0.rst) stays the last release, and no release 1.1 was made.
+The fourth closure round (runs/closure_round4.rst) made the ECO complete: each round is a make stage of two
+OpenROAD sessions, repair on the extraction and route without timing, which replaced the one session whose second
+round crashed in run 30. Global route repairs on the layer values fitted to the extraction, the ECO removes chained
+rebuffers and splits the loads of clock buffers that cannot grow, and a closing ECO round mends the last slews.
+core_clk and pkt_clk have their root buffers at their pins, and each mouth repeater has a diode at its input. What
+stays open is listed in `signoff/pending`: the clock report's register spreads and its clock-tree pins over 150 ps
+at slow, with run 32's figures.
 
 ## RTL freeze
 
@@ -39,30 +40,31 @@ from a report, a review or a failing test. Coverage runs in CI and in every sign
 The outline is 1,161.6 x 4,065.6 um (2,420 sites by 1,069 rows, aspect 3.5000, core 4.612 mm2). It moved once after
 RTL freeze, because the outline of the freeze had been sized from the first pass's 2,537,743 um2, whose tree and
 hold repair were far larger than the closure design's 2,443,273 um2 (51.03% of that core). It is fixed from here
-on, and run 21 fills 53.73% of it.
+on, and run 32 fills 53.61% of it.
 
 ## Targets and results
 
-Figures from run 21's sign-off run (commit 7aa2a22, runs/closure_round2.rst, runs/signoff.csv), unless the row says
-otherwise.
+Figures from run 32's sign-off run (commit 318dc09's flow and views, runs/closure_round4.rst, runs/signoff.csv), unless
+the row says otherwise.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
-| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.031 ns | pass |
-| Hold at fast and slow, func and shift | slack at least 0 | +0.047 ns (fast) | pass |
-| Slew | Liberty's limits and the SDC's 0.70 ns | 155 pins over at slow (worst 1.282 ns), 8 at typical, 2 macro pins at fast | open |
+| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.151 ns | pass |
+| Hold at fast and slow, func and shift | slack at least 0 | +0.030 ns (fast) | pass |
+| Slew | Liberty's limits and the SDC's 0.70 ns | none over (worst 0.693 ns at slow) | pass |
 | Capacitance and fanout | Liberty's limits, fanout 8 | none over | pass |
-| Clock slew at typical | at most 150 ps | 213 ps on 11 of 10,476 register clock pins | open |
-| Port register arrival | within 0.5 ns of the mean | 0.299 ns | pass |
-| Clock register spread at slow (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 1.125 ns, 0.426 ns | open (project clock report) |
+| Clock slew at typical | at most 150 ps | 95.9 ps at worst on 10,476 register clock pins | pass |
+| Port register arrival | within 0.5 ns of the mean | 0.332 ns (core_clk, slow) | pass |
+| Clock-tree pins at slow (specification) | at most 150 ps | 0.154 ns on 1 pin (clkbuf_leaf_7_core_clk/A) | open (project clock report) |
+| Clock register spread at slow (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.820 ns, 0.488 ns | open (project clock report) |
 | Die area | 4,690,000 to 4,760,000 um2 | 4,722,601 um2 (1,161.6 x 4,065.6 um) | pass |
 | Die aspect (height / width) | 3.49 to 3.51 | 3.5000 | pass |
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
 | Synthesized cells | under the size bar | 48,229 | pass |
-| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.73% | pass (project script) |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.29 mV | pass |
-| Power at the workload | none | 94.70 mW at slow | recorded |
+| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.61% | pass (project script) |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.79 mV | pass |
+| Power at the workload | none | 93.66 mW at slow | recorded |
 | DRC and LVS | clean | clean (macro interiors not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
 | Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | as required | pass |
