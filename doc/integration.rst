@@ -223,52 +223,52 @@ output is driven by a register.
    * - Ports
      - Clock
      - External delay
-     - Setup slack at slow, run 21
-     - Hold slack at fast, run 21
+     - Setup slack at slow, run 32
+     - Hold slack at fast, run 32
    * - s_axis_tdata, tvalid, tlast (in)
      - pkt_clk
      - 3.6 ns
-     - 2.447 ns (s_axis_tvalid)
-     - 0.214 ns (s_axis_tdata[0])
+     - 2.450 ns (s_axis_tvalid)
+     - 0.254 ns (s_axis_tdata[0])
    * - s_axis_tready (out)
      - pkt_clk
      - 3.6 ns
-     - 3.230 ns
-     - 0.273 ns
+     - 3.152 ns
+     - 0.270 ns
    * - duc_data, duc_valid (out)
      - core_clk
      - 2.9 ns
-     - 2.645 ns (duc_data[22])
-     - 0.190 ns (duc_data[6])
+     - 3.117 ns (duc_data[15])
+     - 0.129 ns (duc_valid)
    * - s_axil_* (in)
      - axil_clk
      - 7.3 ns
-     - 1.519 ns (s_axil_wvalid)
-     - 0.084 ns (s_axil_wdata[15])
+     - 1.316 ns (s_axil_wvalid)
+     - 0.114 ns (s_axil_wdata[18])
    * - s_axil_*, irq (out)
      - axil_clk
      - 7.3 ns
-     - 3.450 ns (s_axil_bvalid)
-     - 0.103 ns (s_axil_rdata[21])
+     - 3.547 ns (s_axil_arready)
+     - 0.061 ns (s_axil_wready)
    * - scan_in, scan_out in function
      - chain clock
      - a quarter of its period
-     - 2.696 ns in, 1.925 ns out
-     - 0.227 ns in, 0.257 ns out
+     - 3.097 ns in, 2.178 ns out
+     - 0.156 ns in, 0.121 ns out
    * - scan_in, scan_out in shift
      - chain clock at 40 ns
      - 10 ns
-     - 25.05 ns in, 25.15 ns out
-     - 0.227 ns in, 0.257 ns out
+     - 25.20 ns in, 25.74 ns out
+     - 0.156 ns in, 0.121 ns out
 
-We read these slacks by port group in one OpenROAD session per mode and corner, on run 21's sign-off
-database and parasitics with the block's SDC. Where the sign-off names a port path (output setup at
+We read these slacks by port group in one OpenROAD session per mode and corner (``make port_report``),
+on run 32's sign-off database and parasitics with the block's SDC. Where the sign-off names a port path (output setup at
 slow, output hold at fast) the two agree.
 
-Every port path meets its budget in run 21, in both modes and with 5% OCV. The port registers' clocks
-arrive within 0.299 ns (core_clk), 0.138 ns (axil_clk) and 0.095 ns (pkt_clk) of their mean at slow in
-run 21, against the specification's 0.5 ns. Timing inside the block closes as well in run 21 (setup
-+0.031 ns at slow and hold +0.047 ns at fast). Its Liberty models in ``views/`` are run 21's.
+Every port path meets its budget in run 32, in both modes and with 5% OCV. The port registers' clocks
+arrive within 0.332 ns (core_clk), 0.161 ns (axil_clk) and 0.162 ns (pkt_clk) of their mean at slow in
+run 32, against the specification's 0.5 ns. Timing inside the block closes as well in run 32 (setup
++0.151 ns at slow and hold +0.030 ns at fast). Its Liberty models in ``views/`` are run 32's.
 
 Resets
 ------

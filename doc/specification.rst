@@ -742,7 +742,9 @@ report measures it on the routed design:
   sg13g2_buf_16 inputs (0.13 pF) over 550 to 760 um and missed 150 ps at 216 clock pins (run 21).
 - Each tree buffer whose loads exceed 0.10 ns at slow on the placement estimate takes the next size,
   with the clock wire values fitted to the extraction, and again at 0.13 ns on global route and at
-  0.14 ns on each extraction of the ECO.
+  0.14 ns on each extraction of the ECO. A tree buffer that is an sg13g2_buf_16 already and still
+  misses 0.14 ns on an extraction has its loads split in two groups, each with an sg13g2_buf_16, or
+  a buffer half-way to a single far load (run 32: one pin over 150 ps at slow, against 27 in run 30).
 - The clock nets keep the default routing rule. Double width and spacing on the nets that drive
   only clock buffers and gates routed clean in a first detailed route, but an ECO's incremental
   route then left pkt_clk unconnected under it (run 29), so the rule is not applied.
