@@ -7,8 +7,9 @@ drives its three clocks and three resets, and reaches its registers over AXI4-Li
 
 Every figure below comes from run 32 (runs, Closure, fourth round). Run 32 continued run 31's build,
 ``make signoff NUM_THREADS=12`` from a clean clone, from its detailed route with the fourth round's ECO,
-and then ran the sign-off command and our own checks. Each figure sits in a table column or sentence
-that names its run.
+and then ran the sign-off command and our own checks. Run 33, ``make signoff NUM_THREADS=12`` from a
+clean clone with an empty build folder (release 1.1, commit 318dc09), repeated it with the same figures
+and the same final layout. Each figure sits in a table column or sentence that names its run.
 
 The block passes the sign-off command. Run 32's sign-off ended with::
 

@@ -362,3 +362,17 @@ fast within 5% or 20 ps) and the proof on mutant 93 pass. The clock report fails
 The one pin is clkbuf_leaf_7_core_clk/A at 0.154 ns (run 30: 27 pins, up to 0.283 ns). axil_clk
 spreads 0.233 ns, and the insertion delays are 2.699 ns (core_clk), 2.598 ns (axil_clk, after its 0.3
 ns window) and the rest in the clock report, against 3.0 ns.
+
+Run 33 and release 1.1
+----------------------
+
+Run 33 is ``make signoff NUM_THREADS=12`` from a clean clone of 1824405 with an empty build folder;
+before its sign-off command started, the clone took 318dc09, which adds run 32's views only. Every
+stage's figures equal run 32's, its final DEF is byte for byte run 32's, and its sign-off ended:
+
+::
+
+   SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+with the same figures (runs/signoff.csv unchanged). Its project checks match run 32's: all pass but
+the clock report. Release 1.1 is commit 318dc09 (runs, Release 1.1).

@@ -306,3 +306,11 @@ Closure, second round, Closure, third round, Closure, fourth round).
      - 0
      - 0 (router), clean (sign-off)
      - 2,472,732
+   * - run 33, 1824405 from a clean clone with an empty build, views of 318dc09 (release 1.1)
+     - sign-off run: SIGNOFF PASS
+     - +0.151 (sign-off)
+     - 0
+     - +0.030 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,472,732

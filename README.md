@@ -17,8 +17,9 @@ is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
 
 The block passes the sign-off command: run 32 ended **SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock,
 frozen, levels, faults, record** (runs/closure_round4.rst). Run 32 continued run 31's build from its detailed route,
-so it is not the clean-clone run that a release needs; run 33, `make signoff` from a clean clone of the same flow, was
-still running when this was written. Of the project's own checks, scan shift,
+so run 33 repeated it as `make signoff` from a clean clone with an empty build folder: the same figures, the same
+final DEF, and **SIGNOFF PASS** again. Release 1.1 is commit 318dc09 (runs/release_1.1.rst), and the block is signed
+off by the sign-off command. Of the project's own checks, scan shift,
 four-state, utilization, grid report, model check and the proof on mutant 93 pass, and the clock report fails on
 the specification's own budgets at slow, which the sign-off command does not judge: core_clk's registers spread
 over 0.820 ns and pkt_clk's over 0.488 ns against 0.36 and 0.40 ns, and one clock-tree pin reads 0.154 ns against
@@ -44,8 +45,8 @@ on, and run 32 fills 53.61% of it.
 
 ## Targets and results
 
-Figures from run 32's sign-off run (commit 318dc09's flow and views, runs/closure_round4.rst, runs/signoff.csv), unless
-the row says otherwise.
+Figures from run 32's sign-off run, which run 33 (release 1.1, commit 318dc09) repeated exactly (runs/closure_round4.rst,
+runs/release_1.1.rst, runs/signoff.csv), unless the row says otherwise.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
