@@ -3,8 +3,9 @@ Closure, fourth round
 
 These runs build the RTL of the freeze (rtl/ unchanged since 17a8e5d) on the locked outline. The
 scratch runs are single stages on copies of the scripts, from run 30's databases, at 2 to 12 threads
-(named in each section), so their figures need not repeat in run 31. Run 31 is ``make signoff
-NUM_THREADS=12`` from a clean clone. Figures are at the slow corner unless a line says otherwise.
+(named in each section), so their figures need not repeat in the later runs. Runs 31 and 33 are
+``make signoff NUM_THREADS=12`` from clean clones, and run 32 continued run 31's build from its
+detailed route. Figures are at the slow corner unless a line says otherwise.
 
 The ECO's crash
 ---------------
