@@ -4,10 +4,11 @@
 SCRIPTS_OUT := build/scripts
 SIGNOFF_RUN := build/signoff/$(DESIGN)
 SIGNOFF_CHECKS += scan_shift four_state utilization clock_report grid_report
-SCRIPT_FAILURES := scan_shift_bad four_state_bad utilization_bad clock_report_bad clock_report_skew_bad grid_report_bad
+SCRIPT_FAILURES := scan_shift_bad four_state_bad utilization_bad clock_report_bad clock_report_skew_bad \
+  clock_report_tap_bad grid_report_bad
 
 .PHONY: scan_shift scan_shift_bad four_state four_state_bad utilization utilization_bad clock_report \
-  clock_report_bad grid_report grid_report_bad script_failures
+  clock_report_bad clock_report_skew_bad clock_report_tap_bad grid_report grid_report_bad script_failures
 
 # Fails unless every check rejects its bad input.
 script_failures:
@@ -57,20 +58,22 @@ utilization_bad: $(BUILD)/6_final.odb
 	  $(OPENROAD) scripts/utilization.tcl,^FAIL utilization: center band local density [0-9.]+% .over 20%)
 
 # CLOCK TREE
-# One session for each mode and corner. The slew limits are those of each mode's SDC, and the skew budgets and the
-# insertion target those of setup.tcl. Each session leaves its pin table in $(SCRIPTS_OUT)/clock_report/.
+# One session for each mode and corner, on the parasitics of the last sign-off run. The slew limits are those of
+# each mode's SDC, and the skew budgets and the insertion target those of setup.tcl. Each session leaves its pin
+# table in $(SCRIPTS_OUT)/clock_report/.
 clock_report: $(BUILD)/6_final.odb
 	@mkdir -p $(SCRIPTS_OUT)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
 	  CLOCK_DB=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(SCRIPTS_OUT)/clock_report \
-	    $(OPENROAD) scripts/clock_report.tcl \
+	    CLOCK_PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics $(OPENROAD) scripts/clock_report.tcl \
 	    > $(SCRIPTS_OUT)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^\[WARNING STA-1212\|^OpenROAD\|^Features\|license" $(SCRIPTS_OUT)/clock_report_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # The functional SDC with a 20 ps clock-path slew limit.
 clock_report_bad: $(BUILD)/6_final.odb
-	$(call expect_failure,clock_report_bad,env CLOCK_DB=$< CLOCK_SDC=tests/scripts/clock_slew_limit.sdc \
+	$(call expect_failure,clock_report_bad,env CLOCK_DB=$< CLOCK_PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics \
+	  CLOCK_SDC=tests/scripts/clock_slew_limit.sdc \
 	  CLOCK_REPORT_DIR=$(SCRIPTS_OUT)/clock_report_bad $(OPENROAD) scripts/clock_report.tcl,^FAIL clock report: [0-9]+ clock-tree pins over their slew limit)
 
 # Run 10's pin table in mode func at slow, whose core_clk registers spread over 2.66 ns. It was written by
@@ -79,6 +82,12 @@ clock_report_bad: $(BUILD)/6_final.odb
 clock_report_skew_bad:
 	$(call expect_failure,clock_report_skew_bad,env CLOCK_TABLE=tests/scripts/clock_run10_func_slow.table.gz \
 	  $(OPENROAD) scripts/clock_report.tcl,^FAIL clock report: core_clk register arrivals spread [0-9.]+ ns .* over the budget)
+
+# A pin table of a few pins in mode func at slow, whose core_clk taps arrive 0.140 ns apart and whose register
+# spreads, slews and insertion are within their limits.
+clock_report_tap_bad:
+	$(call expect_failure,clock_report_tap_bad,env CLOCK_TABLE=tests/scripts/clock_tap_spread.table \
+	  $(OPENROAD) scripts/clock_report.tcl,^FAIL clock report: core_clk tap arrivals spread 0.140 ns .* over 0.100 ns)
 
 # GRID REPORT
 # Reads the IR folder of the last sign-off run, with the routed database for the widths, cuts, macros and taps. The

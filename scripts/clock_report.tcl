@@ -20,6 +20,21 @@ proc clock_names {pin} {
   return $names
 }
 
+# The one input of a tree cell whose net carries a clock.
+proc clocked_input {inst} {
+  global clock_nets
+  set inputs {}
+  foreach input [$inst getITerms] {
+    set from [$input getNet]
+    if {[$input getIoType] ne "INPUT" || $from eq "NULL" || ![info exists clock_nets([$from getName])]} continue
+    lappend inputs $from
+  }
+  if {[llength $inputs] != 1} {
+    fail "cannot follow the clock back through [$inst getName], which has [llength $inputs] clocked inputs"
+  }
+  return [lindex $inputs 0]
+}
+
 # The nearest clock gate above a net of the tree, or "ungated" where the net climbs to a port through buffers,
 # inverters and muxes alone.
 proc gate_above {net} {
@@ -41,16 +56,7 @@ proc gate_above {net} {
       set branch [$inst getName]
       break
     }
-    set inputs {}
-    foreach input [$inst getITerms] {
-      set from [$input getNet]
-      if {[$input getIoType] ne "INPUT" || $from eq "NULL" || ![info exists clock_nets([$from getName])]} continue
-      lappend inputs $from
-    }
-    if {[llength $inputs] != 1} {
-      fail "cannot follow the clock back through [$inst getName], which has [llength $inputs] clocked inputs"
-    }
-    set branch [gate_above [lindex $inputs 0]]
+    set branch [gate_above [clocked_input $inst]]
   }
   if {$branch eq ""} {
     fail "clock net $key has no driver"
@@ -58,14 +64,45 @@ proc gate_above {net} {
   set branch_of($key) $branch
 }
 
+# The nearest trunk tap above a net of the tree, through gates too, or "-" where the net climbs to a port without
+# passing one.
+proc tap_above {net} {
+  global tap_of
+  set key [$net getName]
+  if {[info exists tap_of($key)]} {
+    return $tap_of($key)
+  }
+  set tap ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set tap -
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$tap ne "" || [$iterm getIoType] ne "OUTPUT"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^trunk_\S+_tap_} [$inst getName]]} {
+      set tap [$inst getName]
+    } else {
+      set tap [tap_above [clocked_input $inst]]
+    }
+  }
+  if {$tap eq ""} {
+    fail "clock net $key has no driver"
+  }
+  set tap_of($key) $tap
+}
+
 # SESSION
 # One corner and one mode a session, because several corners in one session mix their clock latencies. With
 # CLOCK_TABLE the session judges a pin table that an earlier session wrote, and reads no database.
 set table_input [setting CLOCK_TABLE ""]
 set gate_cell sg13g2_slgcp_1
+set tap_spread_limit {core_clk 0.10 pkt_clk 0.10}
 set limits [dict create]
 set source_latency [dict create]
 set rows {}
+set taps {}
 
 if {$table_input eq ""} {
   set corner [setting CLOCK_CORNER slow]
@@ -74,11 +111,12 @@ if {$table_input eq ""} {
   set sdc [setting CLOCK_SDC constraints/lavenham_mcc_$mode.sdc]
   set out [setting CLOCK_REPORT_DIR build/scripts/clock_report]
   set arrival_script /opt/signoff/sdc.tcl
-  set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
   if {![dict exists $signoff_corners $corner]} {
     fail "corner $corner is not one of [dict keys $signoff_corners]"
   }
-  set spef [setting CLOCK_SPEF build/signoff/lavenham_mcc/parasitics/[dict get $signoff_corners $corner].spef]
+  set parasitics_dir [setting CLOCK_PARASITICS_DIR build/signoff/lavenham_mcc/parasitics]
+  set spef [setting CLOCK_SPEF $parasitics_dir/[dict get $signoff_corners $corner].spef]
   foreach file [list $input $sdc $arrival_script {*}$corner_libs($corner)] {
     if {![file exists $file]} {
       fail "no file $file"
@@ -255,8 +293,36 @@ if {$table_input eq ""} {
     dict set kinds $name macro
   }
 
-  # GATE BRANCHES
-  # Every pin is given the nearest gate above it, so a gate that drives only macro pins is listed too.
+  # TRUNK TAPS
+  # A tap is the last trunk buffer above a local tree, named trunk_<clock>_tap_<place>. Its arrival is read at its
+  # input pin, which the trunk alone sets; the tap's own delay follows its local tree's load and counts with the
+  # registers below it.
+  foreach inst [[ord::get_db_block] getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^trunk_\S+_tap_} $tap]} continue
+    set pin [get_pins -of_objects [get_cells $tap] -filter "direction==input"]
+    if {[llength $pin] != 1} {
+      fail "tap $tap has [llength $pin] inputs"
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $slews $name]} {
+      fail "tap input $name carries no clock"
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    foreach clock [lindex [dict get $slews $name] 0] {
+      if {![string match trunk_${clock}_tap_* $tap]} {
+        fail "tap $tap carries $clock, which its name does not give"
+      }
+      if {![dict exists $found $clock] || [dict size [dict get $found $clock]] != 1} {
+        fail "no arrival of $clock at tap input $name"
+      }
+      lappend taps [list $clock $tap [format %.4f [expr {[lindex [dict get $found $clock] 1] * 1e9}]]]
+    }
+  }
+
+  # GATE BRANCHES AND TAPS
+  # Every pin is given the nearest gate above it, so a gate that drives only macro pins is listed too, and the
+  # nearest tap above it.
   dict for {name kind} $kinds {
     lassign [dict get $slews $name] clocks slew
     set net [[dict get $iterms $name] getNet]
@@ -264,12 +330,13 @@ if {$table_input eq ""} {
       fail "$name has no net"
     }
     set branch [string map {\\ {}} [gate_above $net]]
+    set tap [tap_above $net]
     foreach clock $clocks {
       set arrival -
       if {$kind ne "network"} {
         set arrival [format %.4f [expr {[dict get $arrivals [list $clock $name]] * 1e9}]]
       }
-      lappend rows [list $clock $kind $branch $arrival [format %.4f $slew] $name]
+      lappend rows [list $clock $kind $branch $arrival [format %.4f $slew] $name $tap]
     }
   }
 
@@ -286,6 +353,9 @@ if {$table_input eq ""} {
   }
   foreach row $rows {
     puts $file [join [list pin {*}$row] \t]
+  }
+  foreach row $taps {
+    puts $file [join [list tap {*}$row] \t]
   }
   close $file
   puts "pin table: $table"
@@ -325,13 +395,25 @@ if {$table_input eq ""} {
         }
       }
       pin {
-        lassign $fields -> clock kind branch arrival slew name
-        if {[llength $fields] != 7 || $kind ni {network register macro} || ![string is double -strict $slew]
+        # Tables written before the trunk have no tap column.
+        lassign $fields -> clock kind branch arrival slew name tap
+        if {[llength $fields] ni {7 8} || $kind ni {network register macro} || ![string is double -strict $slew]
             || ($kind ne "network" && ![string is double -strict $arrival])} {
           close $file
           fail "cannot read line $number of $table_input"
         }
-        lappend rows [lrange $fields 1 end]
+        if {[llength $fields] == 7} {
+          set tap -
+        }
+        lappend rows [list $clock $kind $branch $arrival $slew $name $tap]
+      }
+      tap {
+        lassign $fields -> clock tap arrival
+        if {[llength $fields] != 4 || ![string is double -strict $arrival]} {
+          close $file
+          fail "cannot read line $number of $table_input"
+        }
+        lappend taps [lrange $fields 1 end]
       }
       default {
         close $file
@@ -354,7 +436,7 @@ set over {}
 set worst [dict create]
 set counts [dict create]
 foreach row $rows {
-  lassign $row clock kind branch arrival slew name
+  lassign $row clock kind branch arrival slew name tap
   if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
     dict set worst $clock [list $slew $name]
   }
@@ -388,12 +470,16 @@ foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
 # ARRIVALS
 set sinks [dict create]
 set branches [dict create]
+set tap_sinks [dict create]
 foreach row $rows {
-  lassign $row clock kind branch arrival slew name
+  lassign $row clock kind branch arrival slew name tap
   dict set branches $clock $branch 1
   if {$kind eq "network"} continue
   dict lappend sinks [list $clock $kind] $arrival
   dict lappend sinks [list $clock $kind $branch] $arrival
+  if {$kind eq "register"} {
+    dict lappend tap_sinks [list $clock $tap] $arrival
+  }
 }
 set clocks [lsort -unique [lmap key [dict keys $sinks] {lindex $key 0}]]
 foreach clock [dict keys $worst] {
@@ -499,6 +585,53 @@ foreach clock $clocks {
   set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
   puts [format "%-10s %d gates, register branch means spread %.3f ns, widest offset %.3f ns" $clock $gates $spread \
     $widest]
+}
+
+# TRUNK TAPS
+# Each tap's arrival at its output, and the registers below it. The tap arrivals of core_clk and pkt_clk must
+# agree within their limit at slow. A clock without taps has the tree builder's tree from its pin, which the
+# register spread above judges.
+set tap_arrivals [dict create]
+foreach row $taps {
+  lassign $row clock tap arrival
+  dict set tap_arrivals $clock $tap $arrival
+}
+puts [format "%-10s %-40s %10s %9s %8s" clock tap "arrival ns" registers "mean ns"]
+foreach clock $clocks {
+  if {![dict exists $tap_arrivals $clock]} {
+    puts [format "%-10s no trunk" $clock]
+    continue
+  }
+  set values {}
+  foreach tap [lsort [dict keys [dict get $tap_arrivals $clock]]] {
+    set arrival [dict get $tap_arrivals $clock $tap]
+    lappend values $arrival
+    set below [expr {[dict exists $tap_sinks [list $clock $tap]] ? [dict get $tap_sinks [list $clock $tap]] : {}}]
+    set mean -
+    if {[llength $below]} {
+      set mean [format %.3f [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]]
+    }
+    puts [format "%-10s %-40s %10.3f %9d %8s" $clock $tap $arrival [llength $below] $mean]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set spread [expr {$high - $low}]
+  set untapped [expr {[dict exists $tap_sinks [list $clock -]] ? [llength [dict get $tap_sinks [list $clock -]]] : 0}]
+  set limit "none"
+  if {[dict exists $tap_spread_limit $clock]} {
+    set limit [format "%.3f ns at slow" [dict get $tap_spread_limit $clock]]
+  }
+  puts [format "%-10s %d taps, arrivals spread %.3f ns (limit %s), %d registers below no tap" $clock \
+    [llength $values] $spread $limit $untapped]
+  if {$corner eq "slow" && [dict exists $tap_spread_limit $clock] && $spread > [dict get $tap_spread_limit $clock]} {
+    lappend failures [format "%s tap arrivals spread %.3f ns (%.3f to %.3f) in mode %s at slow, over %.3f ns" \
+      $clock $spread $low $high $mode [dict get $tap_spread_limit $clock]]
+  }
+}
+foreach clock [dict keys $tap_arrivals] {
+  if {$clock ni $clocks} {
+    fail "tap clock $clock reaches no register or macro"
+  }
 }
 
 # RESULT

@@ -76,3 +76,34 @@ port_report_bad: $(BUILD)/6_final.odb
 	@grep -v "scan_in\|scan_out\|core_chains" constraints/$(DESIGN)_func.sdc > $(PORT_REPORT_OUT)/untimed_scan.sdc
 	$(call expect_failure,port_report_bad_sdc,env PORT_REPORT_DB=$< PORT_REPORT_SDC=$(PORT_REPORT_OUT)/untimed_scan.sdc \
 	  $(OPENROAD) scripts/port_report.tcl,^FAIL port report: group scan_in .* has no timed setup path)
+
+# CLOCK COST
+# Clock-network cells by clock and kind, with their area and power in mode func at slow, on the parasitics and the
+# workload activity of the last sign-off run, whose power check they add up to.
+SCRIPT_FAILURES += clock_cost_bad
+CLOCK_COST_OUT := $(SCRIPTS_OUT)/clock_cost_bad
+
+.PHONY: clock_cost clock_cost_bad
+
+clock_cost: $(BUILD)/6_final.odb
+	@mkdir -p $(SCRIPTS_OUT)
+	@CLOCK_COST_DB=$< CLOCK_COST_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_COST_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl $(OPENROAD) scripts/clock_cost.tcl \
+	  > $(SCRIPTS_OUT)/clock_cost.log 2>&1; status=$$?; \
+	grep -v "^\[INFO\|^\[WARNING STA-1212\|^OpenROAD\|^Features\|license" $(SCRIPTS_OUT)/clock_cost.log; \
+	exit $$status
+
+# An activity file that does not exist, and an SDC on which core_clk is a virtual clock, so that no cell of the
+# network carries it.
+clock_cost_bad: $(BUILD)/6_final.odb
+	@mkdir -p $(CLOCK_COST_OUT)
+	$(call expect_failure,clock_cost_bad_activity,env CLOCK_COST_DB=$< \
+	  CLOCK_COST_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_COST_ACTIVITY=$(CLOCK_COST_OUT)/missing_activity.tcl \
+	  $(OPENROAD) scripts/clock_cost.tcl,^FAIL clock cost: no file .*/missing_activity.tcl$$)
+	@printf '%s\n' 'create_clock -name core_clk -period 7.2727' 'create_clock -name axil_clk -period 14.5454 [get_ports axil_clk]' \
+	  'create_clock -name pkt_clk -period 8.0 [get_ports pkt_clk]' > $(CLOCK_COST_OUT)/virtual_core_clk.sdc
+	$(call expect_failure,clock_cost_bad_clock,env CLOCK_COST_DB=$< \
+	  CLOCK_COST_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_COST_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl CLOCK_COST_SDC=$(CLOCK_COST_OUT)/virtual_core_clk.sdc \
+	  $(OPENROAD) scripts/clock_cost.tcl,^FAIL clock cost: no clock-network cell carries core_clk)
