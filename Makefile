@@ -54,7 +54,8 @@ $(BUILD)/2_floorplan.odb: $(call hashes,$(BUILD)/2_1_floorplan.odb $(SETUP) $(SD
 place: $(BUILD)/3_place.odb $(REPORTS)/3_place.png
 
 $(BUILD)/3_place.odb: $(call hashes,$(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl \
-    scripts/floorplan_regions.tcl rtl/mcc_buffer_channel.v flow/lib/scan_chains.tcl flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl)
+    scripts/floorplan_regions.tcl rtl/mcc_buffer_channel.v flow/lib/scan_chains.tcl flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl \
+    flow/lavenham_mcc/spares.tcl)
 	$(call run_stage,3_place,$(OPENROAD) flow/lib/place.tcl)
 	@grep -h "GPL-1001\|GPL-1002\|GPL-1004\|GPL-1014\|^scan chain\|RSZ-00\|DPL-0020\|PSM-0040\|^worst slack\|^tns\|^Design area" \
 	  $(LOGS)/3_place.log > $(REPORTS)/3_place_summary.txt
@@ -219,8 +220,8 @@ signoff_checks:
 check_floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a square die with pins on the wrong edges, and a copy of the placed design in which one of
-# carrier 1's channel registers lies in carrier 0's channel.
+# The check must reject a square die with pins on the wrong edges, a copy of the placed design in which one of
+# carrier 1's channel registers lies in carrier 0's channel, and a copy without the east spare group of channel 4.
 check_floorplan_bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)
 	@if CHECK_DB=tests/flow/square_die.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
@@ -235,6 +236,13 @@ check_floorplan_bad: $(BUILD)/3_place.odb
 	@grep -q "^FAIL carrier 0's channel and spine hold 1 of carrier 1's channel cells$$" $(BUILD)/check_floorplan_channel.log \
 	  || { cat $(BUILD)/check_floorplan_channel.log; exit 1; }
 	@echo "check_floorplan rejected $(BUILD)/channel_cell_moved.odb as expected"
+	@CHECK_SOURCE=$< CHECK_COPY=$(BUILD)/spare_group_removed.odb $(OPENROAD) tests/flow/remove_spare_group.tcl \
+	  > $(BUILD)/spare_group_removed.log 2>&1 || { tail -n 20 $(BUILD)/spare_group_removed.log; exit 1; }
+	@if CHECK_DB=$(BUILD)/spare_group_removed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_spare.log 2>&1; then \
+	  echo "check_floorplan passed a placement without one of its spare groups"; exit 1; fi
+	@grep -q "^FAIL spare group [0-9]* in channel 4 is missing$$" $(BUILD)/check_floorplan_spare.log \
+	  || { cat $(BUILD)/check_floorplan_spare.log; exit 1; }
+	@echo "check_floorplan rejected $(BUILD)/spare_group_removed.odb as expected"
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -609,6 +609,106 @@ if {$loose > 0} {
   pass "$scan_chains chains through every scan flop, each in one clock domain, none ending on a first stage"
 }
 
+# SPARE CELLS
+# Every planned group must be complete and lie in its own region within 40 um of its planned point. Its gates and tie
+# cells are dont_touch, each gate input is on its group's tie cell, and its flop is clocked, chained and free. Repair
+# may resize a spare flop, so cells are matched by function and not by drive strength.
+source flow/lavenham_mcc/spares.tcl
+if {[catch {spare_groups $block} planned]} {
+  fail "cannot plan the spare groups: $planned"
+  set planned {}
+}
+set region_boxes [dict create]
+if {[llength $planned]} {
+  foreach region [floorplan_regions $block] {
+    dict set region_boxes [lindex $region 0] [lrange $region 2 5]
+  }
+}
+set spare_faults 0
+set spare_counts [dict create]
+set spare_names [dict create]
+set spare_reach [expr {40 * $dbu}]
+foreach group $planned {
+  lassign $group index region x y
+  set insts [dict create]
+  set missing {}
+  dict for {role master} $spare_cells {
+    set inst [$block findInst spare_${index}_$role]
+    dict set spare_names spare_${index}_$role 1
+    if {$inst eq "NULL" || [regsub {_\d+$} [[$inst getMaster] getName] {}] ne [regsub {_\d+$} $master {}]} {
+      lappend missing $role
+    } else {
+      dict set insts $role $inst
+    }
+  }
+  if {![dict size $insts]} {
+    fail "spare group $index in $region is missing"
+    incr spare_faults
+    continue
+  }
+  if {[llength $missing]} {
+    fail "spare group $index in $region lacks [join $missing {, }]"
+    incr spare_faults
+    continue
+  }
+  set problems {}
+  lassign [dict get $region_boxes $region] x1 y1 x2 y2
+  dict for {role inst} $insts {
+    set box [$inst getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![$inst isPlaced] || $center_x < $x1 || $center_x >= $x2 || $center_y < $y1 || $center_y >= $y2} {
+      lappend problems "$role outside $region"
+    } elseif {hypot($center_x - $x, $center_y - $y) > $spare_reach} {
+      lappend problems [format "%s %.1f um from the planned point" $role [um [expr {hypot($center_x - $x, $center_y - $y)}]]]
+    }
+    if {$role ne "flop" && ![$inst isDoNotTouch]} {
+      lappend problems "$role not dont_touch"
+    }
+  }
+  foreach {tie loads} $spare_ties {
+    set tie_pin [expr {$tie eq "tiehi" ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
+    set tie_net [[[dict get $insts $tie] findITerm $tie_pin] getNet]
+    foreach {role pin} $loads {
+      set iterm [[dict get $insts $role] findITerm $pin]
+      if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+        lappend problems "$role $pin not on $tie"
+      }
+    }
+  }
+  set flop [dict get $insts flop]
+  if {[$flop isDoNotTouch]} {
+    lappend problems "flop dont_touch"
+  }
+  if {![dict exists $domain [$flop getName]]} {
+    lappend problems "flop unclocked"
+  }
+  if {![dict exists $chained [$flop getName]]} {
+    lappend problems "flop on no chain"
+  }
+  if {[llength $problems]} {
+    fail "spare group $index in $region: [join $problems {, }]"
+    incr spare_faults
+    continue
+  }
+  dict incr spare_counts [expr {[string match "channel *" $region] ? "channels" : $region}]
+}
+set strays 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $spare_names [$inst getName]]} {
+    incr strays
+  }
+}
+if {$strays} {
+  fail "$strays spare cells belong to no planned group"
+} elseif {[llength $planned] && $spare_faults == 0} {
+  set summary {}
+  dict for {region count} $spare_counts {
+    lappend summary "$region $count"
+  }
+  pass "[llength $planned] spare groups complete and tied, in their regions ([join $summary {, }])"
+}
+
 # VERDICT
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures findings"

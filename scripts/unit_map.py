@@ -36,6 +36,10 @@ for number, row in enumerate(units):
 macro_layer = layout.layer(100, 0)
 frame_layer = layout.layer(101, 0)
 text_layer = layout.layer(102, 0)
+spare_layer = layout.layer(103, 0)
+spare_color = None
+# A spare group is some 30 x 8 um, two pixels tall in the picture, so each gets a square marker of its own.
+marker = 30.0
 
 top.shapes(frame_layer).insert(die)
 for row in rows:
@@ -48,6 +52,11 @@ for row in rows:
         top.shapes(macro_layer).insert(box)
     elif row["kind"] == "region" and row["detail"] != "gap":
         top.shapes(frame_layer).insert(box)
+    elif row["kind"] == "spare":
+        center = box.center()
+        top.shapes(spare_layer).insert(pya.DBox(center.x - marker / 2, center.y - marker / 2,
+                                                center.x + marker / 2, center.y + marker / 2))
+        spare_color = int(row["detail"].lstrip("#"), 16)
 
 # REGION LABELS
 font = pya.TextGenerator.default_generator()
@@ -109,6 +118,8 @@ show(macro_layer, 0x303030, 0x9a9a9a)
 show(frame_layer, 0x000000, 0x9a9a9a, solid=False)
 for row in reversed(units):
     show(layers[row["name"]], colors[row["name"]], colors[row["name"]])
+if spare_color is not None:
+    show(spare_layer, spare_color, 0x000000)
 show(text_layer, 0xffffff, 0xffffff)
 
 area = pya.DBox(west, die.bottom - 20, east + 900.0, die.top + 20)

@@ -33,6 +33,8 @@ set units {
 }
 set repair_unit "clock tree and repair"
 set repair_color #808080
+set spare_unit "spare cells"
+set spare_color #fffac8
 
 # Cells that reach only ports, such as the ties of unused outputs, go to the unit of the interface.
 set port_units {
@@ -182,6 +184,7 @@ set traced [dict create]
 set unplaced 0
 set unnamed {}
 set left_out 0
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -196,7 +199,11 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
   set name [$inst getName]
-  if {[$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+  if {[regexp {^spare_(\d+)_} $name -> group]} {
+    dict set unit_of $inst $spare_unit
+    dict set rule_of $inst spare
+    dict lappend spare_groups $group $inst
+  } elseif {[$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
     set found [register_unit $name]
     if {![llength $found]} {
       lappend unnamed $name
@@ -352,8 +359,8 @@ proc region_column {name} {
   }
 }
 set columns {"south band" "south spine" channels gaps "center band" "north spine" "north band" other}
-set rule_names {name net forward backward loads port repair}
-set classes [concat $unit_names [list $repair_unit]]
+set rule_names {name net forward backward loads port repair spare}
+set classes [concat $unit_names [list $repair_unit $spare_unit]]
 foreach unit $classes {
   set stats($unit) [dict create cells 0 area 0.0 x 0.0 y 0.0 x1 {} y1 {} x2 {} y2 {}]
   foreach rule $rule_names {
@@ -381,6 +388,7 @@ foreach {unit color instances} $units {
   puts $csv "unit,$unit,$color,,,,"
 }
 puts $csv "unit,$repair_unit,$repair_color,,,,"
+puts $csv "unit,$spare_unit,$spare_color,,,,"
 
 dict for {inst unit} $unit_of {
   set box [$inst getBBox]
@@ -418,6 +426,20 @@ dict for {inst unit} $unit_of {
     }
   }
   set shares($unit,$column) [expr {$shares($unit,$column) + $area}]
+}
+
+# One marker for each spare group, on the box of its cells
+dict for {group insts} $spare_groups {
+  set box [[lindex $insts 0] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  puts $csv "spare,$group,$spare_color,[um $x1],[um $y1],[um $x2],[um $y2]"
 }
 close $csv
 
@@ -464,7 +486,7 @@ puts $report "the RTL instance that drives the net they are named after (net). L
 puts $report "the registers whose D pins, clock gate enables or macro pins they reach (forward), else of the"
 puts $report "registers that drive them (backward), else of the registers they reach at any pin (loads), else by"
 puts $report "the port they reach (port). Buffers, inverters and delay cells that the flow inserted form their own"
-puts $report "class (buffer)."
+puts $report "class (buffer), and the cells of the [dict size $spare_groups] spare groups, known by name, another (spare)."
 puts $report ""
 set heading [format %-24s unit]
 foreach rule $rule_names {

@@ -53,6 +53,8 @@ set left_out_area 0.0
 set cell_count 0
 set macro_count 0
 set left_out_count 0
+set spare_area 0.0
+set spare_count 0
 set counted {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -68,6 +70,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
     lappend counted $inst $area
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 if {$cell_count == 0} {
@@ -78,6 +84,8 @@ if {$cell_count == 0} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "database   %s" $input]
 puts [format "cells      %d, %.0f um2" $cell_count $cell_area]
+puts [format "spares     %d of these cells, %.0f um2, %.2f points" $spare_count $spare_area \
+  [expr {100.0 * $spare_area / $core_area}]]
 puts [format "macros     %d, %.0f um2" $macro_count $macro_area]
 puts [format "left out   %d fill, decap and tap cells, %.0f um2" $left_out_count $left_out_area]
 puts [format "core       %.2f x %.2f um, %.0f um2" [expr {[$core dx] / double($dbu)}] \

@@ -202,6 +202,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers: $moved moved in front of their pins"
 
+# SPARE CELLS
+# Placed before the chains are stitched, so that each spare flop joins the chain of its clock.
+source flow/lavenham_mcc/spares.tcl
+place_spares $block
+
 source flow/lib/scan_chains.tcl
 check_constraints
 
