@@ -68,7 +68,7 @@ $(REPORTS)/3_place.png: $(call hashes,$(BUILD)/3_place.odb flow/lib/image.tcl)
 # CLOCK TREE
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_1_cts.odb: $(call hashes,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/cts.tcl flow/lavenham_mcc/clock.tcl \
+$(BUILD)/4_1_cts.odb: $(call hashes,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/cts.tcl flow/lavenham_mcc/clock.tcl flow/lavenham_mcc/trunk.tcl \
     flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl flow/lib/reports.tcl scripts/floorplan_regions.tcl \
     flow/lib/clock_repair.tcl)
 	$(call run_stage,4_1_cts,$(OPENROAD) flow/lib/cts.tcl)
@@ -195,9 +195,10 @@ handoff: views
 	  $(VIEWS)/$(DESIGN)_pins.csv views/
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date, runs the sign-off command, which records its figures in
-# runs/signoff.csv, and then the project's own checks. Both run even when the first fails, and the target fails if
-# either does.
+# Rebuilds every stage that is out of date, runs the sign-off command and then the project's own checks. Both run even
+# when the first fails, and the target fails if either does. The command's record check compares the run's figures
+# with the committed runs/signoff.csv; with RECORD=1 it writes them there instead and judges nothing, so a run that
+# is to be compared with its predecessor leaves RECORD unset.
 SIGNOFF_CHECKS :=
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -205,9 +206,10 @@ include scripts/pictures.mk
 include scripts/reports.mk
 include tests/formal/mutant93.mk
 
+RECORD ?= 0
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --record || status=1; \
+	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) || status=1; \
 	$(MAKE) --no-print-directory signoff_checks || status=1; \
 	exit $$status
 

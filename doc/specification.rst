@@ -692,8 +692,10 @@ at the slow corner.
 Clock tree
 ----------
 
-Each clock has one tree from its pin. The budgets below hold at the slow corner, with the flow's
-placement estimate while the tree is built and with extracted parasitics at sign-off.
+core_clk and pkt_clk each have a designed trunk from their pin to a set of taps, and the tree builder
+makes only the local tree below each tap. axil_clk has the tree builder's tree from its pin. The budgets
+below hold at the slow corner, with the flow's estimates while the tree is built and with extracted
+parasitics at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -725,51 +727,277 @@ arrival). It is 5% of the period, taken from the setup margin on top of the unce
 jitter. axil_clk gets core_clk's budget, because its paths to and from core_clk are timed across the
 0 to 0.6 ns window and its tree is balanced to core_clk's mean. The budget also keeps every port
 register well inside sign-off's 0.5 ns from the mean. The insertion target keeps the 5% derate on
-the tree under 0.15 ns a side.
+the tree under 0.15 ns a side. The taps of a trunk must arrive within 0.10 ns of each other at slow.
 
-Every register clock pin must see at most 150 ps of transition at typical. The SDCs set that limit
-on the clock paths for every corner, but the timer applies a clock-path limit only while clocks are
-ideal. Once the tree is built, it checks every clock-network pin against the 0.70 ns data limit, so the
-repair never holds the tree to 150 ps. The tree is therefore built to meet it at slow, and our clock
-report measures it on the routed design:
+Every clock-tree pin must see at most 150 ps of transition at slow, typical and fast, in both modes.
+The SDCs set that limit on the clock paths for every corner, but the timer applies a clock-path limit
+only while clocks are ideal. Once the tree is built, it checks every clock-network pin against the
+0.70 ns data limit, so the repair never holds the tree to 150 ps. The tree is therefore built to meet
+it at slow, and our clock report measures it on the routed design.
 
-- The trunk uses sg13g2_buf_8 about every 300 um. On run 21's routed tree every sg13g2_buf_8 net
-  under 241 um of route switched in under 100 ps at slow and every one under 427 um under 150 ps.
-  Nets with several loads route about 1.8 times their Steiner length, so the 100 ps held over a
-  300 um span only for two-pin segments (up to about 490 um), and 124 of 549 nets were slower.
-- The tree builder takes the root buffer for the level above the clusters in every branch as well,
-  so the root buffer is an sg13g2_buf_8. With sg13g2_buf_16 there, an sg13g2_buf_8 drove eight
-  sg13g2_buf_16 inputs (0.13 pF) over 550 to 760 um and missed 150 ps at 216 clock pins (run 21).
-- Each tree buffer whose loads exceed 0.10 ns at slow on the placement estimate takes the next size,
-  with the clock wire values fitted to the extraction, and again at 0.13 ns on global route and at
-  0.14 ns on each extraction of the ECO. A tree buffer that is an sg13g2_buf_16 already and still
-  misses 0.14 ns on an extraction has its loads split in two groups, each with an sg13g2_buf_16, or
-  a buffer half-way to a single far load (run 32: one pin over 150 ps at slow, against 27 in run 30).
+Release 1.1 (run 32) built each clock with the tree builder alone. Its registers spread over 0.820 ns
+(core_clk) and 0.488 ns (pkt_clk), because the builder takes a clock gate or a channel mouth for a
+register: the gate's own tree then comes on top of a full-depth branch, and the slot queues' head
+gates arrived 0.32 to 0.38 ns after core_clk's mean. Balancing inside the builder's tree did not help in
+five attempts.
+
+Trunk
+~~~~~
+
+Every trunk buffer is an sg13g2_buf_16 named ``trunk_<clock>_...``, and each tap is
+``trunk_<clock>_tap_<place>``. The flow places the trunk before the tree builder runs, from the
+regions, pins and channels that it finds in the floorplan, on the nearest free sites, and fixes it
+there. Each net of the trunk drives at most three buffers, and a net with one load spans at most
+460 um, so that every trunk net switches within 0.12 ns at slow. On the clock wire values fitted to
+the extraction, a two-pin sg13g2_buf_16 net of 400 um switches in 0.076 ns and adds 0.187 ns at slow,
+one with two loads at 200 um each in 0.066 ns.
+
+- Feed. A buffer at the pin, just inside the core, drives a net to the distribution point, with a
+  repeater every 460 um. core_clk's pin is on the east edge, 917 um from the point, and gets one
+  repeater. pkt_clk's pin is on the west edge, 151 um away, and gets none.
+- Distribution point. It lies in the spine at the center band's middle height, half-way across the
+  spine for core_clk and at 40% of its width for pkt_clk, so the two trunks do not share sites. It drives
+  the two spine branches and, for core_clk, the H-tree root, and for pkt_clk the ingress run.
+- Spine branches. Each branch starts 200 um north or south of the distribution point and runs along
+  the spine to the height of the middle pair (carrier 4 north, carrier 1 south) in three equal segments
+  of 403 um. There it forks into three arms of 192 um, each with a repeater at its end and a 192 um
+  segment on to a tap: up to the outer pair (C5, C0), down to the inner pair (C3, C2), and across the
+  spine and back for the middle pair (C4, C1). The middle arm's repeater stands 192 um west of the fork
+  for core_clk and 192 um east of it for pkt_clk, so all three arms have the same wire and buffers.
+- H-tree (core_clk). The center band, 1,141 x 1,697 um, has an H-tree of four levels and 16 taps in a
+  4 x 4 grid, at an eighth, three eighths, five eighths and seven eighths of its width and height. Its
+  root stands at the band's center, 351 um east of the distribution point. The first level's arms
+  are 285 um long, and the second level's 424 um, so each of those gets a repeater half-way. The third
+  and fourth levels are 143 and 212 um.
+- Ingress run (pkt_clk). pkt_clk's other sinks are the ingress's, at the west of the center band. Its
+  run from the distribution point to a fork at their centroid is folded to the spine run's length,
+  1,409 um, with the same three buffers, and the fork's two arms reach taps 384 um north and south of
+  the centroid, as on the spine.
+
+Every path from a distribution point to a tap passes six buffers. The spine paths carry 1,793 um of
+wire after the distribution point, the H-tree paths 1,415 um (the root segment of 351 um included).
+The H-tree's levels with two loads are slower per um than the spine's two-pin runs, so the two
+kinds of path agree in delay rather than length: at the tree stage of run 34 the tap inputs of core_clk
+arrived at 1.368 to 1.430 ns and those of pkt_clk at 1.136 to 1.202 ns, 0.062 and 0.066 ns apart. A
+tap's arrival is taken at its input, which the trunk alone sets. The tap's own delay follows the load
+of its local tree and is judged with the registers below it.
+
+No repair of the flow changes a trunk buffer. Driver sizing, load splits, fanout splits and branch
+delay chains leave ``trunk_*`` cells and their nets alone at the tree stage, at global route and in
+every ECO round, so a level is never changed in one mirror and not in the others. The trunk is routed
+as ordinary clock nets, because the ECO's incremental route does not keep a pre-routed or rule-bound
+net.
+
+Taps and local trees
+~~~~~~~~~~~~~~~~~~~~
+
+Every sink of the clock, register, spare flop, clock gate or channel mouth, goes to its nearest tap
+with room. A tap takes at most 500 sinks, so that every local tree has the same depth of three
+levels below the tap (8 x 8 x 8 sinks under Liberty's fanout limit of 8). Sinks whose nearest and
+second-nearest taps differ most are placed first, so a full tap passes on the sinks that lose least.
+The tree builder then builds one tree for each tap net, each channel mouth, each clock gate's output
+and axil_clk (clock_tree_synthesis -clk_nets), and none above them.
+
+- Leaves are sg13g2_buf_4, each driving at most 8 sinks within 50 um, which is about 30 fF and 75 ps
+  at slow. The builder's own root buffer in each local tree is an sg13g2_buf_8, and its other levels
+  sg13g2_buf_8 about every 300 um.
+- The channels lie 700 um deep between the macros and can be entered only from the spine. Each
+  channel and each gap between pairs gets one sg13g2_buf_8 per clock at its west mouth, which drives
+  every clock pin inside it, the macros' included. The mouth is a sink of its nearest tap, which is the
+  spine tap at its pair's height, and no clock net crosses a macro.
+- Each clock gate is placed at the centroid of its registers before the tree is built, and beside its
+  branch's root buffer after it. An sg13g2_slgcp_1 holds 150 ps at slow only within about 25 um of an
+  sg13g2_buf_16 input.
+- A clock gate or mouth takes a register's place in the builder's tree, so its own tree comes on top
+  of a full-depth branch. After the tree is built, each gate or mouth whose registers arrive more than
+  0.05 ns after their clock's mean at slow moves up its local tree, to the level at which its offset
+  comes nearest to zero, at most to its tap's output net, on a net with fewer than 8 loads whose span
+  stays within 450 um. This is the gate taking a buffer's place. Buffers left without a load are
+  removed. In run 34's first tree the context gates arrived 0.44 to 0.48 ns late and the integrator
+  gates 0.36 ns, and the move brought most gated branches within 0.12 ns on the fitted values.
+- Tree buffers whose loads exceed 0.10 ns at slow on the placement estimate take the next size, with
+  the clock wire values fitted to the extraction, and again at 0.13 ns on global route and at 0.14 ns
+  on each extraction of the ECO. A tree buffer that is an sg13g2_buf_16 already and still misses 0.14
+  ns on an extraction has its loads split in two groups, each with an sg13g2_buf_16, or a buffer
+  half-way to a single far load.
+- Tree buffers that the tree builder puts inside a channel or gap, with loads outside it, move west
+  into the spine, since their routes would run round a macro.
+- Once the clock nets are routed globally, each branch head (a tap, a mouth or a gate) whose
+  registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
+  input, and again on the first extraction of the ECO. A tap's chain stands below the tap and ends in an
+  sg13g2_buf_8 that takes over the tap's loads, so the trunk is not changed.
 - The clock nets keep the default routing rule. Double width and spacing on the nets that drive
   only clock buffers and gates routed clean in a first detailed route, but an ECO's incremental
   route then left pkt_clk unconnected under it (run 29), so the rule is not applied.
-- The tree builder puts each clock's root buffer at the centre of its sinks, and core_clk's port then
-  drove 831 um of wire to it through the input's driving cell (run 30: 0.27 to 0.28 ns at slow on
-  the pin and the root net's two loads). core_clk and pkt_clk therefore each get an sg13g2_buf_16
-  just inside the core at their pin, which drives the root net; axil_clk's root delay is built at
-  its pin.
-- Liberty limits every net to a fanout of 8, clock nets included. Leaves are sg13g2_buf_4, each
-  driving at most 8 sinks within 50 um, which is about 30 fF and 75 ps at slow.
-- The channels lie 700 um deep between the macros and can be entered only from the spine. Each
-  channel and each gap between pairs gets one sg13g2_buf_8 per clock at its west mouth, which drives
-  every clock pin inside it, the macros' included. The tree builder then builds that branch inside the
-  channel, and no clock net crosses a macro. In the first pass one net joined sinks of three channels
-  and carried 0.75 pF, and its registers arrived 1.5 ns after the placement estimate.
-- Each clock gate (context, register bank, descriptors, memory test, scheduler and rate loop) is placed
-  at the centroid of its registers before the tree is built, and beside its branch's root buffer
-  after. An sg13g2_slgcp_1 holds 150 ps at slow only within about 25 um of an sg13g2_buf_16 input.
-- Tree buffers that the tree builder puts inside a channel or gap, with loads outside it, move west
-  into the spine, since their routes would run round a macro.
-- The tree builder balances the branches on the placement estimate. Once the clock nets are routed,
-  each branch head (a mouth or a gate) whose registers arrive more than 0.1 ns before their clock's
-  mean on global route gets a chain of sg13g2_buf_4 at its input.
-- axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
-  core_clk's, so that hold across the window is not left to delay cells on the data paths.
+
+The tree is the same in both modes: in shift the tester drives all three clock pins, and the trunk,
+gates (open through SCE) and local trees carry the shift clock to every chain.
+
+axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
+core_clk's at slow, so that hold across the window is not left to delay cells on the data paths. The
+flow measures the gap after the tree is built, so the root delay follows core_clk's mean, which the
+trunk lowers by about 0.6 ns against release 1.1.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a late logic change can be made in the metal layers alone. The
+placement step adds them in groups after global placement and before the scan chains are stitched.
+They count toward utilization, and the clock tree and the chains take in their flops like any other.
+
+Each group contains the cells below. Every gate input is on a tie cell of its own group, and every
+output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs
+   * - nand2_0, nand2_1
+     - sg13g2_nand2_2
+     - tiehi
+   * - nor2_0, nor2_1
+     - sg13g2_nor2_2
+     - tielo_0
+   * - inv_0, inv_1
+     - sg13g2_inv_1
+     - tielo_0
+   * - a21o
+     - sg13g2_a21o_1
+     - tielo_1
+   * - mux2
+     - sg13g2_mux2_1
+     - tielo_1
+   * - buf
+     - sg13g2_buf_4
+     - tielo_0
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - D on tielo_0, RESET_B on tiehi, CLK on its clock, SCD and SCE on its chain
+   * - tielo_0, tielo_1
+     - sg13g2_tielo
+     -
+   * - tiehi
+     - sg13g2_tiehi
+     -
+
+At slow, with a 0.3 ns input transition, sg13g2_nand2_1 and sg13g2_nor2_1 reach the 0.70 ns slew
+limit at 75 and 53 fF of load, while inv_1, a21o_1 and mux2_1 reach it at about 110 fF. The NAND2 and
+NOR2 are therefore drive 2 (144 and 107 fF), so that every gate of a group drives about 100 fF or
+more. Larger gates would cost area in every group and load the nets that a change taps. The
+sg13g2_buf_4 (438 fF) is there for long nets, and the flop is the cell that scan replacement gives the
+design's own flops.
+
+No tie cell drives more than eight inputs, the Liberty fanout limit. The NAND2 inputs share the tiehi
+with the flop's reset, so three tie cells serve a group's nineteen inputs. The gates, the buffer and
+the tie cells are dont_touch, so that no repair sizes, buffers or removes them. The flop is not,
+because the tree builder must connect its clock pin (a dont_touch flop stops it with ODB-0370), and
+repair may resize it.
+
+Positions
+~~~~~~~~~
+
+Bands and spines carry a grid of about 220 um. Each region is divided into round(width / 220 um)
+columns and round(height / 220 um) rows, and a group is placed at the middle of each cell of that grid,
+so it keeps half a pitch from the core edge and the macros. Each channel gets one group at its middle
+and one 40 um from the core's east edge, both at the channel's mid-height, because a spare gate in the
+spine cannot drive 700 um into a channel within the slew limit. The gaps between pairs get none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Grid
+     - Pitch
+     - Groups
+     - Flop clocks
+   * - south band
+     - 5 x 1, at mid-height
+     - 228 um
+     - 5
+     - axil_clk 4, core_clk 1
+   * - south spine
+     - 2 x 5
+     - 219 x 224 um
+     - 10
+     - core_clk 5, axil_clk 3, pkt_clk 2
+   * - channels 0 to 5
+     - x = 800.1 and 1,111.5 um
+     -
+     - 12
+     - core_clk 8, pkt_clk 4
+   * - center band
+     - 5 x 8
+     - 228 x 212 um
+     - 40
+     - core_clk 36, pkt_clk 4
+   * - north spine
+     - 2 x 5
+     - 219 x 224 um
+     - 10
+     - core_clk 10
+   * - total
+     -
+     -
+     - 77
+     - core_clk 60, pkt_clk 10, axil_clk 7
+
+A group is placed as two rows of cells side by side, about 30 um wide, centered on its planned point
+and snapped to the sites and rows, with two sites between cells for the placement padding. Its cells
+are PLACED, and detailed placement legalizes them with the rest. The floorplan check requires every
+planned group to be complete, tied and dont_touch as above, with its flop clocked and chained, and
+each of its cells inside the group's region and within 40 um of the planned point. On the release 1.2
+placement (3_place.odb) legalization moved 498 of the 1,001 spare cells, by at most 18.9 um.
+
+Groups are numbered 0 to 76 by their planned points from south to north, and from west to east at one
+height. The south band holds groups 0 to 4, and channel 4 holds groups 69 (middle) and 70 (east end).
+A cell is named ``spare_<group>_<role>`` with the roles above, for example ``spare_12_nand2_0``, and
+the tie nets ``spare_<group>_tielo_0``, ``spare_<group>_tielo_1`` and ``spare_<group>_tiehi``. No other
+cell name starts with ``spare_``.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop takes the clock of the functional register nearest its planned point after global
+placement, and its CLK pin is connected to that clock's port net before the tree is built. The tree
+builder then makes it a sink of the nearest leaf of that clock, and the stitcher chains it by place
+with that clock's flops. A flop with a constant clock would be an unclocked register to the timer and
+would join no chain. With D tied low and RESET_B high, the flop loads 0 at every edge in function and
+shifts like any other in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.1 (run 33)
+     - Release 1.2 placement
+   * - 0 to 4
+     - core_clk
+     - 1,358 each
+     - 1,368 each
+   * - 5
+     - core_clk
+     - 1,353
+     - 1,363
+   * - 6
+     - pkt_clk
+     - 1,442
+     - 1,452
+   * - 7
+     - axil_clk
+     - 891
+     - 898
+
+Utilization
+~~~~~~~~~~~
+
+The 77 groups are 1,001 cells and 14,252 um2, 0.31 points of the 4.612 mm2 core. That is more than
+the 0.25 points first estimated, because the grid gives 77 groups. On the release 1.2 placement
+utilization is 51.71%, and 51.40% without the spare cells, against 51.39% at release 1.1's placement
+(run 33). Added to run 32's routed 53.61%, the spares would give about 53.92%, 0.08 points inside the
+limit. Our utilization script counts the spare cells with the rest and prints their share.
 
 Memory test
 -----------

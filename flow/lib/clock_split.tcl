@@ -7,14 +7,16 @@
 # buffer half-way from the driver.
 # The buffers are made in the database; the caller legalizes and routes. Returns the number of buffers.
 proc split_clock_loads {prefix target} {
-  # A buffer that an earlier split made is not split again, so that no branch gains a level in every round.
+  # A buffer that an earlier split made is not split again, so that no branch gains a level in every round, and a
+  # trunk buffer is never split, so that its mirrors stay matched.
   set prefix_root [regsub {_[0-9]+$} $prefix ""]
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster sg13g2_buf_16]
   set added 0
   set nets {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || [string match ${prefix_root}* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || [string match ${prefix_root}* [$inst getName]]
+        || [string match trunk_* [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set worst 0.0

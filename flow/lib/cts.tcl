@@ -27,15 +27,24 @@ estimate_parasitics -placement
 check_constraints
 report_clock_arrivals
 report_clock_branches
+report_trunk_taps
 report_timing_summary "tree, before repair"
+
+# BRANCH LIFTS
+# Judged on the clock wire values fitted to the extraction, as the driver sizes below.
+source flow/lib/clock_repair.tcl
+set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
+estimate_parasitics -placement
+if {[lift_late_branches 0.05]} {
+  estimate_parasitics -placement
+  lift_late_branches 0.05
+}
 
 # CLOCK DRIVER SIZES
 # The tree builder drives up to eight sg13g2_buf_16 inputs (0.13 pF) from an sg13g2_buf_8 over 550 to 760 um, which
 # missed 150 ps at slow on 216 clock pins of run 21's routed tree. Tree buffers are sized up on the clock wire values
 # fitted to the extraction, which give clock wires 30% more capacitance than the platform's, to 0.10 ns at the
 # estimate, because routes on nets with several loads run about 1.8 times their Steiner length.
-source flow/lib/clock_repair.tcl
-set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   if {![size_clock_drivers 0.10 1]} break
@@ -43,6 +52,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 source $pre_route_rc_script
 estimate_parasitics -placement
 report_clock_branches
+report_trunk_taps
 
 # SLEW AND CAPACITANCE
 repair_design

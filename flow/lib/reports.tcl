@@ -34,8 +34,8 @@ proc report_clock_arrivals {} {
 }
 
 # CLOCK BRANCHES
-# Register clock arrivals at slow by clock, and by the gate or channel buffer that heads each branch, measured as
-# sign-off measures the port registers' skew.
+# Register clock arrivals at slow by clock, and by the gate, channel buffer or trunk tap that heads each branch,
+# measured as sign-off measures the port registers' skew.
 proc branch_head {pin} {
   set net [get_nets -of_objects $pin]
   while {1} {
@@ -45,7 +45,8 @@ proc branch_head {pin} {
     }
     set inst [get_cells -of_objects [lindex $drivers 0]]
     set name [get_name $inst]
-    if {[regexp {^[a-z]+_clk_mouth_[0-9]+$} $name] || ![string match sg13g2_buf* [get_property $inst ref_name]]} {
+    if {[regexp {^[a-z]+_clk_mouth_[0-9]+$} $name] || [string match trunk_*_tap_* $name]
+        || ![string match sg13g2_buf* [get_property $inst ref_name]]} {
       return $name
     }
     set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
@@ -100,4 +101,74 @@ proc report_figures {title} {
   set utilization [format %.2f [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]]
   puts [format "FIGURES %-24s setup %.3f ns  hold %.3f ns  %d electrical misses  utilization %s%%" $title \
     $setup $hold $misses $utilization]
+}
+
+# TRUNK TAPS
+# Clock arrival at the input and output of each trunk tap and the mean register arrival below it, at slow. The
+# trunk is judged at the taps' inputs.
+proc trunk_tap_above {net} {
+  global trunk_tap_of
+  set key [get_full_name $net]
+  if {[info exists trunk_tap_of($key)]} {
+    return $trunk_tap_of($key)
+  }
+  set tap ""
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers]} {
+    set inst [get_cells -of_objects [lindex $drivers 0]]
+    set name [get_name $inst]
+    if {[string match trunk_*_tap_* $name]} {
+      set tap $name
+    } else {
+      set inputs [get_pins -quiet -of_objects $inst -filter "direction==input"]
+      set clocked [get_pins -quiet $inputs -filter "is_clock==1"]
+      if {[llength $clocked]} {
+        set inputs $clocked
+      }
+      if {[llength $inputs] == 1} {
+        set tap [trunk_tap_above [get_nets -of_objects $inputs]]
+      }
+    }
+  }
+  set trunk_tap_of($key) $tap
+  return $tap
+}
+
+proc report_trunk_taps {} {
+  global trunk_tap_of
+  array unset trunk_tap_of
+  set below [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set tap [trunk_tap_above [get_nets -of_objects [get_pins $pin]]]
+      if {$tap ne ""} {
+        dict lappend below $tap [expr {[dict get $corners slow] * 1e9}]
+      }
+    }
+  }
+  foreach clock {core_clk pkt_clk} {
+    set arrivals {}
+    set taps {}
+    foreach cell [get_cells -quiet trunk_${clock}_tap_*] {
+      lappend taps [get_name $cell]
+    }
+    foreach tap [lsort -dictionary $taps] {
+      set slow [get_property [get_pins $tap/A] arrival_max_rise]
+      set output [get_property [get_pins $tap/X] arrival_max_rise]
+      set registers {}
+      if {[dict exists $below $tap]} {
+        set registers [dict get $below $tap]
+      }
+      set mean [expr {[llength $registers] ? [tcl::mathop::+ {*}$registers] / [llength $registers] : 0.0}]
+      puts [format "TAPS %-8s %-32s input %.3f  output %.3f  registers %4d  mean %.3f" $clock $tap $slow $output \
+        [llength $registers] $mean]
+      lappend arrivals $slow
+    }
+    if {[llength $arrivals]} {
+      puts [format "TAPS %-8s %d taps, input arrivals %.3f to %.3f ns at slow, spread %.3f ns" $clock [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    }
+  }
 }

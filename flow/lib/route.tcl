@@ -76,6 +76,7 @@ unset rc_script
 source flow/lib/parasitics.tcl
 estimate_parasitics -global_routing
 report_clock_branches
+report_trunk_taps
 report_timing_summary "global route"
 report_figures "global route"
 
@@ -97,11 +98,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 
-# ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-check_antennas -report_file $reports/5_1_antennas.rpt
-
 # MOUTH REPEATERS AND CLOCK BRANCHES
 # The repeater threshold leaves room for coupling, which the estimate omits. Routed, some channel branches no longer
 # arrive with the rest of their clock (run 13: the north channels' core_clk registers 0.30 to 0.50 ns ahead of the
@@ -117,6 +113,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_trim.rpt
 estimate_parasitics -global_routing
 report_clock_branches
+report_trunk_taps
 report_figures "global route repeaters"
 
 # SECOND REPAIR
@@ -132,6 +129,13 @@ set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second_repair.rpt
 estimate_parasitics -global_routing
+
+# ANTENNAS
+# The diodes come after the last slew repair, which otherwise counted them as loads and split three gate-enable nets
+# over the fanout limit with sg13g2_buf_1 (run 31).
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
 
 # REPORTS
 report_cell_usage
