@@ -358,3 +358,89 @@ Closure, fourth round).
      - The specification's Clock tree section and the flow notes now say that the clock nets keep the
        default rule, and why.
      - fixed (specification, Clock tree; flow notes, Routing)
+
+Release 1.2
+-----------
+
+The specification's new Clock tree (Trunk, Taps and local trees) and Spare cells sections were read
+against the requirements and the rest of the specification by a reader who had only those two
+documents. F18 to F22 were found on the plan before the trunk was built; F23 to F29 are that
+reader's findings on the specification as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F18. Spare flops with a tied clock are unclocked registers to the timer and the flow's
+       constraint check, stay off the chains, and leave a later change no leaf to clock them.
+     - serious
+     - Each spare flop takes the clock of its nearest register before the tree is built, with D tied
+       low and RESET_B high, and the stitcher chains it with that clock's flops.
+     - fixed (run 37: placement's constraint check, eight chains of one clock each, the floorplan
+       check and the scan shift simulation)
+   * - F19. The flow's clock driver sizing and load splits act one net at a time and would split one
+       H-tree node but not its mirror, so half the center taps arrive 0.11 ns late.
+     - serious
+     - Driver sizing, load splits, fanout splits, lifts and delay chains leave every ``trunk_*`` cell
+       and net alone at the tree stage, at global route and in the ECO.
+     - fixed (run 36: tap inputs 0.077 ns apart at the tree stage and 0.043 ns at global route for
+       core_clk); the trunk is not used in release 1.2
+   * - F20. One spine branch a side puts the C3 tap about 0.56 ns ahead of C5's.
+     - minor
+     - Each spine branch forks at the middle pair into three arms of equal wire and buffers, the
+       middle one folded across the spine.
+     - fixed (run 34: the six spine taps' inputs within 0.009 ns of each other at the tree stage)
+   * - F21. Spare gates in the spine cannot drive 700 um into a channel within the slew limit.
+     - minor
+     - Each channel gets two groups, at its middle and at its east end.
+     - fixed (run 37: floorplan check; ``check_floorplan_bad`` rejects a placement without channel 4's
+       east group)
+   * - F22. pkt_clk has no sinks in the center band but the ingress, so an H-tree would leave most
+       taps without load.
+     - minor
+     - pkt_clk's trunk is the two spine branches and a folded ingress run to two ingress taps.
+     - fixed (run 34: eight pkt_clk taps, inputs 0.066 ns apart at the tree stage)
+   * - F23. The Clock gating table names one gate for the MBIST logic and A_BIST_CLK, whose tree
+       would have to run 1,800 um along the spine and into every channel.
+     - minor (serious as reported)
+     - The design has a gate for the controller and one inside each channel for its two macros'
+       A_BIST_CLK; the table now lists every gate, as well as the head, scheduler and rate loop gates.
+     - specification, section Clock gating
+   * - F24. Sinks inside a channel would go to the nearest tap, which for channel 2's east end is an
+       H-tree tap on the far side of a macro.
+     - serious as reported
+     - The mouths are made before the taps take their sinks, so every clock pin inside a channel or gap
+       hangs on its mouth; the specification now says so.
+     - run 36's tree stage (every channel pin on its mouth); specification, section Taps and local trees
+   * - F25. A delay chain below an early tap also delays the late gates and mouths under it, and its
+       sg13g2_buf_8 takes over a net that an sg13g2_buf_16 drove.
+     - serious
+     - The chain takes over only the local tree and leaves lifted gates and mouths on the tap. Gates
+       not yet lifted were still delayed (three pkt_clk slot gates 0.60 to 0.64 ns late in run 36).
+     - partly fixed (run 36); the trunk is not used in release 1.2
+   * - F26. axil_clk's root delay is set before the lifts and chains move core_clk's mean.
+     - minor
+     - Not changed: it applies only with a trunk, which release 1.2 does not build.
+     - open for the trunk
+   * - F27. The Timing budgets section does not carry the clock spread or the clock-path derate.
+     - minor
+     - Not changed: the 5.8 ns logic budget was set before RTL freeze, and sign-off timing with the
+       built tree, OCV and uncertainty is what closes each path.
+     - sign-off slack in func and shift at slow and fast (run 38)
+   * - F28. Spares were costed at 0.31 points on top of release 1.1's routed 53.61%, leaving 0.08
+       points, before the trunk's own cells.
+     - minor
+     - The pitch is widened from 220 to 260 um (60 groups, about 0.24 points), and utilization is
+       taken from the routed release 1.2 database.
+     - utilization script (run 38)
+   * - F29. Text faults: pkt_clk's pin distance, the buffer count per trunk path, and a first-level
+       H-tree repeater said to lie on the BIST fence.
+     - minor
+     - The distance (about 170 um) and the buffer count (six after the distribution point, the tap
+       included) are corrected. No trunk cell lies on the fence: the first level stands at 295 and
+       866 um across, the fence at 349 to 429 um.
+     - specification, section Trunk

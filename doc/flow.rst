@@ -24,11 +24,12 @@ Stages
      - ``1_synth.v``
      - ``2_1_floorplan.odb``, ``2_floorplan.odb``
    * - ``place``
-     - ``flow/lib/place.tcl``
+     - ``flow/lib/place.tcl``, ``flow/lavenham_mcc/spares.tcl``
      - ``2_floorplan.odb``
      - ``3_1_global.odb``, ``3_place.odb``, ``reports/3_place.png``
    * - ``cts``
-     - ``flow/lib/cts.tcl``, ``flow/lib/cts_shift.tcl``
+     - ``flow/lib/cts.tcl``, ``flow/lib/cts_shift.tcl``, ``flow/lavenham_mcc/clock.tcl``,
+       ``flow/lavenham_mcc/trunk.tcl``, ``flow/lib/clock_repair.tcl``
      - ``3_place.odb``
      - ``4_1_cts.odb`` (func repair), ``4_cts.odb`` (shift hold repair)
    * - ``grt``
@@ -54,12 +55,15 @@ Stages
      - ``6_final.odb``, ``6_final_*.spef``
      - ``views/``
    * - ``signoff``
-     - the sign-off command, then the targets in ``SIGNOFF_CHECKS``
+     - the sign-off command, then the targets in ``SIGNOFF_CHECKS``; with ``RECORD=1`` the command writes
+       its figures to ``runs/signoff.csv`` instead of judging them against it
      - everything above
      - ``build/signoff/lavenham_mcc/``
 
-The block's own settings are in ``flow/lavenham_mcc/setup.tcl``, grouped by stage. Its floorplan and clock tree
-settings are in ``floorplan.tcl`` and ``clock.tcl`` beside it. The functional SDC serves every stage. A stage fails when a constraint matches nothing or ``check_setup`` reports anything, for
+The block's own settings are in ``flow/lavenham_mcc/setup.tcl``, grouped by stage. Its floorplan, clock tree,
+trunk and spare cell settings are in ``floorplan.tcl``, ``clock.tcl``, ``trunk.tcl`` and ``spares.tcl`` beside it.
+The functional SDC serves every stage. A stage fails when a constraint matches nothing or ``check_setup`` reports
+anything, for
 example an unconstrained endpoint, and placement fails on an unconnected supply (``check_power_grid``).
 
 A stage depends on MD5 sums of its inputs (``build/lavenham_mcc/hashes/``), which are rewritten only when the
@@ -67,11 +71,12 @@ content changes. Touching a file reruns nothing, and a netlist that synthesizes 
 the floorplan. ``NUM_THREADS`` (default 8) is passed to every OpenROAD run. Yosys runs on one thread. Each stage
 leaves its log in ``logs/`` and its wall time in ``reports/stage_times.txt``.
 
-``make check_floorplan`` holds the placed database and the flow settings to the floorplan and scan targets, and
-requires every channel cell to lie in its own carrier's channel or the spine beside its pair.
-``make check_floorplan_bad`` runs the same script on ``tests/flow/square_die.def``, which it must reject for its
-aspect ratio and a pin on the wrong edge, and on a copy of the placed design in which one of carrier 1's channel
-registers is moved into carrier 0's channel.
+``make check_floorplan`` holds the placed database and the flow settings to the floorplan and scan targets,
+requires every channel cell to lie in its own carrier's channel or the spine beside its pair, and requires every
+planned spare group to be complete, tied and in its region. ``make check_floorplan_bad`` runs the same script on
+``tests/flow/square_die.def``, which it must reject for its aspect ratio and a pin on the wrong edge, on a copy of
+the placed design in which one of carrier 1's channel registers is moved into carrier 0's channel, and on a copy
+without the east spare group of channel 4.
 
 Floorplan
 ---------
@@ -106,6 +111,12 @@ found from the macro rows (``scripts/floorplan_regions.tcl``). Other cells of ot
 a channel or gap draw wires round the macros that no estimate sees. Moving them all to the spine beside the mouths
 (runs 17 to 20) crowded the mouths until global routing overflowed, so the flow leaves the rest where the placer
 puts them, and mouth repeaters drive their nets into the channels (section Routing).
+
+After the port registers are in front of their pins and before the chains are stitched, ``spares.tcl`` places the
+77 spare groups of the specification's Spare cells section, ties their inputs and marks the gates dont_touch. The
+spare flops stay free, because a dont_touch flop stops the tree builder, and each takes the clock of its nearest
+register, so the stitcher puts it into that clock's chain. ``global_connect`` runs before the dont_touch marks,
+since it skips dont_touch cells and left the first groups without supply.
 
 Scan
 ----
@@ -149,23 +160,33 @@ pitch, four pairs over each macro.
 Clock tree
 ----------
 
-Each of core_clk, axil_clk and pkt_clk gets its own tree from its port (east, south and west edge), built as the
-specification's Clock tree section plans it. Before the tree is built, ``clock.tcl`` moves each clock gate to the
-centroid of its registers and puts one sg13g2_buf_8 per clock at the west mouth of each channel and gap, driving
-every clock pin inside it. The mouths are marked as netlist cells, because the tree builder leaves alone a net that
-drives a buffer of its own list, and a macro's clock pins, which lie just inside the macro's edge, count as inside
-the opening. The tree builder then builds each mouth's and each gate's branch on its own and balances them with
-delay buffers. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters hold at most 8 sinks within
-50 um. Leaves are sg13g2_buf_4, the trunk sg13g2_buf_8 every 300 um, and the root buffer sg13g2_buf_8, because the
-tree builder takes the root buffer for the level above the clusters in every branch too. The tree builder puts
-each root buffer at the centre of its sinks, so core_clk's and pkt_clk's ports each get an sg13g2_buf_16 just
-inside the core at the pin, which drives the root net.
+core_clk and pkt_clk get the designed trunks of the specification's Clock tree section, and the tree builder
+makes only the local trees below their taps; axil_clk gets the tree builder's tree from its pin. Before the tree
+is built, ``clock.tcl`` moves each clock gate to the centroid of its registers and puts one sg13g2_buf_8 per clock
+at the west mouth of each channel and gap, driving every clock pin inside it (a macro's clock pins, which lie just
+inside the macro's edge, count as inside the opening).
+
+``flow/lavenham_mcc/trunk.tcl`` then finds the center band, the spines and the channels from the floorplan and
+places each trunk's sg13g2_buf_16 cells on the nearest free sites, two sites apart, with placement status FIRM, so
+that the legalizer moves the cells around them and not the trunk. Left to the legalizer, the taps in the full south
+spine moved up to 270 um, one of them into channel 0 (run 34). Every trunk cell and net is named ``trunk_<clock>_...``
+and the cells are netlist cells, which the tree builder leaves alone. Each sink left on the clock's port net (registers,
+spare flops, gates and mouths) moves to its nearest tap with room for it, at most 500 sinks a tap. The tree builder
+then runs with ``-clk_nets`` on the tap nets, the mouths, the gate outputs and axil_clk. Liberty's fanout limit of 8
+holds on clock nets too, so leaf clusters hold at most 8 sinks within 50 um. Leaves are sg13g2_buf_4 and the local
+trees' other levels sg13g2_buf_8 every 300 um.
 
 After the tree is built, each clock gate moves beside its branch's root buffer, and each tree buffer that lies in a
-channel or gap with loads outside it moves west into the spine. The timer checks the SDC's 150 ps clock-path limit
-only while clocks are ideal, so neither the tree builder nor the repair holds the built tree to it.
-``flow/lib/clock_repair.tcl`` sizes each tree buffer whose loads exceed 0.10 ns at slow one size up, in up to three
-passes, on the placement estimate with the clock wire values fitted to the extraction.
+channel or gap with loads outside it moves west into the spine. The tree builder takes a gate or a mouth for a
+register, so their own trees come on top of a full-depth branch: in run 34's first tree the context gates arrived
+0.44 to 0.48 ns after core_clk's mean. ``lift_late_branches`` (``flow/lib/clock_repair.tcl``) moves the clock input of
+each gate or mouth that is more than 0.05 ns late up its local tree, to the level whose arrival brings it nearest to
+the mean, at most to the trunk net that feeds its tap, on a net with fewer than 8 loads whose span stays within 450
+um. It runs twice on the clock wire values fitted to the extraction and removes the buffers that it leaves without
+a load. The timer checks the SDC's 150 ps clock-path limit only while clocks are ideal, so neither the tree builder
+nor the repair holds the built tree to it. ``size_clock_drivers`` sizes each tree buffer whose loads exceed 0.10 ns
+at slow one size up, in up to three passes, on the same values. No repair of the flow sizes, splits or delays a
+trunk cell, at the tree stage, at global route or in the ECO.
 
 The paths between core_clk and axil_clk are timed as synchronous across the 0 to 0.6 ns window, but core_clk's
 6,000 registers sit about 1.2 ns deeper in their tree than axil_clk's 400. ``clock.tcl`` therefore adds delay cells
@@ -194,7 +215,7 @@ macros. TopMetal2 carries the supply only. Global routing fails on any overflow,
 finished ``5_1_grt.odb`` is where we judge congestion and timing before the detailed route starts. Slew and setup
 are repaired again on global-route parasitics, but hold is not. Those parasitics read fast hold worse than extraction
 does (-1.13 ns against -0.92 ns in run 10), and the 1,900 delay cells that repair added there overflowed the
-incremental route. Then come antennas, with ``repair_antennas`` at a ratio margin of 30%.
+incremental route. Antennas come last, with ``repair_antennas`` at a ratio margin of 30%.
 
 The clock nets keep the default rule. A trunk rule of double width and spacing on Metal3 to Metal5 routed clean in
 the first detailed route of run 29, but that run's ECO then left pkt_clk unconnected under it, and the rule was
@@ -205,11 +226,15 @@ repaired on them; until run 30 they were repaired on the platform's values, whic
 the first extraction started with 900 to 1,000 electrical misses. Last, it works on four things in one incremental
 route (``flow/lib/mouth.tcl``, ``flow/lib/clock_repair.tcl``). Each net that enters a channel or gap from elsewhere
 and reads over 0.60 ns at slow there gets an sg13g2_buf_4 at its west mouth, which drives its loads inside. The
-resizer buffers such nets on a Steiner tree across the macros, while their routes go round them. A channel mouth or
-clock gate whose registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
-clock input, about 0.105 ns each at slow, because the placement estimate misjudges the wire from a mouth into its
-channel by up to 0.5 ns. Tree buffers whose loads read over 0.13 ns take the next size, and those that drive more
-than eight loads are split. A second slew repair then buffers the wires from far drivers to the new repeaters. The cells are made in the
+resizer buffers such nets on a Steiner tree across the macros, while their routes go round them. A trunk tap,
+channel mouth or clock gate whose registers arrive more than 0.1 ns before their clock's mean gets a chain of
+sg13g2_buf_4 at its clock input, about 0.105 ns each at slow, because the placement estimate misjudges the wire from a
+mouth into its channel by up to 0.5 ns, and a tap with 64 sinks or fewer has a level less than the others. A tap's
+chain stands below it and ends in an sg13g2_buf_8 that takes over the tap's local tree, so the trunk is not changed.
+Tree buffers whose loads read over 0.13 ns take the next size, and those that drive more than eight loads are split.
+A second slew repair then buffers the wires from far drivers to the new repeaters, and only then are the antenna
+diodes placed: run 31's diodes, placed before it, pushed three gate-enable nets over the fanout limit, and the repair
+split them with sg13g2_buf_1. The cells are made in the
 database, because the resizer's own insertion crashes in the detailed placer at this point, and after every
 repair, because the resizer reads an inconsistent parasitics state (EST-0104) once the database has been edited.
 While both routers run, a Metal4 obstruction covers each macro. The macro's own Metal4 is all obstruction and

@@ -679,10 +679,22 @@ rarely are gated to lower the peak power that sizes the grid:
    * - register group of each carrier in ``mcc_regs``
      - axil_clk
      - a write to that carrier's addresses
-   * - descriptor registers in ``mcc_slot_queue``
+   * - descriptor registers in ``mcc_slot_queue`` (one gate per slot)
      - pkt_clk
      - that descriptor is filled
-   * - MBIST logic and A_BIST_CLK
+   * - head descriptor copy in ``mcc_slot_queue``
+     - core_clk
+     - the core accepts a slot
+   * - playout state of each carrier in ``mcc_scheduler``
+     - core_clk
+     - the carrier's slot, once in six cycles
+   * - trim and integrator of each carrier in ``mcc_rate_loop`` (one gate each)
+     - core_clk
+     - the loop writes that value
+   * - MBIST controller logic
+     - core_clk
+     - a memory test runs
+   * - A_BIST_CLK of each channel's two macros (one gate per channel, inside the channel)
      - core_clk
      - a memory test runs
 
@@ -692,10 +704,11 @@ at the slow corner.
 Clock tree
 ----------
 
-core_clk and pkt_clk each have a designed trunk from their pin to a set of taps, and the tree builder
-makes only the local tree below each tap. axil_clk has the tree builder's tree from its pin. The budgets
-below hold at the slow corner, with the flow's estimates while the tree is built and with extracted
-parasitics at sign-off.
+Each clock has one tree from its pin, built by the tree builder. The flow can also build a designed
+trunk for core_clk and pkt_clk, with local trees below its taps (section Trunk). Release 1.2 does not
+use it, because its local trees spread pkt_clk's registers further than the builder's own tree does
+(section Trunk evaluation). The budgets below hold at the slow corner, with the flow's estimates
+while the tree is built and with extracted parasitics at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -727,24 +740,71 @@ arrival). It is 5% of the period, taken from the setup margin on top of the unce
 jitter. axil_clk gets core_clk's budget, because its paths to and from core_clk are timed across the
 0 to 0.6 ns window and its tree is balanced to core_clk's mean. The budget also keeps every port
 register well inside sign-off's 0.5 ns from the mean. The insertion target keeps the 5% derate on
-the tree under 0.15 ns a side. The taps of a trunk must arrive within 0.10 ns of each other at slow.
+the tree under 0.15 ns a side.
 
-Every clock-tree pin must see at most 150 ps of transition at slow, typical and fast, in both modes.
-The SDCs set that limit on the clock paths for every corner, but the timer applies a clock-path limit
-only while clocks are ideal. Once the tree is built, it checks every clock-network pin against the
-0.70 ns data limit, so the repair never holds the tree to 150 ps. The tree is therefore built to meet
-it at slow, and our clock report measures it on the routed design.
+Every clock-tree pin (buffers, gates and clock pins) must see at most 150 ps of transition at slow,
+typical and fast, in both modes. The SDCs set that limit on the clock paths for every corner, but the
+timer applies a clock-path limit only while clocks are ideal. Once the tree is built, it checks every
+clock-network pin against the 0.70 ns data limit, so the repair never holds the tree to 150 ps. The
+tree is therefore built to meet it at slow, and our clock report measures it on the routed design:
 
-Release 1.1 (run 32) built each clock with the tree builder alone. Its registers spread over 0.820 ns
-(core_clk) and 0.488 ns (pkt_clk), because the builder takes a clock gate or a channel mouth for a
-register: the gate's own tree then comes on top of a full-depth branch, and the slot queues' head
-gates arrived 0.32 to 0.38 ns after core_clk's mean. Balancing inside the builder's tree did not help in
-five attempts.
+- The builder's trunk uses sg13g2_buf_8 about every 300 um. On run 21's routed tree every sg13g2_buf_8
+  net under 241 um of route switched in under 100 ps at slow and every one under 427 um under 150 ps.
+  Nets with several loads route about 1.8 times their Steiner length, so the 100 ps held over a
+  300 um span only for two-pin segments (up to about 490 um), and 124 of 549 nets were slower.
+- The tree builder takes the root buffer for the level above the clusters in every branch as well,
+  so the root buffer is an sg13g2_buf_8. With sg13g2_buf_16 there, an sg13g2_buf_8 drove eight
+  sg13g2_buf_16 inputs (0.13 pF) over 550 to 760 um and missed 150 ps at 216 clock pins (run 21).
+- Each tree buffer whose loads exceed 0.10 ns at slow on the placement estimate takes the next size,
+  with the clock wire values fitted to the extraction, and again at 0.13 ns on global route and at
+  0.14 ns on each extraction of the ECO. A tree buffer that is an sg13g2_buf_16 already and still
+  misses 0.14 ns on an extraction has its loads split in two groups, each with an sg13g2_buf_16. A
+  single far load gets a buffer every 450 um or less on the way from the driver: with one buffer
+  half-way, 510 um of wire was left after it and clkbuf_leaf_7_core_clk/A read 0.154 ns at slow in
+  run 32, the one pin over 150 ps.
+- The clock nets keep the default routing rule. Double width and spacing on the nets that drive
+  only clock buffers and gates routed clean in a first detailed route, but an ECO's incremental
+  route then left pkt_clk unconnected under it (run 29), so the rule is not applied.
+- The tree builder puts each clock's root buffer at the centre of its sinks, and core_clk's port then
+  drove 831 um of wire to it through the input's driving cell (run 30: 0.27 to 0.28 ns at slow on
+  the pin and the root net's two loads). core_clk and pkt_clk therefore each get an sg13g2_buf_16
+  just inside the core at their pin, which drives the root net; axil_clk's root delay is built at
+  its pin.
+- Liberty limits every net to a fanout of 8, clock nets included. Leaves are sg13g2_buf_4, each
+  driving at most 8 sinks within 50 um, which is about 30 fF and 75 ps at slow.
+- The channels lie 700 um deep between the macros and can be entered only from the spine. Each
+  channel and each gap between pairs gets one sg13g2_buf_8 per clock at its west mouth, which drives
+  every clock pin inside it, the macros' and the spare flops' included. The tree builder then builds
+  that branch inside the channel, and no clock net crosses a macro. In the first pass one net joined
+  sinks of three channels and carried 0.75 pF, and its registers arrived 1.5 ns after the placement
+  estimate.
+- Each clock gate (context, register bank, descriptors, memory test, scheduler and rate loop) is placed
+  at the centroid of its registers before the tree is built, and beside its branch's root buffer
+  after. An sg13g2_slgcp_1 holds 150 ps at slow only within about 25 um of an sg13g2_buf_16 input.
+- Tree buffers that the tree builder puts inside a channel or gap, with loads outside it, move west
+  into the spine, since their routes would run round a macro.
+- The tree builder balances the branches on the placement estimate. Once the clock nets are routed,
+  each branch head (a mouth or a gate) whose registers arrive more than 0.1 ns before their clock's
+  mean on global route gets a chain of sg13g2_buf_4 at its input, and again on the first extraction
+  of the ECO.
+- axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
+  core_clk's at slow, so that hold across the window is not left to delay cells on the data paths.
+
+The tree is the same in both modes: in shift the tester drives all three clock pins, and the gates,
+open through SCE, carry the shift clock to every chain.
+
+Release 1.1's tree (run 32) spreads core_clk's registers over 0.820 ns and pkt_clk's over 0.488 ns at
+slow, because the builder takes a clock gate for a register: the gate's own tree then comes on top of
+a full-depth branch, and the slot queues' head gates arrived 0.32 to 0.38 ns after core_clk's mean,
+while the mouths into the north channels arrived 0.17 to 0.35 ns early. Balancing inside the builder's
+tree, at its leaves or at the branch heads, did not meet the budgets in five attempts, and the designed
+trunk below was the sixth.
 
 Trunk
 ~~~~~
 
-Every trunk buffer is an sg13g2_buf_16 named ``trunk_<clock>_...``, and each tap is
+With ``clock_trunks`` set to core_clk and pkt_clk in the block's settings, the flow builds the trunks
+below instead of the builder's upper levels. Every trunk buffer is an sg13g2_buf_16 named ``trunk_<clock>_...``, and each tap is
 ``trunk_<clock>_tap_<place>``. The flow places the trunk before the tree builder runs, from the
 regions, pins and channels that it finds in the floorplan, on the nearest free sites, and fixes it
 there. Each net of the trunk drives at most three buffers, and a net with one load spans at most
@@ -754,7 +814,7 @@ one with two loads at 200 um each in 0.066 ns.
 
 - Feed. A buffer at the pin, just inside the core, drives a net to the distribution point, with a
   repeater every 460 um. core_clk's pin is on the east edge, 917 um from the point, and gets one
-  repeater. pkt_clk's pin is on the west edge, 151 um away, and gets none.
+  repeater. pkt_clk's pin is on the west edge, about 170 um away, and gets none.
 - Distribution point. It lies in the spine at the center band's middle height, half-way across the
   spine for core_clk and at 40% of its width for pkt_clk, so the two trunks do not share sites. It drives
   the two spine branches and, for core_clk, the H-tree root, and for pkt_clk the ingress run.
@@ -774,7 +834,10 @@ one with two loads at 200 um each in 0.066 ns.
   1,409 um, with the same three buffers, and the fork's two arms reach taps 384 um north and south of
   the centroid, as on the spine.
 
-Every path from a distribution point to a tap passes six buffers. The spine paths carry 1,793 um of
+Every path from a distribution point to a tap passes six buffers after the distribution point, the
+tap included: on the spine the first buffer, two run repeaters, the fork, the arm repeater and the tap;
+in the H-tree its root, the first level, the first level's repeater, the second and third levels and
+the tap. The spine paths carry 1,793 um of
 wire after the distribution point, the H-tree paths 1,415 um (the root segment of 351 um included).
 The H-tree's levels with two loads are slower per um than the spine's two-pin runs, so the two
 kinds of path agree in delay rather than length: at the tree stage of run 34 the tap inputs of core_clk
@@ -791,10 +854,13 @@ net.
 Taps and local trees
 ~~~~~~~~~~~~~~~~~~~~
 
-Every sink of the clock, register, spare flop, clock gate or channel mouth, goes to its nearest tap
-with room. A tap takes at most 500 sinks, so that every local tree has the same depth of three
-levels below the tap (8 x 8 x 8 sinks under Liberty's fanout limit of 8). Sinks whose nearest and
-second-nearest taps differ most are placed first, so a full tap passes on the sinks that lose least.
+The channel mouths are made first, so every clock pin inside a channel or gap, a spare flop's
+included, hangs on its opening's mouth. Every other sink of the clock, register, spare flop, clock
+gate or mouth, then goes to its nearest tap with room, so no clock net crosses a macro. A tap takes
+at most 500 sinks, so that no local tree needs a fourth level below the tap (8 x 8 x 8 sinks under
+Liberty's fanout limit of 8). A tap with 64 sinks or fewer has one level less and arrives early,
+which the delay chains at global route correct. Sinks whose nearest and second-nearest taps differ
+most are placed first, so a full tap passes on the sinks that lose least.
 The tree builder then builds one tree for each tap net, each channel mouth, each clock gate's output
 and axil_clk (clock_tree_synthesis -clk_nets), and none above them.
 
@@ -826,17 +892,47 @@ and axil_clk (clock_tree_synthesis -clk_nets), and none above them.
   registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
   input, and again on the first extraction of the ECO. A tap's chain stands below the tap and ends in an
   sg13g2_buf_8 that takes over the tap's loads, so the trunk is not changed.
-- The clock nets keep the default routing rule. Double width and spacing on the nets that drive
-  only clock buffers and gates routed clean in a first detailed route, but an ECO's incremental
-  route then left pkt_clk unconnected under it (run 29), so the rule is not applied.
+With a trunk, the lifts and delay chains would move axil_clk's gap to core_clk after its root delay is
+set at the tree stage, so the window's hold would fall to the ECO's repair.
 
-The tree is the same in both modes: in shift the tester drives all three clock pins, and the trunk,
-gates (open through SCE) and local trees carry the shift clock to every chain.
+Trunk evaluation
+~~~~~~~~~~~~~~~~
 
-axil_clk's tree is shallower than core_clk's. Buffers at its root raise its mean register arrival to
-core_clk's at slow, so that hold across the window is not left to delay cells on the data paths. The
-flow measures the gap after the tree is built, so the root delay follows core_clk's mean, which the
-trunk lowers by about 0.6 ns against release 1.1.
+Two designs were built, each judged at the tree stage and at global route on the fitted values. The
+first (run 34) had plain local trees below the trunk. Its taps arrived within 0.062 ns (core_clk) and
+0.066 ns (pkt_clk), but the gated branches and mouths came 0.14 to 0.48 ns late, and core_clk's
+registers spread over 0.98 ns at the tree stage. The second added the lifts, the delay chains below
+early taps and fixed trunk placement, read from the first's branch table (runs 35 and 36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at slow
+     - Release 1.1 (runs 32, 33)
+     - Trunk, second design (run 36)
+   * - tap inputs apart, core_clk / pkt_clk
+     - no trunk
+     - 0.043 / 0.072 ns (global route)
+   * - core_clk register spread, first extraction
+     - 0.965 ns
+     - 0.789 ns
+   * - pkt_clk register spread, first extraction
+     - 0.531 ns
+     - 0.967 ns
+   * - axil_clk register spread, first extraction
+     - 0.264 ns
+     - 0.372 ns
+   * - core_clk mean register arrival, first extraction
+     - 2.674 ns
+     - 2.075 ns
+
+The trunk matched its taps and took 0.6 ns off core_clk's insertion, but it did not meet the spread
+budgets. Three pkt_clk slot gates arrived 0.60 to 0.64 ns after the mean at global route: each stayed
+in its tap's local tree while its twin was lifted onto the trunk, and the tap's delay chain, added for
+the tap's four early registers, then delayed the gate as well. Channel mouths and rate loop gates were
+0.15 to 0.39 ns late, since the lifts were judged on the placement estimate. The second design
+therefore beat release 1.1 on core_clk and lost on pkt_clk and axil_clk, and release 1.2 keeps the
+builder's tree. The spread stays open after six attempts, with release 1.1's figures as its best.
 
 Spare cells
 -----------

@@ -554,8 +554,13 @@ runs on the placed database, has its own bad inputs (``make check_floorplan_bad`
    * - ``clock_report``
      - ``scripts/clock_report.tcl``
      - ``6_final.odb``, the SDC of each mode, the sign-off SPEF
-     - ``tests/scripts/clock_slew_limit.sdc`` adds a 20 ps clock-path slew limit, and
-       ``tests/scripts/clock_run10_func_slow.table.gz`` holds run 10's arrivals (``clock_report_skew_bad``)
+     - ``tests/scripts/clock_slew_limit.sdc`` adds a 20 ps clock-path slew limit,
+       ``tests/scripts/clock_run10_func_slow.table.gz`` holds run 10's arrivals (``clock_report_skew_bad``), and
+       ``tests/scripts/clock_tap_spread.table`` has core_clk taps 0.140 ns apart (``clock_report_tap_bad``)
+   * - ``clock_cost`` (a record, not in ``SIGNOFF_CHECKS``)
+     - ``scripts/clock_cost.tcl``
+     - ``6_final.odb``, the sign-off run's slow SPEF and workload activity
+     - a missing activity file, and an SDC in which core_clk is a virtual clock (``clock_cost_bad``)
    * - ``grid_report``
      - ``scripts/grid_report.py``
      - the sign-off run's ``ir/`` folder and ``report.json``, ``6_final.odb``
@@ -603,15 +608,16 @@ fails where a region is over 65%. ``UTILIZATION_DB``, ``UTILIZATION_MIN``, ``UTI
 Clock tree
 ~~~~~~~~~~
 
-``clock_report.tcl`` runs once for each mode and corner (func and shift, slow and fast), each in a session of its
-own, because several corners in one session mix their clock latencies. It reads the final database and the mode's
+``clock_report.tcl`` runs once for each mode and corner (func and shift, slow, typical and fast), each in a session
+of its own, because several corners in one session mix their clock latencies. It reads the final database and the mode's
 SDC after ``set ::clock_tree_built 1``, and the sign-off run's SPEF for the corner, or else a placement estimate,
 which it names in its output. Every pin of the clock network is held to the SDC's clock-path slew limit (150 ps).
 Register arrivals are measured as the sign-off command measures the port registers, midway between early and late
 with the derates in, and for each clock the script gives the count, least, mean and greatest arrival, the spread
 against the budget of the specification's Clock tree section, the insertion delay less the source latency against
-its target (judged at slow), and each clock gate's branch against the clock's mean. Macro clock pins get a line of
-their own and are not judged. Each session writes its pin table, and ``CLOCK_TABLE`` judges such a table without a
+its target (judged at slow), and each clock gate's branch against the clock's mean. For each trunk tap it gives the
+arrival at the tap's input, the registers below the tap and their mean, and at slow it fails where a clock's taps
+spread more than 0.10 ns. Macro clock pins get a line of their own and are not judged. Each session writes its pin table, and ``CLOCK_TABLE`` judges such a table without a
 database, which is how run 10's table serves as a bad input.
 
 Timing models

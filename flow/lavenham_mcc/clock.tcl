@@ -97,23 +97,27 @@ foreach clock {core_clk pkt_clk axil_clk} {
 }
 puts "channel branches: $mouths mouth buffers"
 
-source flow/lavenham_mcc/trunk.tcl
-
-# LOCAL TREES
-# The builder makes a tree for each net that it is given and for no other: the taps, the channel mouths, every
-# clock gate's output and axil_clk, which has no trunk.
-set tree_nets [list [[[$block findBTerm axil_clk] getNet] getName]]
-dict for {tap place} $trunk_taps {
-  lappend tree_nets [[lindex $place 0] getName]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  } elseif {[regexp {^[a-z]+_clk_mouth_[0-9]+$} [$inst getName]]} {
-    lappend tree_nets [[[$inst findITerm X] getNet] getName]
+# TRUNKS AND LOCAL TREES
+# With trunks, the builder makes a tree for each net that it is given and for no other: the taps, the channel
+# mouths, every clock gate's output and axil_clk, which has no trunk. Without them it builds every clock from its
+# pin.
+set cts_options {}
+if {[llength $clock_trunks]} {
+  source flow/lavenham_mcc/trunk.tcl
+  set tree_nets [list [[[$block findBTerm axil_clk] getNet] getName]]
+  dict for {tap place} $trunk_taps {
+    lappend tree_nets [[lindex $place 0] getName]
   }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[regexp {^[a-z]+_clk_mouth_[0-9]+$} [$inst getName]]} {
+      lappend tree_nets [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  puts "local trees: [llength $tree_nets] nets"
+  set cts_options [list -clk_nets [join $tree_nets " "]]
 }
-puts "local trees: [llength $tree_nets] nets"
 
 # The tree builder stops with CTS-0118 when it reaches for sg13g2_inv_8 as a dummy load, so it balances without them.
 repair_clock_inverters
@@ -122,7 +126,37 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets \
-  -dont_use_dummy_load -clk_nets [join $tree_nets " "]
+  -dont_use_dummy_load {*}$cts_options
+
+# ROOT BUFFERS AT THE PINS
+# The tree builder puts each clock's root buffer at the centre of its sinks, so the port drove 831 um of wire to it
+# through the SDC's driving cell, and core_clk's pin, its root buffer and a delay buffer on the same net missed 150
+# ps at slow by up to 0.13 ns (run 30). Each clock whose root net reaches more than 100 um from its pin gets an
+# sg13g2_buf_16 just inside the core at the pin, which drives the root net's loads. axil_clk's root delay is built
+# at its pin below, and a clock with a trunk has its pin buffer already.
+set core_box [$block getCoreArea]
+foreach clock {core_clk pkt_clk} {
+  if {$clock in $clock_trunks} continue
+  set bterm [$block findBTerm $clock]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set far 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 100 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set margin [expr {5 * $dbu}]
+  set x [expr {min(max($pin_x, [$core_box xMin] + $margin), [$core_box xMax] - $margin)}]
+  set y [expr {min(max($pin_y, [$core_box yMin] + $margin), [$core_box yMax] - $margin)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${clock}_pin_root -net_name ${clock}_pin_root
+  puts [format "root buffer: %s at its pin (%.1f, %.1f)" $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # GATES BESIDE THEIR ROOT BUFFERS
 # An sg13g2_slgcp_1 holds its output under 150 ps at slow only within about 25 um of the sg13g2_buf_16 that roots

@@ -61,6 +61,12 @@ set cell_padding 1
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk pkt_clk axil_clk}
 set scan_chains [llength $scan_chain_clocks]
 
+# CLOCK TRUNKS
+# Clocks that get a designed trunk and local trees below its taps (trunk.tcl); the others get the tree builder's
+# tree from their pin. The trunk met its own 0.10 ns tap match, but its local trees spread pkt_clk's registers over
+# more than release 1.1's tree did (run 36), so release 1.2 builds none. {core_clk pkt_clk} builds both.
+set clock_trunks {}
+
 # CLOCK TREE BUDGETS
 # Spread of the register clock arrivals of each clock at slow, and the insertion delay that the tree aims at.
 set clock_skew_budget {core_clk 0.36 axil_clk 0.36 pkt_clk 0.40}

@@ -1,7 +1,9 @@
 # GROUP CONTENTS
 # NAND2 and NOR2 are drive 2, so that every gate of a group drives about 100 fF or more at slow within the 0.70 ns
 # slew limit. At drive 1 they reach only 75 and 53 fF. The flop is the flow's own scan flop.
-set spare_pitch 220.0
+# At a pitch of 220 um the bands and spines took 65 groups, and all 77 took 0.31 points of utilization, which left
+# the routed design 0.08 points under its limit. 260 um gives 48 there, 60 in all, about a quarter of a point.
+set spare_pitch 260.0
 set spare_end_margin 40.0                ;# from the core's east edge to a channel's east group
 set spare_cells {
   nand2_0 sg13g2_nand2_2
@@ -36,6 +38,11 @@ proc spare_groups {block} {
   global spare_pitch spare_end_margin
   set dbu [$block getDbUnitsPerMicron]
   set pitch [expr {$spare_pitch * $dbu}]
+  set margin [expr {30 * $dbu}]
+  set fences {}
+  foreach region [$block getRegions] {
+    lappend fences {*}[$region getBoundaries]
+  }
   set groups {}
   foreach region [floorplan_regions $block] {
     lassign $region name kind x1 y1 x2 y2
@@ -45,9 +52,16 @@ proc spare_groups {block} {
         set rows [expr {max(1, round(($y2 - $y1) / $pitch))}]
         for {set row 0} {$row < $rows} {incr row} {
           for {set column 0} {$column < $columns} {incr column} {
-            lappend groups [list $name \
-              [expr {round($x1 + ($column + 0.5) * ($x2 - $x1) / $columns)}] \
-              [expr {round($y1 + ($row + 0.5) * ($y2 - $y1) / $rows)}]]
+            set x [expr {round($x1 + ($column + 0.5) * ($x2 - $x1) / $columns)}]
+            set y [expr {round($y1 + ($row + 0.5) * ($y2 - $y1) / $rows)}]
+            # A point on the BIST controller's fence moves west of it.
+            foreach fence $fences {
+              if {$x > [$fence xMin] - $margin && $x < [$fence xMax] + $margin &&
+                  $y > [$fence yMin] - $margin && $y < [$fence yMax] + $margin} {
+                set x [expr {[$fence xMin] - $margin}]
+              }
+            }
+            lappend groups [list $name $x $y]
           }
         }
       }

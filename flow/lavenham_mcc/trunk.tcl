@@ -299,6 +299,6 @@ proc build_trunk {clock} {
 set trunk_points [dict create]
 set trunk_boxes {}
 set trunk_taps [dict create]
-foreach clock {core_clk pkt_clk} {
+foreach clock $clock_trunks {
   set trunk_taps [dict merge $trunk_taps [build_trunk $clock]]
 }

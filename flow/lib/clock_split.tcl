@@ -69,17 +69,41 @@ proc split_clock_loads {prefix target} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $group_net
-      # A group of one load gets its buffer half-way from the driver: at the load itself it would leave the long
-      # wire on the driver's net (run 31: four nets took a level in every round so).
+      # A group of one load gets its buffer on the way from the driver: at the load itself it would leave the long
+      # wire on the driver's net (run 31: four nets took a level in every round so). Half-way left 510 um after the
+      # buffer on run 32's one pin over 150 ps (clkbuf_leaf_7_core_clk/A, 0.154 ns at slow), so a load farther than
+      # 900 um gets a buffer every 450 um or less.
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      if {[llength $group] == 1} {
-        set x [expr {($x + $driver_x) / 2}]
-        set y [expr {($y + $driver_y) / 2}]
+      if {[llength $group] > 1} {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+        continue
       }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
+      set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+      set count [expr {max(1, int(ceil($reach / 450.0)) - 1)}]
+      for {set step $count} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        $buffer setLocation [expr {round($driver_x + ($x - $driver_x) * $fraction)}] \
+          [expr {round($driver_y + ($y - $driver_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        incr added
+        if {$step == 1} break
+        # The next buffer nearer the driver drives this one.
+        set index $added
+        while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+          incr index
+        }
+        set upstream [odb::dbInst_create $block $cell ${prefix}_$index]
+        set upstream_net [odb::dbNet_create $block ${prefix}_net_$index]
+        $upstream_net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upstream_net
+        [$upstream findITerm X] connect $upstream_net
+        [$upstream findITerm A] connect $net
+        set buffer $upstream
+      }
     }
     puts [format "clock load split: %s at %.3f ns, %d loads, %d buffers" [$net getName] $worst [llength $loads] \
       [llength $groups]]

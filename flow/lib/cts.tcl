@@ -31,11 +31,12 @@ report_trunk_taps
 report_timing_summary "tree, before repair"
 
 # BRANCH LIFTS
-# Judged on the clock wire values fitted to the extraction, as the driver sizes below.
+# Below a trunk the builder takes gates and mouths for registers. Judged on the clock wire values fitted to the
+# extraction, as the driver sizes below. Without a trunk the builder balances the gated branches itself.
 source flow/lib/clock_repair.tcl
 set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 estimate_parasitics -placement
-if {[lift_late_branches 0.05]} {
+if {[llength $clock_trunks] && [lift_late_branches 0.05]} {
   estimate_parasitics -placement
   lift_late_branches 0.05
 }
