@@ -994,11 +994,15 @@ repair may resize it.
 Positions
 ~~~~~~~~~
 
-Bands and spines carry a grid of about 220 um. Each region is divided into round(width / 220 um)
-columns and round(height / 220 um) rows, and a group is placed at the middle of each cell of that grid,
-so it keeps half a pitch from the core edge and the macros. Each channel gets one group at its middle
-and one 40 um from the core's east edge, both at the channel's mid-height, because a spare gate in the
-spine cannot drive 700 um into a channel within the slew limit. The gaps between pairs get none.
+Bands and spines carry a grid of about 260 um. Each region is divided into round(width / 260 um)
+columns and round(height / 260 um) rows, at least one of each, and a group is placed at the middle of
+each cell of that grid, so it keeps half a pitch from the core edge and the macros. A point that falls
+within 30 um of the BIST controller's fence moves west of it. Each channel gets one group at its
+middle and one 40 um from the core's east edge, both at the channel's mid-height, because a spare gate
+in the spine cannot drive 700 um into a channel within the slew limit. The gaps between pairs get
+none. The plan's pitch of 220 um gave 77 groups and 0.31 points of utilization, which would have left
+release 1.1's routed design (53.61%) 0.08 points under the limit, so the pitch is 260 um, for the
+quarter of a point that the plan allows.
 
 .. list-table::
    :header-rows: 1
@@ -1009,45 +1013,44 @@ spine cannot drive 700 um into a channel within the slew limit. The gaps between
      - Groups
      - Flop clocks
    * - south band
-     - 5 x 1, at mid-height
-     - 228 um
-     - 5
-     - axil_clk 4, core_clk 1
+     - 4 x 1, at mid-height
+     - 285 um
+     - 4
+     - axil_clk 3, core_clk 1
    * - south spine
-     - 2 x 5
-     - 219 x 224 um
-     - 10
-     - core_clk 5, axil_clk 3, pkt_clk 2
+     - 2 x 4
+     - 219 x 280 um
+     - 8
+     - core_clk 4, pkt_clk 2, axil_clk 2
    * - channels 0 to 5
      - x = 800.1 and 1,111.5 um
      -
      - 12
      - core_clk 8, pkt_clk 4
    * - center band
-     - 5 x 8
-     - 228 x 212 um
-     - 40
-     - core_clk 36, pkt_clk 4
+     - 4 x 7
+     - 285 x 242 um
+     - 28
+     - core_clk 24, pkt_clk 4
    * - north spine
-     - 2 x 5
-     - 219 x 224 um
-     - 10
-     - core_clk 10
+     - 2 x 4
+     - 219 x 280 um
+     - 8
+     - core_clk 8
    * - total
      -
      -
-     - 77
-     - core_clk 60, pkt_clk 10, axil_clk 7
+     - 60
+     - core_clk 45, pkt_clk 10, axil_clk 5
 
 A group is placed as two rows of cells side by side, about 30 um wide, centered on its planned point
 and snapped to the sites and rows, with two sites between cells for the placement padding. Its cells
 are PLACED, and detailed placement legalizes them with the rest. The floorplan check requires every
 planned group to be complete, tied and dont_touch as above, with its flop clocked and chained, and
-each of its cells inside the group's region and within 40 um of the planned point. On the release 1.2
-placement (3_place.odb) legalization moved 498 of the 1,001 spare cells, by at most 18.9 um.
+each of its cells inside the group's region and within 40 um of the planned point.
 
-Groups are numbered 0 to 76 by their planned points from south to north, and from west to east at one
-height. The south band holds groups 0 to 4, and channel 4 holds groups 69 (middle) and 70 (east end).
+Groups are numbered 0 to 59 by their planned points from south to north, and from west to east at one
+height. The south band holds groups 0 to 3, and channel 4 holds groups 52 (middle) and 53 (east end).
 A cell is named ``spare_<group>_<role>`` with the roles above, for example ``spare_12_nand2_0``, and
 the tie nets ``spare_<group>_tielo_0``, ``spare_<group>_tielo_1`` and ``spare_<group>_tiehi``. No other
 cell name starts with ``spare_``.
@@ -1072,7 +1075,7 @@ shifts like any other in shift.
    * - 0 to 4
      - core_clk
      - 1,358 each
-     - 1,368 each
+     - 1,365 each
    * - 5
      - core_clk
      - 1,353
@@ -1084,16 +1087,14 @@ shifts like any other in shift.
    * - 7
      - axil_clk
      - 891
-     - 898
+     - 896
 
 Utilization
 ~~~~~~~~~~~
 
-The 77 groups are 1,001 cells and 14,252 um2, 0.31 points of the 4.612 mm2 core. That is more than
-the 0.25 points first estimated, because the grid gives 77 groups. On the release 1.2 placement
-utilization is 51.71%, and 51.40% without the spare cells, against 51.39% at release 1.1's placement
-(run 33). Added to run 32's routed 53.61%, the spares would give about 53.92%, 0.08 points inside the
-limit. Our utilization script counts the spare cells with the rest and prints their share.
+The 60 groups are 780 cells and 11,106 um2, 0.24 points of the 4.612 mm2 core. On the release 1.2
+placement utilization is 51.64%, against 51.39% at release 1.1's placement (run 33). Our utilization
+script counts the spare cells with the rest and prints their share.
 
 Memory test
 -----------

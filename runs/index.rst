@@ -5,7 +5,7 @@ Each row is a run of the flow on the RTL of the named commit, at the slow corner
 flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells without fill plus the
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
 explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline,
-Closure, second round, Closure, third round, Closure, fourth round).
+Closure, second round, Closure, third round, Closure, fourth round, Release 1.1, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +314,27 @@ Closure, second round, Closure, third round, Closure, fourth round).
      - 0
      - 0 (router), clean (sign-off)
      - 2,472,732
+   * - run 34, scratch, trunk with plain local trees on run 33's placement
+     - tree stage
+     - -0.288 (tree stage)
+     - -5.6
+     - -0.543 (fast, tree stage, before repair)
+     - -
+     - -
+     - -
+   * - run 35, scratch, trunk with lifts and fixed trunk cells on run 33's placement
+     - tree stage (stopped in global route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run 36, 8e1006c from a clean clone, trunk and 77 spare groups, stopped in ECO round 2
+     - ECO, one round
+     - -0.081 (extracted)
+     - -0.154
+     - -0.107 (fast, extracted)
+     - 0
+     - 0 (router)
+     - 2,481,165 (global route)

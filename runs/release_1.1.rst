@@ -10,6 +10,11 @@ stage, the sign-off run and the project's scripts ran on the files of 318dc09 al
 
   SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock, frozen, levels, faults, record
 
+The specification signs the block off only when that verdict comes with every project script
+passing, and the clock report failed (section Project scripts). Release 1.1 is therefore not signed
+off. Its README said that the block was signed off by the sign-off command, which is true of the
+command's verdict alone.
+
 Stages
 ------
 
