@@ -1,8 +1,9 @@
 # GROUP CONTENTS
 # NAND2 and NOR2 are drive 2, so that every gate of a group drives about 100 fF or more at slow within the 0.70 ns
 # slew limit. At drive 1 they reach only 75 and 53 fF. The flop is the flow's own scan flop.
-# At a pitch of 220 um the bands and spines took 65 groups, and all 77 took 0.31 points of utilization, which left
-# the routed design 0.08 points under its limit. 260 um gives 48 there, 60 in all, about a quarter of a point.
+# At a pitch of 220 um the bands and spines took 65 groups, and all 77 took 0.31 points of utilization, which would
+# have left release 1.1's routed design (53.61%) 0.08 points under its limit. 260 um gives 48 there, 60 in all, and
+# 0.24 points at placement.
 set spare_pitch 260.0
 set spare_end_margin 40.0                ;# from the core's east edge to a channel's east group
 set spare_cells {
