@@ -101,16 +101,18 @@ $(BUILD)/5_route.odb: $(call hashes,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/li
 # five rounds. Each round is a stage of two sessions: the repair, which lists the nets it changed, and the route and
 # extraction of those nets, which loads no timing. A stop costs one round, and a round restarts from the database of
 # the round before it. A round after the rounds have stopped passes its input through, and 5_3_eco is the best
-# round's database.
+# round's database. A repair session that ends without its database, as on a crash, stops the rounds the same way
+# (flow/lib/eco_stop.tcl).
 ECO_ROUNDS := 1 2 3 4 5
-ECO_INPUTS := $(SETUP) $(SDC) flow/lib/eco_state.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl \
+ECO_INPUTS := $(SETUP) $(SDC) flow/lib/eco_state.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl flow/lib/eco_stop.tcl \
     flow/lib/extract.tcl flow/lib/reports.tcl flow/lib/parasitics.tcl flow/lib/mouth.tcl flow/lib/clock_repair.tcl \
     flow/lib/clock_split.tcl scripts/floorplan_regions.tcl
 eco_stem = $(if $(filter 0,$(1)),5_route,5_3_eco_$(1))
 
 define eco_round
 $$(BUILD)/5_3_eco_$(1)_repair.odb: $$(call hashes,$$(BUILD)/$$(call eco_stem,$(2)).odb $$(ECO_INPUTS))
-	$$(call run_stage,5_3_eco_$(1)_repair,env ECO_ROUND=$(1) $$(OPENROAD) flow/lib/eco_repair.tcl)
+	$$(call run_stage,5_3_eco_$(1)_repair,sh -c 'env ECO_ROUND=$(1) $$(OPENROAD) flow/lib/eco_repair.tcl || \
+	  env ECO_ROUND=$(1) $$(OPENROAD) flow/lib/eco_stop.tcl')
 	@grep -h "^eco:" $$(LOGS)/5_3_eco_$(1)_repair.log
 
 $$(BUILD)/5_3_eco_$(1).odb: $$(call hashes,$$(BUILD)/5_3_eco_$(1)_repair.odb $$(ECO_INPUTS))
@@ -128,7 +130,7 @@ $(BUILD)/5_3_eco.odb: $(call hashes,$(BUILD)/5_3_eco_5.odb $(ECO_INPUTS) flow/li
 # The closing round repairs the best round's database once more, with no edit of the clock tree or the mouths, and
 # its route session is the rounds' own, as round 6. An input that meets every limit passes through.
 $(BUILD)/5_3_eco_6_repair.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(ECO_INPUTS) flow/lib/eco_close.tcl)
-	$(call run_stage,5_3_eco_6_repair,$(OPENROAD) flow/lib/eco_close.tcl)
+	$(call run_stage,5_3_eco_6_repair,sh -c '$(OPENROAD) flow/lib/eco_close.tcl || env ECO_ROUND=6 $(OPENROAD) flow/lib/eco_stop.tcl')
 	@grep -h "^eco:" $(LOGS)/5_3_eco_6_repair.log
 
 $(BUILD)/5_4_eco.odb: $(call hashes,$(BUILD)/5_3_eco_6_repair.odb $(ECO_INPUTS) flow/lib/eco_close.tcl)

@@ -81,12 +81,13 @@ dict for {name db_net} $slew_nets {
 puts "eco: closing round, $index buffers at the drivers of nets still over the slew limit"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# No pin swaps, as in the rounds (eco_repair.tcl).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
 set chained [rebuffer_chains $block]
 puts "eco: closing round, [llength $chained] chained rebuffers removed"
 if {[llength $chained]} {
   remove_buffers {*}$chained
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 report_timing_summary "ECO closing round repaired"

@@ -65,6 +65,8 @@ if {[dict get $state stopped]} {
 }
 
 # REPAIR
+# Setup repair swaps no pins: run 37's third round stopped on signal 11 in a pin swap (rsz::SwapPinsMove, in
+# grt::GlobalRouter::addDirtyNet under dbITerm::disconnect), on an endpoint 0.060 ns inside the setup margin.
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
 # Repair skips nets held constant, so the test inputs are released while slews are repaired, as in placement.
@@ -74,7 +76,7 @@ if {[catch {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
   # Run 30's first round strung 26 sg13g2_buf_1 rebuffers one behind the other on the path from
   # u_context.head_step[1] to u_context.visit_s[10] (2.9 ns), which then read -0.363 ns. Every rebuffer that drives
   # or is driven by another goes, and setup is repaired again without buffering.
@@ -82,7 +84,7 @@ if {[catch {
   puts "eco: round $round, [llength $chained] chained rebuffers removed"
   if {[llength $chained]} {
     remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -verbose
     puts "eco: round $round, [llength [rebuffer_chains $block]] chained rebuffers after the second setup repair"
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
