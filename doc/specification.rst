@@ -1052,7 +1052,7 @@ each of its cells inside the group's region and within 40 um of the planned poin
 Groups are numbered 0 to 59 by their planned points from south to north, and from west to east at one
 height. The south band holds groups 0 to 3, and channel 4 holds groups 52 (middle) and 53 (east end).
 A cell is named ``spare_<group>_<role>`` with the roles above, for example ``spare_12_nand2_0``, and
-the tie nets ``spare_<group>_tielo_0``, ``spare_<group>_tielo_1`` and ``spare_<group>_tiehi``. No other
+the tie nets ``spare_<group>_tielo_0_net``, ``spare_<group>_tielo_1_net`` and ``spare_<group>_tiehi_net``. No other
 cell name starts with ``spare_``.
 
 Spare flops

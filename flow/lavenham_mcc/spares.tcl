@@ -154,7 +154,9 @@ proc place_spares {block} {
     # Ties
     foreach {tie loads} $spare_ties {
       set tie_inst [dict get $insts $tie]
-      set net [odb::dbNet_create $block spare_${index}_$tie]
+      # A net must not share its tie cell's name, or the netlist cannot be read back (run 37: Yosys stopped on
+      # spare_0_tiehi, and sign-off's power, drop and parasitics checks with it).
+      set net [odb::dbNet_create $block spare_${index}_${tie}_net]
       $net setSigType SIGNAL
       set tie_cell [expr {$tie eq "tiehi" ? $tie_high : $tie_low}]
       [$tie_inst findITerm [lindex $tie_cell 1]] connect $net

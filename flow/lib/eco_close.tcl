@@ -46,12 +46,13 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
 # REPAIR
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
-# Slews are repaired with a margin of 5%: the rounds' repairs left a few pins 0.01 ns over the limit, which
+# Slews are repaired with a margin of 10%: the rounds' repairs left a few pins 0.01 ns over the limit, which
 # repair_design without a margin found and did not mend (run 32, round 4). A margin of 20% changed 1,296 nets in a
-# scratch on run 32's third round, and 5% changed 144.
+# scratch on run 32's third round, and 5% changed 144, but with 5% run 37's routed closing round still read six
+# pins of u_context.visit_s[22] at 0.72 ns.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 # A pin that the repair still reads over the limit gets a buffer right at its net's driver, which then drives only
 # that buffer's input: repair_design left two sg13g2_a22oi_1 outputs at 0.71 ns on 121 um nets, even with a margin.
 sta::redirect_string_begin
