@@ -338,3 +338,11 @@ Closure, second round, Closure, third round, Closure, fourth round, Release 1.1,
      - 0
      - 0 (router)
      - 2,481,165 (global route)
+   * - run 37, 978b1dc from a clean clone, then 83307d0 from its detailed route, builder's tree and 60 spare groups
+     - partial sign-off run (figure checks): failed ir, power, parasitics, electrical
+     - +0.128 (sign-off)
+     - 0
+     - +0.002 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 2,484,004

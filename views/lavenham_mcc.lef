@@ -1782,12 +1782,10 @@ MACRO lavenham_mcc
      RECT  806.07 0.0 807.69 1.48 ;
      RECT  808.95 0.0 1161.6 1.48 ;
      RECT  0.0 1.48 1161.6 4065.6 ;
+     RECT  666.57 0.74 666.82 0.94 ;
+     RECT  666.62 0.74 666.82 1.48 ;
      RECT  637.77 0.74 638.02 0.94 ;
      RECT  637.82 0.74 638.02 1.48 ;
-     RECT  664.7 1.16 664.9 1.48 ;
-     RECT  664.655 1.115 664.945 1.405 ;
-     RECT  686.73 0.74 686.98 0.94 ;
-     RECT  686.78 0.74 686.98 1.48 ;
     LAYER Metal3 ;
      RECT  0.0 0.0 1161.6 2036.01 ;
      RECT  1.42 2036.01 1161.6 2037.15 ;
@@ -1864,8 +1862,8 @@ MACRO lavenham_mcc
      RECT  0.0 2125.35 1161.6 2126.73 ;
      RECT  1.42 2126.73 1161.6 2127.87 ;
      RECT  0.0 2127.87 1161.6 4065.6 ;
-     RECT  1160.18 2072.18 1160.26 2072.38 ;
-     RECT  1160.18 2072.135 1160.305 2072.425 ;
+     RECT  1160.18 2066.3 1160.26 2066.5 ;
+     RECT  1160.18 2066.255 1160.305 2066.545 ;
     LAYER Metal4 ;
      RECT  0.0 0.0 1161.6 4065.6 ;
     LAYER Metal5 ;
