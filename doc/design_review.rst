@@ -380,8 +380,8 @@ reader's findings on the specification as first written.
      - serious
      - Each spare flop takes the clock of its nearest register before the tree is built, with D tied
        low and RESET_B high, and the stitcher chains it with that clock's flops.
-     - fixed (run 37: placement's constraint check, eight chains of one clock each, the floorplan
-       check and the scan shift simulation)
+     - fixed (run 39: placement's constraint check, eight chains of one clock each, the floorplan
+       check and the scan shift simulation; run 40's sign-off)
    * - F19. The flow's clock driver sizing and load splits act one net at a time and would split one
        H-tree node but not its mirror, so half the center taps arrive 0.11 ns late.
      - serious
@@ -397,7 +397,7 @@ reader's findings on the specification as first written.
    * - F21. Spare gates in the spine cannot drive 700 um into a channel within the slew limit.
      - minor
      - Each channel gets two groups, at its middle and at its east end.
-     - fixed (run 37: floorplan check; ``check_floorplan_bad`` rejects a placement without channel 4's
+     - fixed (run 39: floorplan check; ``check_floorplan_bad`` rejects a placement without channel 4's
        east group)
    * - F22. pkt_clk has no sinks in the center band but the ingress, so an H-tree would leave most
        taps without load.
@@ -430,13 +430,13 @@ reader's findings on the specification as first written.
      - minor
      - Not changed: the 5.8 ns logic budget was set before RTL freeze, and sign-off timing with the
        built tree, OCV and uncertainty is what closes each path.
-     - sign-off slack in func and shift at slow and fast (run 38)
+     - sign-off slack in func and shift at slow and fast (run 40)
    * - F28. Spares were costed at 0.31 points on top of release 1.1's routed 53.61%, leaving 0.08
        points, before the trunk's own cells.
      - minor
      - The pitch is widened from 220 to 260 um (60 groups, about 0.24 points), and utilization is
        taken from the routed release 1.2 database.
-     - utilization script (run 38)
+     - fixed (run 39: 53.87% routed, the spares 0.24 points of it)
    * - F29. Text faults: pkt_clk's pin distance, the buffer count per trunk path, and a first-level
        H-tree repeater said to lie on the BIST fence.
      - minor

@@ -270,9 +270,10 @@ layer values, every other net keeps its extracted parasitics. Rebuffers that the
 the other are removed and setup is repaired again without buffering. The session then edits the database: nets
 that read over 0.65 ns at slow into a channel or gap get mouth repeaters, each with a diode at its input, tree
 buffers whose loads read over 0.14 ns take the next size, those that are sg13g2_buf_16 already have their loads
-split in two groups, each with an sg13g2_buf_16 (``flow/lib/clock_split.tcl``; a group of one load gets its buffer
-half-way from the driver, and no split buffer is split again), and tree buffers that drive more than eight loads
-are split. In the first round only, each branch head whose registers arrive more than 0.1 ns before their clock's mean
+split in two groups, each with an sg13g2_buf_16 (``flow/lib/clock_split.tcl``; a group of one load gets a buffer
+every 450 um or less on the way from the driver, and no split buffer is split again), and tree buffers that drive
+more than eight loads are split. The setup repairs swap no pins: run 37's third round stopped on signal 11 inside a
+pin swap (``rsz::SwapPinsMove``, in ``grt::GlobalRouter::addDirtyNet`` under ``dbITerm::disconnect``). In the first round only, each branch head whose registers arrive more than 0.1 ns before their clock's mean
 on the first extraction gets delay at its clock input, because the estimate at global route misjudges the branches
 from the mouths into the north channels. Only new and resized cells are legalized, the changed nets lose their
 wires, and the session writes ``5_3_eco_<k>_repair.odb`` and the list of changed nets. The route session
@@ -290,12 +291,15 @@ installed release (26Q2) predates the fix. The same round, started in a fresh se
 first round had written, routed clean.
 
 The rounds stop when setup, hold and the electrical limits are met, when a round neither gains 5 ps of setup nor
-mends an electrical miss without losing setup or hold, or after five rounds. A round after a stop passes its input
+mends an electrical miss without losing setup or hold, or after five rounds. A repair session that ends without its
+database, as on a crash, stops them too: make then runs ``flow/lib/eco_stop.tcl``, which passes the round's input
+through, so a crash costs one round. A round after a stop passes its input
 through, and ``flow/lib/eco_select.tcl`` copies the best round's database and extraction to ``5_3_eco.odb``. A
 round's state, the best round with its figures, is a Tcl dict in ``5_3_eco_<k>.state``. A closing round
 (``flow/lib/eco_close.tcl``, routed by the same route session as round 6) then repairs ``5_3_eco.odb`` once more
 for slews, setup and hold only, with no repeater, trim, size or split, and writes ``5_4_eco.odb``, which the
-finishing stage reads; an input that meets every limit passes through.
+finishing stage reads; an input that meets every limit passes through. It repairs slews with a margin of 10%, since
+run 37's, at 5%, still left six pins of one net at 0.72 ns after its route.
 
 Finishing and hand-off views
 ----------------------------

@@ -5,18 +5,15 @@ Lavenham-MCC is hardened as one flat block on IHP SG13G2 and placed between the 
 west side and the DUC on its east side. The chip feeds it at ten TopMetal2 taps on its center line,
 drives its three clocks and three resets, and reaches its registers over AXI4-Lite from the south.
 
-Every figure below comes from run 32 (runs, Closure, fourth round). Run 32 continued run 31's build,
-``make signoff NUM_THREADS=12`` from a clean clone, from its detailed route with the fourth round's ECO,
-and then ran the sign-off command and our own checks. Run 33, ``make signoff NUM_THREADS=12`` from a
-clean clone with an empty build folder (release 1.1, commit 318dc09), repeated it with the same figures
-and the same final layout. Each figure sits in a table column or sentence that names its run.
+Every figure below comes from release 1.2 (runs, Release 1.2). Run 40 is ``make signoff NUM_THREADS=12``
+from a clean clone of the release with an empty build folder; run 39, an earlier clean clone of the same flow,
+recorded the sign-off figures that run 40's record check judged and gave the views in ``views/``, which run 40
+rebuilt. Our own checks and the port report ran on run 39's database, whose figures run 40 repeated. Each
+figure sits in a table column or sentence that names its run.
 
-The block passes the sign-off command. Run 32's sign-off ended with::
-
-   SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock, frozen, levels, faults, record
-
-Of our own checks, the clock report fails on the specification's spread budgets and on one clock-tree
-pin over 150 ps at slow (section Clocks); the others pass. ``views/`` holds run 32's views.
+The block passes the sign-off command (run 40) but is not signed off by the specification's definition,
+because our clock report fails on the specification's register spread budgets (section Clocks); our other
+checks pass. No clock-tree pin is over 150 ps at any corner.
 
 Outline
 -------
@@ -44,7 +41,7 @@ Pins
 ----
 
 Signal pins are 1.0 um deep and 0.3 um wide, on Metal3 on the west and east edges and on Metal2 on the
-south edge. The north edge has no pins. The exact position of every pin is in run 32's pin-order view,
+south edge. The north edge has no pins. The exact position of every pin is in run 39's pin-order view,
 which ``make views`` writes to ``build/lavenham_mcc/views/lavenham_mcc_pins.csv`` and ``views/`` holds.
 
 .. list-table::
@@ -53,7 +50,7 @@ which ``make views`` writes to ``build/lavenham_mcc/views/lavenham_mcc_pins.csv`
    * - Edge
      - Ports
      - Layer
-     - Span in run 32
+     - Span in run 39
    * - west
      - s_axis_tdata[31:0], s_axis_tvalid, s_axis_tlast, s_axis_tready, pkt_clk, pkt_rst_n
      - Metal3
@@ -86,46 +83,46 @@ must connect every one of them.
    :header-rows: 1
 
    * - Tap
-     - VDD pin center, run 32 (um)
-     - VSS pin center, run 32 (um)
-     - VDD current, run 32 (mA)
-     - VSS current, run 32 (mA)
+     - VDD pin center, run 39 (um)
+     - VSS pin center, run 39 (um)
+     - VDD current, run 39 (mA)
+     - VSS current, run 39 (mA)
    * - 10%
      - (580.8, 421.56)
      - (580.8, 391.56)
-     - 5.59
-     - 5.38
+     - 5.65
+     - 5.42
    * - 30%
      - (580.8, 1,234.68)
      - (580.8, 1,204.68)
-     - 15.44
-     - 14.85
+     - 15.73
+     - 14.99
    * - 50%
      - (580.8, 2,047.80)
      - (580.8, 2,017.80)
-     - 33.60
-     - 33.52
+     - 33.58
+     - 33.63
    * - 70%
      - (580.8, 2,860.92)
      - (580.8, 2,830.92)
-     - 34.28
-     - 34.04
+     - 34.22
+     - 34.07
    * - 90%
      - (580.8, 3,674.04)
      - (580.8, 3,644.04)
-     - 19.50
-     - 20.62
+     - 19.99
+     - 21.06
    * - all
      -
      -
-     - 108.40
-     - 108.40
+     - 109.18
+     - 109.18
 
-The currents are at 1.25 times the peak workload's power at slow, from the grid report on run 32
-and its sign-off run (runs/grid_report_run32.txt). A TopMetal2 feed 4 um wide carries the busiest tap within 70% of the
+The currents are at 1.25 times the peak workload's power at slow, from the grid report on run 39
+and the drop analysis of its sign-off figure checks (runs/grid_report_run39.txt). A TopMetal2 feed 4 um wide carries the busiest tap within 70% of the
 LEF's DC limit, so every pin can be fed across its full 20 um with a wide margin.
 
-The block's static drop at 1.25 times peak power is 8.03 mV on VDD and 8.79 mV on VSS (run 32),
+The block's static drop at 1.25 times peak power is 8.21 mV on VDD and 8.94 mV on VSS (run 39),
 against 21.6 mV. The limit is the block's own, measured from these pins. The chip's drop from its
 supply to the taps adds to it, so the chip must share its own budget out accordingly.
 
@@ -133,7 +130,7 @@ Layers over the block
 ---------------------
 
 The chip may route nothing over the block, on any layer. The LEF abstract obstructs Metal1 to
-TopMetal2 over the whole outline. In run 32 the block's signals use Metal2 to TopMetal1, and TopMetal2
+TopMetal2 over the whole outline. In run 39 the block's signals use Metal2 to TopMetal1, and TopMetal2
 carries the ten tap straps across the full width. No run has shown a layer that could be
 given up.
 
@@ -167,7 +164,7 @@ are closed inside the block across it. The Liberty models carry no source latenc
 timing must bring the window in.
 
 The insertion delay below runs from each clock pin to the clock pins of the block's registers and
-macros. It comes from the clock report on run 32 (``make clock_report``, mode func), which reads the
+macros. It comes from the clock report on run 39 (``make clock_report``, mode func), which reads the
 routed database with the sign-off parasitics and the block's SDC. Each arrival lies midway between its
 early and late value, as the sign-off measures it for the port budgets, and axil_clk's include 0.3 ns,
 the middle of its window.
@@ -177,44 +174,44 @@ the middle of its window.
 
    * - Clock
      - Sinks
-     - Slow, min / mean / max (ns), run 32
-     - Fast, min / mean / max (ns), run 32
+     - Slow, min / mean / max (ns), run 39
+     - Fast, min / mean / max (ns), run 39
    * - core_clk
-     - 8,143 registers
-     - 2.344 / 2.699 / 3.164
-     - 1.008 / 1.147 / 1.343
+     - 8,188 registers
+     - 2.351 / 2.664 / 3.131
+     - 0.988 / 1.125 / 1.340
    * - core_clk
      - 36 macro clock pins
-     - 2.441 / 2.704 / 3.049
-     - 1.062 / 1.182 / 1.345
+     - 2.517 / 2.710 / 2.896
+     - 1.101 / 1.176 / 1.262
    * - axil_clk
-     - 891 registers
-     - 2.722 / 2.898 / 2.955
-     - 1.356 / 1.426 / 1.452
+     - 896 registers
+     - 2.673 / 2.851 / 2.921
+     - 1.328 / 1.402 / 1.433
    * - pkt_clk
-     - 1,442 registers
-     - 2.215 / 2.459 / 2.703
-     - 0.924 / 1.038 / 1.135
+     - 1,452 registers
+     - 2.115 / 2.467 / 2.693
+     - 0.895 / 1.046 / 1.167
    * - pkt_clk
      - 12 macro clock pins
-     - 2.321 / 2.451 / 2.612
-     - 1.002 / 1.050 / 1.107
+     - 2.295 / 2.518 / 2.803
+     - 0.997 / 1.091 / 1.211
 
-Note that core_clk's registers spread over 0.820 ns at slow in run 32, against the clock report's
-budget of 0.360 ns. Most of it comes from the branches into the north channels, whose registers arrive
-0.17 to 0.35 ns before the mean after the ECO's trim, and from branches that arrive late. pkt_clk
-spreads over 0.488 ns against 0.400 ns. The clock report therefore fails on run 32, also on one
-clock-tree pin at 0.154 ns against 150 ps at slow (clkbuf_leaf_7_core_clk/A); at fast it passes.
-Insertion is 2.699 ns for core_clk, 2.598 ns for axil_clk after its window and 2.459 ns for pkt_clk at
-slow, within 3.0 ns. These budgets stay open with these figures (runs, Closure, fourth round).
+The register counts include the 60 spare flops. Note that core_clk's registers spread over 0.780 ns at
+slow and 0.509 ns at typical in run 39, against the clock report's budget of 0.360 ns, mostly because
+the slot queues' head gates arrive 0.35 to 0.40 ns after the mean. pkt_clk spreads over 0.578 ns
+against 0.400 ns, its north channel mouths arriving early. The clock report therefore fails on run 39
+at slow and typical; at fast it passes. No clock-tree pin is over 150 ps at any corner (worst 0.148 ns
+at slow). Insertion is 2.664 ns for core_clk, 2.551 ns for axil_clk after its window and 2.467 ns for
+pkt_clk at slow, within 3.0 ns. The spreads stay open with these figures (runs, Release 1.2).
 
 Port budgets
 ------------
 
 The chip must deliver and take the signals with the external delays below. Each budget counts from
 the mean arrival of its clock at the block's registers, as the block's SDC states with a reference pin
-on each interface. In run 32's sign-off that mean is 2.699 ns for core_clk, 2.459 ns for pkt_clk and
-2.898 ns for axil_clk (window included) at slow. Every input is timed with an sg13g2_buf_4 driver and
+on each interface. In run 39 that mean is 2.664 ns for core_clk, 2.467 ns for pkt_clk and
+2.851 ns for axil_clk (window included) at slow. Every input is timed with an sg13g2_buf_4 driver and
 every output with a 20 fF load. Every data input goes straight to a register near its pin, and every
 output is driven by a register.
 
@@ -224,52 +221,53 @@ output is driven by a register.
    * - Ports
      - Clock
      - External delay
-     - Setup slack at slow, run 32
-     - Hold slack at fast, run 32
+     - Setup slack at slow, run 39
+     - Hold slack at fast, run 39
    * - s_axis_tdata, tvalid, tlast (in)
      - pkt_clk
      - 3.6 ns
-     - 2.450 ns (s_axis_tvalid)
-     - 0.254 ns (s_axis_tdata[0])
+     - 2.471 ns (s_axis_tvalid)
+     - 0.256 ns (s_axis_tdata[0])
    * - s_axis_tready (out)
      - pkt_clk
      - 3.6 ns
-     - 3.152 ns
-     - 0.270 ns
+     - 3.153 ns
+     - 0.269 ns
    * - duc_data, duc_valid (out)
      - core_clk
      - 2.9 ns
-     - 3.117 ns (duc_data[15])
-     - 0.129 ns (duc_valid)
+     - 3.188 ns (duc_data[4])
+     - 0.179 ns (duc_data[17])
    * - s_axil_* (in)
      - axil_clk
      - 7.3 ns
-     - 1.316 ns (s_axil_wvalid)
-     - 0.114 ns (s_axil_wdata[18])
+     - 1.618 ns (s_axil_wvalid)
+     - 0.129 ns (s_axil_wdata[23])
    * - s_axil_*, irq (out)
      - axil_clk
      - 7.3 ns
-     - 3.547 ns (s_axil_arready)
-     - 0.061 ns (s_axil_wready)
+     - 3.609 ns (irq)
+     - 0.062 ns (s_axil_wready)
    * - scan_in, scan_out in function
      - chain clock
      - a quarter of its period
-     - 3.097 ns in, 2.178 ns out
-     - 0.156 ns in, 0.121 ns out
+     - 2.577 ns in, 2.824 ns out
+     - 0.172 ns in, 0.165 ns out
    * - scan_in, scan_out in shift
      - chain clock at 40 ns
      - 10 ns
-     - 25.20 ns in, 25.74 ns out
-     - 0.156 ns in, 0.121 ns out
+     - 25.29 ns in, 25.96 ns out
+     - 0.172 ns in, 0.165 ns out
 
 We read these slacks by port group in one OpenROAD session per mode and corner (``make port_report``),
-on run 32's sign-off database and parasitics with the block's SDC. Where the sign-off names a port path (output setup at
+on run 39's database and the parasitics of its sign-off figure checks with the block's SDC. Where the sign-off names a port path (output setup at
 slow, output hold at fast) the two agree.
 
-Every port path meets its budget in run 32, in both modes and with 5% OCV. The port registers' clocks
-arrive within 0.332 ns (core_clk), 0.161 ns (axil_clk) and 0.162 ns (pkt_clk) of their mean at slow in
-run 32, against the specification's 0.5 ns. Timing inside the block closes as well in run 32 (setup
-+0.151 ns at slow and hold +0.030 ns at fast). Its Liberty models in ``views/`` are run 32's.
+Every port path meets its budget in run 39, in both modes and with 5% OCV. The port registers' clocks
+arrive within 0.270 ns (core_clk, at spare_58_flop, the end of chain 5), 0.177 ns (axil_clk) and 0.195 ns
+(pkt_clk) of their mean at slow in run 39, against the specification's 0.5 ns. Timing inside the block
+closes as well (setup +0.104 ns at slow and hold +0.004 ns at fast, run 40). Its Liberty models in ``views/``
+are run 39's.
 
 Resets
 ------
@@ -316,22 +314,23 @@ test_mode at 1 and all three resets held high. No chain crosses a clock domain.
 
    * - Chains
      - Clock
-     - Length in run 32 (flops)
+     - Length in run 39 (flops)
    * - 0 to 4 (scan_in[4:0], scan_out[4:0])
      - core_clk
-     - 1,358 each
+     - 1,365 each
    * - 5 (scan_in[5], scan_out[5])
      - core_clk
-     - 1,353
+     - 1,363
    * - 6 (scan_in[6], scan_out[6])
      - pkt_clk
-     - 1,442
+     - 1,452
    * - 7 (scan_in[7], scan_out[7])
      - axil_clk
-     - 891
+     - 896
 
-The longest chain takes 1,442 shift cycles, 57.7 us at 25 MHz. The chain lengths are those of run 32's
-netlist, and a scan shift simulation of that netlist passed 128 bits through every chain. In function
+The longest chain takes 1,452 shift cycles, 58.1 us at 25 MHz. The chains include the 60 spare flops. The
+chain lengths are those of run 39's netlist, and a scan shift simulation of that netlist passed 128 bits
+through every chain. In function
 test_mode and scan_en must be 0.
 
 The memory test runs March C- on all twelve macros from software:
@@ -347,12 +346,12 @@ The memory test runs March C- on all twelve macros from software:
 Power
 -----
 
-The peak workload draws 93.66 mW at slow in func (run 32's sign-off power check, on the run
-test=workload). Run 32's sign-off reports the total only; the split by kind and by part is not
+The peak workload draws 94.33 mW at slow in func (run 39's sign-off power check, on the run
+test=workload), of which the clock network takes 22.92 mW. The split by kind and by part is not
 repeated here.
 
 The peak workload is all six carriers at full rate with full-scale random samples and 100 M samples/s
-of ingress. At 1.25 times, as the grid is judged, that is 117.08 mW and 108.4 mA per rail.
+of ingress. At 1.25 times, as the grid is judged, that is 117.92 mW and 109.2 mA per rail.
 
 Hand-off views
 --------------
@@ -375,22 +374,20 @@ Hand-off views
    * - pin order
      - ``views/lavenham_mcc_pins.csv``
    * - grid report
-     - ``make grid_report``, run 32's in ``runs/grid_report_run32.txt``
+     - ``make grid_report``, run 39's in ``runs/grid_report_run39.txt``
 
 Not checked
 -----------
 
-- DRC did not check the macro interiors or metal density (run 32 sign-off). LVS took the macros as
+- DRC did not check the macro interiors or metal density (run 40 sign-off). LVS took the macros as
   black boxes.
-- The drop at a macro is taken at the supply bars of its LEF abstract (2.37 mV on VDD, 2.57 mV on VSS
-  at 1.25 times, run 32), so it is an estimate. The macro's own grid inside is not modelled.
+- The drop at a macro is taken at the supply bars of its LEF abstract (2.50 mV on VDD, 2.66 mV on VSS
+  at 1.25 times, run 39), so it is an estimate. The macro's own grid inside is not modelled.
 - The split of the drop by part of the grid in the grid report is rebuilt from the solver's currents,
   so it is an estimate. The totals are the solver's.
 - The macros have slow, typical and fast Liberty in the PDK, so no figure here rests on a typical-only
   SRAM model. The fast figures use the macro's fast view at -55 C beside the cells' at -40 C.
 - The insertion delays above are midpoints of early and late arrival, so they show no OCV spread.
-- Run 32 continued run 31's build from its detailed route instead of starting from an empty build
-  folder (runs, Closure, fourth round, Run 32).
-- The views in ``views/`` are run 32's, and run 32's sign-off compared them with those it rebuilt
-  (rebuilt check passed). The model check passed on them at slow and fast (291 arcs within 5% or 20 ps
-  each).
+- Run 39 ran ``make views`` and then only the sign-off checks that give the recorded figures; run 40
+  ran the whole sign-off. Our own checks and the port report ran on run 39's database.
+- The views in ``views/`` are run 39's, and run 40's sign-off compared them with those it rebuilt.

@@ -346,3 +346,19 @@ Closure, second round, Closure, third round, Closure, fourth round, Release 1.1,
      - 0
      - 0 (router)
      - 2,484,004
+   * - run 39, 17c7c93 from a clean clone, make views and the sign-off figure checks with --record
+     - partial sign-off run: 15 passed
+     - +0.104 (sign-off)
+     - 0
+     - +0.004 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 2,484,701
+   * - run 40, 17c7c93 from a clean clone, sign-off on d312377 (release 1.2)
+     - sign-off run: SIGNOFF PASS
+     - +0.104 (sign-off)
+     - 0
+     - +0.004 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,484,701

@@ -6,7 +6,19 @@ mends the last clock-tree pin over 150 ps at slow, and measures the clock tree a
 designed clock trunk for core_clk and pkt_clk was built and judged in runs 34 to 36, and by the stop
 rule of its plan it is not used: the release keeps the tree builder's tree.
 
-@CLOSING@
+Release 1.2 is commit d312377. Run 40 cloned 17c7c93 into an empty folder, beside a copy of the
+locked limits, and built every stage and the views there with an empty build folder (``make views
+NUM_THREADS=12``); it then took d312377, which adds only run 39's views and recorded figures, and ran
+``make signoff NUM_THREADS=12``::
+
+  SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+
+The lock check compared the project with the locked limits and testbench, and the record check judged
+run 39's figures in runs/signoff.csv (18 of 18 within 2%). Run 39 was an earlier clone of 17c7c93 with
+an empty build folder, ``make views NUM_THREADS=12`` and then the sign-off checks that give the
+recorded figures with ``--record`` (15 passed). The final DEFs of runs 39 and 40 are identical. The
+block is not signed off by the specification's definition, because the project's clock report fails
+on the register spreads (signoff/pending).
 
 Baseline: release 1.1's tree
 ----------------------------
@@ -133,10 +145,27 @@ Global route order
 
 The second slew repair at global route now runs before the antenna repair. On run 33 the diodes came
 first and the repair split three gate-enable nets with sg13g2_buf_1; run 37 leaves global route with
-@GRT_MISSES@ electrical misses against run 33's 27. The first extraction, against run 32's 336 misses
+3 electrical misses against run 33's 27. The first extraction, against run 32's 336 misses
 and -0.296 ns of setup:
 
-@FIRST_EXTRACTION@
+.. list-table::
+   :header-rows: 1
+
+   * - First extraction
+     - Run 32
+     - Run 40
+   * - setup at slow
+     - -0.296 ns
+     - +0.013 ns
+   * - hold at fast
+     - -0.154 ns
+     - -0.167 ns
+   * - electrical misses
+     - 336
+     - 354
+
+The order cut the misses at global route from 27 to 3 but not those of the first extraction, which
+the detailed routes' own detours set; the ECO's first round mends them (44 after it in run 40).
 
 The ECO crash
 -------------
@@ -181,5 +210,109 @@ the SDC checks passed. Utilization was 53.86% (project script), the spares 0.24 
 scan shift simulation could not build its bench from the same netlist. Both fixes are in 17c7c93, and
 runs 39 and 40 started from clean clones of it.
 
-@CLOSING_RUNS@
+Runs 39 and 40
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (run 40)
+     - Result
+   * - synthesis, floorplan and grid
+     - 35 + 5 + 1 s
+     - 48,229 cells
+   * - placement
+     - 306 s
+     - 60 spare groups, 51.64%, WNS -0.153 ns with ideal clocks
+   * - clock trees, func and shift
+     - 337 + 35 s
+     - the builder's tree, root buffers at the pins
+   * - global route
+     - 629 s
+     - no overflow, setup -0.181 ns and 3 electrical misses on the fitted values, 53.72%
+   * - detailed route
+     - 884 s
+     - no marker; extracted setup +0.013 ns, hold -0.167 ns (fast), 354 misses
+   * - ECO rounds 1 to 5 and the choice
+     - 191 + 343, 131 + 142, 137 + 270, 97, 1 + 1, 53 s
+     - round 2 stands: setup +0.127 ns, hold +0.002 ns, 4 misses
+   * - ECO closing round
+     - 105 + 330 s
+     - 3 buffers at slew drivers, 337 nets routed, no marker
+   * - finishing and views
+     - 87 + 209 s
+     - GDS, abstract, three models, netlists, SPEF, SDCs, pin order
+   * - sign-off run
+     - about 35 min (drc 1,849 s, rtl 701 s, lvs 676 s)
+     - SIGNOFF PASS, 31 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 33 (release 1.1)
+     - Run 40 (release 1.2)
+   * - setup slack at slow
+     - +0.151 ns
+     - +0.104 ns
+   * - hold slack at fast
+     - +0.030 ns
+     - +0.004 ns
+   * - register clock pins at typical (sign-off)
+     - 95.9 ps
+     - 74.4 ps
+   * - port registers from their clock's mean
+     - 0.332 ns
+     - 0.270 ns
+   * - worst clock-tree pin at slow / typical / fast (clock report)
+     - 0.154 / 0.126 / 0.107 ns
+     - 0.148 / 0.105 / 0.089 ns
+   * - register spread at slow, core / pkt / axil
+     - 0.820 / 0.488 / 0.233 ns
+     - 0.780 / 0.578 / 0.247 ns
+   * - core_clk register spread at typical
+     - 0.499 ns
+     - 0.509 ns
+   * - insertion at slow, core_clk
+     - 2.699 ns
+     - 2.664 ns
+   * - clock network cells, area, power (clock cost, run 39)
+     - 2,596, 57,182.6 um2, 22.80 mW
+     - 2,579, 57,224.4 um2, 22.92 mW
+   * - IR drop at 1.25 times peak power
+     - 8.79 mV
+     - 8.94 mV
+   * - power at the workload
+     - 93.66 mW
+     - 94.33 mW
+   * - utilization (project script)
+     - 53.61%
+     - 53.87%
+
+The one clock-tree pin over 150 ps is gone: the far single load that left clkbuf_leaf_7_core_clk/A at
+0.154 ns is now reached through buffers at most 450 um apart, and no pin reads over 0.148 ns at any
+corner in either mode. The clock network has 17 cells fewer but 41.8 um2 (0.07%) more area and
+0.116 mW (0.5%) more power than release 1.1's, mostly for the 55 spare flops on core_clk and pkt_clk
+leaves; the issue's bar of no growth is missed by those amounts. pkt_clk's spread grew from 0.488 to
+0.578 ns: its north channel mouths arrive 0.19 to 0.36 ns early after the first round's delay chains,
+as in release 1.1, and now set its earliest registers.
+
+Project scripts on run 40: scan_shift, four_state, utilization, grid_report, model_check and
+proof_mutant93 pass; clock_report fails at slow and typical in both modes on the spreads above and
+passes at fast (runs/clock_report_run39.txt, which run 40's own report repeats line for line;
+runs/grid_report_run39.txt).
+
+Release bars
+------------
+
+@RELEASE_BARS@
+
+What stays open
+---------------
+
+- The clock report's register spreads at slow and typical (signoff/pending), after six attempts.
+- The trunk's open findings (F25, F26) apply only with ``clock_trunks`` set.
+- The ECO crash in a pin swap is avoided, not explained: the installed OpenROAD is a stripped build.
+- DRC did not check the macro interiors or metal density; LVS took the macros as black boxes.
 

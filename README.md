@@ -8,30 +8,35 @@ datapath serves a different carrier in every core cycle, so the saturated sum of
 leaves for the DUC once every six cycles (22.92 MS/s at 137.5 MHz). Software sets it up over
 AXI4-Lite at half the core clock.
 
-The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, and
-is signed off at the slow corner (1.08 V, 125 C) at 137.5 MHz.
+The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, at the slow
+corner (1.08 V, 125 C) and 137.5 MHz. It is **not signed off** by the specification's definition, SIGNOFF PASS with
+every project script passing: the sign-off command passes (run 40), but the project's clock report fails on the
+register spread budgets (pending row `scripts:clock_report`).
 
-![Routed layout](runs/run32_layout.png)
+![Routed layout](runs/release_1.2_layout.png)
 
 ## Status
 
-The block passes the sign-off command: run 32 ended **SIGNOFF PASS lavenham_mcc: 29 passed; not applicable: lock,
-frozen, levels, faults, record** (runs/closure_round4.rst). Run 32 continued run 31's build from its detailed route,
-so run 33 repeated it as `make signoff` from a clean clone with an empty build folder: the same figures, the same
-final DEF, and **SIGNOFF PASS** again. Release 1.1 is commit 318dc09 (runs/release_1.1.rst), and the block is signed
-off by the sign-off command. Of the project's own checks, scan shift,
-four-state, utilization, grid report, model check and the proof on mutant 93 pass, and the clock report fails on
-the specification's own budgets at slow, which the sign-off command does not judge: core_clk's registers spread
-over 0.820 ns and pkt_clk's over 0.488 ns against 0.36 and 0.40 ns, and one clock-tree pin reads 0.154 ns against
-150 ps. These stand in `signoff/pending`. `views/` holds run 32's views.
+Release 1.2 is commit d312377 (runs/release_1.2.rst). Run 40 cloned 17c7c93 into an empty folder beside a copy of
+the locked limits, built every stage and the views with an empty build folder at 12 threads, took d312377, which adds
+only run 39's views and recorded figures, and ran `make signoff NUM_THREADS=12`. The sign-off ended:
 
-The fourth closure round (runs/closure_round4.rst) made the ECO complete: each round is a make stage of two
-OpenROAD sessions, repair on the extraction and route without timing, which replaced the one session whose second
-round crashed in run 30. Global route repairs on the layer values fitted to the extraction, the ECO removes chained
-rebuffers and splits the loads of clock buffers that cannot grow, and a closing ECO round mends the last slews.
-core_clk and pkt_clk have their root buffers at their pins, and each mouth repeater has a diode at its input. What
-stays open is listed in `signoff/pending`: the clock report's register spreads and its clock-tree pins over 150 ps
-at slow, with run 32's figures.
+    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+
+Its lock check compared the locked limits and testbench, and its record check judged the figures that run 39, an
+earlier clean-clone run of 17c7c93, had recorded in runs/signoff.csv (18 of 18 within 2%); the final DEFs of runs 39
+and 40 are identical. Of the project's own checks, scan shift, four-state, utilization, grid report, model check and the
+proof on mutant 93 pass. The clock report fails on the specification's spread budgets: core_clk's registers spread
+over 0.780 ns at slow and 0.509 ns at typical against 0.36 ns, and pkt_clk's over 0.578 ns at slow against 0.40 ns.
+No clock-tree pin is over 150 ps at any corner in either mode any more (worst 0.148 ns at slow).
+
+Release 1.2 adds 60 spare cell groups for metal-only changes, places the antenna diodes at global route after the
+last slew repair, gives a single far clock load a buffer every 450 um, skips pin swaps in the ECO's setup repair
+after a crash in one, and measures the clock report at slow, typical and fast. A designed clock trunk for core_clk
+and pkt_clk was built and judged (runs 34 to 36): it matched its taps within 0.10 ns and cut core_clk's insertion by
+0.6 ns, but spread pkt_clk's registers over 0.967 ns, so by the stop rule of its plan the release keeps the tree
+builder's tree, and the trunk stays in the flow behind the `clock_trunks` setting. `views/` holds run 39's views,
+which run 40 rebuilt.
 
 ## RTL freeze
 
@@ -41,37 +46,37 @@ from a report, a review or a failing test. Coverage runs in CI and in every sign
 The outline is 1,161.6 x 4,065.6 um (2,420 sites by 1,069 rows, aspect 3.5000, core 4.612 mm2). It moved once after
 RTL freeze, because the outline of the freeze had been sized from the first pass's 2,537,743 um2, whose tree and
 hold repair were far larger than the closure design's 2,443,273 um2 (51.03% of that core). It is fixed from here
-on, and run 32 fills 53.61% of it.
+on, and run 40 fills 53.87% of it.
 
 ## Targets and results
 
-Figures from run 32's sign-off run, which run 33 (release 1.1, commit 318dc09) repeated exactly (runs/closure_round4.rst,
-runs/release_1.1.rst, runs/signoff.csv), unless the row says otherwise.
+Figures from run 40's sign-off run (release 1.2, runs/release_1.2.rst, runs/signoff.csv), unless the row says
+otherwise.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
-| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.151 ns | pass |
-| Hold at fast and slow, func and shift | slack at least 0 | +0.030 ns (fast) | pass |
-| Slew | Liberty's limits and the SDC's 0.70 ns | none over (worst 0.693 ns at slow) | pass |
-| Capacitance and fanout | Liberty's limits, fanout 8 | none over | pass |
-| Clock slew at typical | at most 150 ps | 95.9 ps at worst on 10,476 register clock pins | pass |
-| Port register arrival | within 0.5 ns of the mean | 0.332 ns (core_clk, slow) | pass |
-| Clock-tree pins at slow (specification) | at most 150 ps | 0.154 ns on 1 pin (clkbuf_leaf_7_core_clk/A) | open (project clock report) |
-| Clock register spread at slow (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.820 ns, 0.488 ns | open (project clock report) |
+| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.104 ns | pass |
+| Hold at fast and slow, func and shift | slack at least 0 | +0.004 ns (fast) | pass |
+| Slew, capacitance and fanout | Liberty's limits, the SDC's 0.70 ns, fanout 8 | none over | pass |
+| Clock slew at typical on register clock pins | at most 150 ps | 74.4 ps at worst | pass |
+| Port register arrival | within 0.5 ns of the mean | 0.270 ns | pass |
+| Clock-tree pins, every corner and mode (specification) | at most 150 ps | 0.148 ns at worst (slow) | pass (project clock report) |
+| Clock register spread (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.780 and 0.578 ns at slow, core_clk 0.509 ns at typical | open (project clock report) |
+| Clock insertion at slow (specification) | at most 3.0 ns | 2.664 ns (core_clk) | pass (project clock report) |
 | Die area | 4,690,000 to 4,760,000 um2 | 4,722,601 um2 (1,161.6 x 4,065.6 um) | pass |
 | Die aspect (height / width) | 3.49 to 3.51 | 3.5000 | pass |
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
 | Synthesized cells | under the size bar | 48,229 | pass |
-| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.61% | pass (project script) |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.79 mV | pass |
-| Power at the workload | none | 93.66 mW at slow | recorded |
-| DRC and LVS | clean | clean (macro interiors not checked) | pass |
+| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.87%, spares 0.24 points of it | pass (project script) |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.94 mV | pass |
+| Power at the workload | none | 94.33 mW at slow, clock network 22.92 mW | recorded |
+| DRC and LVS | clean | clean (macro interiors and metal density not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
-| Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | as required | pass |
+| Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | as required, the 60 spare flops outside the compare (scan_en = 0) | pass |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.2% branches | pass |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (survivors 92, 93 and 101 in the release handshake) | pass |
-| Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error | pass (project script) |
+| Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error (run 39) | pass (project script) |
 | Four-state simulation | no unknown control output after reset | none | pass (project script) |
 
 ## Tools
@@ -97,7 +102,8 @@ The project needs the tools installed on the build machine and nothing else:
 | `make pictures` | layout, density and clock-tree pictures of a database (`PICTURE_DB`) |
 | `make unit_map` | the placement coloured by unit, with a table of each unit's regions (`PICTURE_DB`) |
 | `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`) |
+| `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`); the record check judges runs/signoff.csv, and `RECORD=1` writes it instead |
+| `make clock_cost` | each clock's network cells, area and power at the workload's activity, on the final database |
 | `make script_failures` | shows each project check failing on its bad input |
 | `make proof_mutant93` | the SymbiYosys proof that mutant 93 of the sign-off draw changes no output in function (`tests/formal/`) |
 | `make port_report` | slacks by port group and the port registers' clock offsets, per mode and corner, on the final database |
