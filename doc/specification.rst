@@ -932,7 +932,8 @@ in its tap's local tree while its twin was lifted onto the trunk, and the tap's 
 the tap's four early registers, then delayed the gate as well. Channel mouths and rate loop gates were
 0.15 to 0.39 ns late, since the lifts were judged on the placement estimate. The second design
 therefore beat release 1.1 on core_clk and lost on pkt_clk and axil_clk, and release 1.2 keeps the
-builder's tree. The spread stays open after six attempts, with release 1.1's figures as its best.
+builder's tree. The spread stays open after six attempts; its best figures are core_clk's 0.780 ns
+(release 1.2, runs 39 and 40) and pkt_clk's 0.488 ns (release 1.1, run 32).
 
 Spare cells
 -----------

@@ -306,7 +306,12 @@ runs/grid_report_run39.txt).
 Release bars
 ------------
 
-@RELEASE_BARS@
+``signoff run signoff/lavenham_mcc.toml --release --out build/signoff_release`` ran on run 40's build
+afterwards, from 01:48 to about 02:01. Its verdict, as it came::
+
+  SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+
+Lock and record passed under the release bars as well (18 of 18 figures within 2% of runs/signoff.csv).
 
 What stays open
 ---------------
