@@ -37,7 +37,11 @@ foreach role [dict keys $spare_cells] {
   odb::dbInst_destroy $inst
 }
 foreach tie [dict keys $spare_ties] {
-  odb::dbNet_destroy [$block findNet spare_${index}_$tie]
+  set net [$block findNet spare_${index}_${tie}_net]
+  if {$net eq "NULL"} {
+    error "spare group $index has no net spare_${index}_${tie}_net"
+  }
+  odb::dbNet_destroy $net
 }
 odb::dbNet_destroy $next
 puts "removed spare group $index from channel 4"
