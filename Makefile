@@ -207,6 +207,7 @@ include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/reports.mk
 include tests/formal/mutant93.mk
+include eco/rev1/rev1.mk
 
 RECORD ?= 0
 signoff: views

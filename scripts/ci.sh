@@ -40,6 +40,11 @@ step check_floorplan_bad make check_floorplan_bad
 step check_constraints_bad make check_constraints_bad
 step early signoff run signoff/lavenham_mcc.toml --early build/lavenham_mcc/3_place.odb
 
+# REVISION 1 ON ITS PATCHED SOURCES
+step rev1_rtl make rev1_rtl
+step rev1_bench signoff run signoff/lavenham_mcc_rev1.toml --only lock,design,bench -j 4 --out build/ci/rev1
+step rev1_early signoff run signoff/lavenham_mcc_rev1.toml --early build/lavenham_mcc_rev1/1_synth.v
+
 echo
 for name in "${failures[@]:-}"; do
   [ -n "$name" ] && echo "failed: $name"
