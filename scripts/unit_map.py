@@ -38,6 +38,8 @@ frame_layer = layout.layer(101, 0)
 text_layer = layout.layer(102, 0)
 spare_layer = layout.layer(103, 0)
 spare_color = None
+spare_used_layer = layout.layer(104, 0)
+spare_used_color = None
 # A spare group is some 30 x 8 um, two pixels tall in the picture, so each gets a square marker of its own.
 marker = 30.0
 
@@ -57,6 +59,11 @@ for row in rows:
         top.shapes(spare_layer).insert(pya.DBox(center.x - marker / 2, center.y - marker / 2,
                                                 center.x + marker / 2, center.y + marker / 2))
         spare_color = int(row["detail"].lstrip("#"), 16)
+    elif row["kind"] == "spare_used":
+        center = box.center()
+        top.shapes(spare_used_layer).insert(pya.DBox(center.x - marker, center.y - marker,
+                                                     center.x + marker, center.y + marker))
+        spare_used_color = int(row["detail"].lstrip("#"), 16)
 
 # REGION LABELS
 font = pya.TextGenerator.default_generator()
@@ -90,6 +97,10 @@ for row in units:
     y -= step
 top.shapes(macro_layer).insert(pya.DBox(east, y, east + swatch, y + swatch))
 label("macros", east + swatch + 30, y + (swatch - text_height) / 2)
+if spare_used_color is not None:
+    y -= step
+    top.shapes(spare_used_layer).insert(pya.DBox(east, y, east + swatch, y + swatch))
+    label("spares in use", east + swatch + 30, y + (swatch - text_height) / 2)
 y -= 2 * step
 label(title, east, y)
 
@@ -120,6 +131,8 @@ for row in reversed(units):
     show(layers[row["name"]], colors[row["name"]], colors[row["name"]])
 if spare_color is not None:
     show(spare_layer, spare_color, 0x000000)
+if spare_used_color is not None:
+    show(spare_used_layer, spare_used_color, 0xffffff)
 show(text_layer, 0xffffff, 0xffffff)
 
 area = pya.DBox(west, die.bottom - 20, east + 900.0, die.top + 20)

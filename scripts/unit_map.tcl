@@ -35,6 +35,7 @@ set repair_unit "clock tree and repair"
 set repair_color #808080
 set spare_unit "spare cells"
 set spare_color #fffac8
+set spare_used_color #ff4040
 
 # Cells that reach only ports, such as the ties of unused outputs, go to the unit of the interface.
 set port_units {
@@ -276,6 +277,8 @@ proc reached {inst direction} {
     foreach other [$net getITerms] {
       set next [$other getInst]
       if {$next eq $inst} continue
+      # Antenna diodes and other cells that are not CORE cells belong to no unit.
+      if {![is_traced $next] && ![dict exists $unit_of $next]} continue
       set pin [[$other getMTerm] getName]
       if {$direction eq "backward" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
       if {[is_traced $next]} {
@@ -441,6 +444,24 @@ dict for {group insts} $spare_groups {
   }
   puts $csv "spare,$group,$spare_color,[um $x1],[um $y1],[um $x2],[um $y2]"
 }
+
+# A spare gate whose output drives a net has been taken by a change, and its group gets a marker of its own.
+set spares_used {}
+dict for {group insts} $spare_groups {
+  set used {}
+  foreach inst $insts {
+    if {[regexp {_(flop|tielo_\d|tiehi)$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend used $inst
+      }
+    }
+  }
+  if {![llength $used]} continue
+  lappend spares_used {*}$used
+  set box [[lindex $used 0] getBBox]
+  puts $csv "spare_used,$group,$spare_used_color,[um [$box xMin]],[um [$box yMin]],[um [$box xMax]],[um [$box yMax]]"
+}
 close $csv
 
 # TABLE
@@ -487,6 +508,11 @@ puts $report "the registers whose D pins, clock gate enables or macro pins they 
 puts $report "registers that drive them (backward), else of the registers they reach at any pin (loads), else by"
 puts $report "the port they reach (port). Buffers, inverters and delay cells that the flow inserted form their own"
 puts $report "class (buffer), and the cells of the [dict size $spare_groups] spare groups, known by name, another (spare)."
+if {[llength $spares_used]} {
+  puts $report "Spare gates in use (red markers): [lmap inst $spares_used {$inst getName}]."
+} else {
+  puts $report "No spare gate is in use."
+}
 puts $report ""
 set heading [format %-24s unit]
 foreach rule $rule_names {
