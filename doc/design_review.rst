@@ -444,3 +444,106 @@ reader's findings on the specification as first written.
        included) are corrected. No trunk cell lies on the fence: the first level stands at 295 and
        866 um across, the fence at 349 to 429 um.
      - specification, section Trunk
+
+Revision 1
+----------
+
+Revision 1 is a metal-only change on release 1.2's spare cells (specification, section Revision 1).
+F30 to F34 were found on the plan before the change was built. F35 to F42 are the findings of a reader
+who had only the requirements and the specification with its Revision 1 and Spares in use sections,
+and who tried to break the change; the reader found no fault in the logic itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F30. The incremental route destroys and reroutes each net whose pins change, and the router
+       also moves neighbours and trunk nets whose wiring reaches Metal4 to TopMetal1, so the frozen
+       check fails above Metal3. Capping the top layer on the routed database stops at old guides.
+     - serious
+     - The route runs in a scratch session from the patched DEF, with every unchanged net held as
+       special wiring, routes only the changed nets on Metal1 to Metal3, and its wiring is spliced
+       into the patched DEF. The edit session checks that every changed net's release 1.2 wiring
+       lies within Metal1 to Metal3 before it removes it. The frozen table names the layers that
+       must not change, Via3 to TopMetal2.
+     - frozen check of revision 1's sign-off (runs 42 and 45: no change on Via3 to TopMetal2, 11
+       nets rerouted)
+   * - F31. The lock check wants each configuration to include the locked limits of its own name,
+       and the new level had none.
+     - serious
+     - signoff/lavenham_mcc_rev1.limits.toml is locked with the base level's limits, and revision 1's
+       configuration includes it.
+     - lock check of both levels (runs 42 and 45)
+   * - F32. The spare gates are dont_touch, and OpenROAD connects no pin of such a cell.
+     - minor
+     - The edit session clears dont_touch on each spare it takes; the spares left free get it back
+       after the DEF is read.
+     - ECO run (run 42: spare_1_a21o, spare_8_inv_0 and spare_9_inv_0 taken, 717 spare cells keep
+       dont_touch)
+   * - F33. A metal-only change can add no antenna diode, and repair_antennas would add cells.
+     - minor
+     - No antenna repair runs. The route session stops on any antenna violation, which would be
+       mended by a layer hop within Metal1 to Metal3.
+     - route session (run 42: no net or pin violation) and the antenna check of revision 1's sign-off
+       (runs 42 and 45)
+   * - F34. With the change only as a patch, the committed interface document would give BUILD
+       without REVISION and WINDOW's reset as 0x40 while the hand-off views are revision 1.
+     - minor
+     - The specification and the interface document give both revisions' values.
+     - interface, section Register map; specification, section Revision 1
+   * - F35. Both revisions' views carry the same cell name, pins and port timing and no revision
+       marker, so a chip could stream release 1.2's GDS with revision 1's netlist and nothing would
+       complain until BUILD is read in silicon.
+     - serious as reported
+     - Not fixed in the views: a marker would change the frozen GDS writer. The folders name the
+       revision (views/rev1/, build/lavenham_mcc_rev1/views/), and the README, the integration notes
+       and the specification say which revision the hand-off is and which masks differ.
+     - open for a marker; README and integration notes
+   * - F36. If the frozen table held metal fill on Metal1 to Metal3, a new wire across a fill square
+       would break DRC.
+     - minor
+     - The flow draws no metal fill; the fill that base_layers holds is the filler cells. The
+       specification now says so.
+     - DRC of revision 1's sign-off (runs 45 and 46)
+   * - F37. Spares are chosen by distance alone, so an inv_1 or a21o_1 could meet a load past its
+       0.70 ns slew reach, with no cell to add afterwards.
+     - minor
+     - Not changed: the taken gates drive at most 129 um away, and the electrical and slack checks
+       judge the result. The changed paths lost 0.26 to 0.49 ns on 2 ns or more of setup slack.
+     - electrical and slack checks of revision 1's sign-off (runs 45 and 46); specification, section
+       Slack of the changed paths
+   * - F38. A spare buffer on a decode net at the fanout limit is itself a ninth load.
+     - minor
+     - The edit session takes no net at the limit and stops if every candidate is at it. The
+       specification no longer promises the buffer, which the change did not need (both taps have a
+       fanout of 1).
+     - ECO run (run 45); specification, section Change by query
+   * - F39. At most 60 rerouted nets lets 49 unintended reroutes on Metal1 to Metal3 pass.
+     - minor
+     - Not changed: the goal stays at 60 as planned. The frozen check's count (11) equals the edit
+       session's list of changed nets, and the layers above Metal3 must not change at all.
+     - frozen check (runs 45 and 46: 11 nets rerouted); open for a bound on the list itself
+   * - F40. A delay cell between WINDOW[7]'s Q and the next scan input would stay on the functional
+       net and invert one bit of the chain.
+     - minor
+     - The edit session stops if the output reaches a scan input through a buffer or delay cell. In
+       release 1.2 the scan input sits on the output net itself.
+     - ECO run (run 45); scan shift on revision 1 (run 46)
+   * - F41. Revision 1's sign-off leaves out the project's own scripts, so clock slew beside the new
+       wires is not shown.
+     - minor
+     - Scan shift, four-state, utilization, clock report, grid report and the model check run on
+       revision 1's build in ``make signoff``.
+     - run 46
+   * - F42. The specification lists no test for revision 1: a mutant that restores WINDOW's reset of
+       0x40 survives unless the bench reads WINDOW after a control reset or sends a late packet.
+     - minor
+     - The revision 1 bench reads BUILD and WINDOW after each reset and sends a packet 128 rotations
+       late after a core reset and after all resets (verification, section Revision 1). A write of
+       WINDOW with byte 0's strobe low is not among them; equivalence proves the register against the
+       patched RTL.
+     - revision 1's bench (runs 43 to 45)

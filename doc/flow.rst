@@ -319,13 +319,31 @@ which ``write_timing_model`` would count into every arc. Each Liberty model come
 corners loaded the fast model takes the slow clock-to-output. The models carry no source latency, since the chip
 brings its own, axil_clk's window included.
 
+Revision 1
+----------
+
+Revision 1 is built by ``eco/rev1/rev1.mk`` in ``build/lavenham_mcc_rev1/`` from release 1.2's final database, which
+make builds first. ``make rev1_rtl`` copies the RTL, bench and model, applies the revision's patches and runs the
+synthesis script of release 1.2 on the copy. ``make rev1`` runs four sessions and then release 1.2's own finishing
+stage and hand-off script:
+
+- ``eco/rev1/eco.tcl`` finds the registers, the decodes and the spares by query, makes the change and lists the
+  changed nets, whose wiring it removes. It writes ``6_1_eco.odb`` and its DEF.
+- ``eco/rev1/route.tcl`` reads that DEF in a new session, holds every other net as special wiring (patches
+  included), routes the changed nets on Metal1 to Metal3 at four threads whatever ``NUM_THREADS`` is, and stops on
+  any router violation, unrouted net or antenna violation. It runs no antenna repair.
+- ``eco/rev1/splice.py`` copies the changed nets' wiring into the patched DEF and refuses another layer or pin.
+- ``eco/rev1/load.tcl`` reads Liberty, the LEFs and the spliced DEF, gives dont_touch back to the free spares and
+  writes ``5_4_eco.odb`` for the finishing stage, whose fill finds no free site.
+
 Sign-off
 --------
 
 ``make signoff`` rebuilds whatever is out of date up to the GDS and the views, runs
 ``signoff run signoff/lavenham_mcc.toml``, and then every make target listed in ``SIGNOFF_CHECKS``, the project's
 own checks. Both parts run even when the first fails, and the target fails if either does or if no check is
-listed.
+listed. Revision 1's sign-off (``signoff run signoff/lavenham_mcc_rev1.toml``, after ``make rev1_rtl rev1``) and its
+project checks are among ``SIGNOFF_CHECKS``.
 
 State of the first pass
 -----------------------

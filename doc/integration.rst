@@ -5,7 +5,17 @@ Lavenham-MCC is hardened as one flat block on IHP SG13G2 and placed between the 
 west side and the DUC on its east side. The chip feeds it at ten TopMetal2 taps on its center line,
 drives its three clocks and three resets, and reaches its registers over AXI4-Lite from the south.
 
-Every figure below comes from release 1.2 (runs, Release 1.2). Run 40 is ``make signoff NUM_THREADS=12``
+The hand-off is release 1.3, which is revision 1 of the block (Lavenham-MCC specification, section
+Revision 1). It differs from release 1.2 only in two register behaviours, made with release 1.2's spare
+cells and new wiring on Metal1, Via1, Metal2, Via2 and Metal3. Its outline, pins, taps, grid, clock
+tree, cells and every other mask are release 1.2's, and so are its ports' timing budgets. In the chip,
+BUILD.REVISION reads 1 on revision 1 and 0 on release 1.2. The views of the two carry the same cell
+name, so keep them apart by folder: revision 1's are in ``views/rev1/`` and ``build/lavenham_mcc_rev1/views/``,
+release 1.2's in ``views/`` and ``build/lavenham_mcc/views/``. Revision 1's sign-off figures are in the
+runs record Release 1.3.
+
+Every figure below comes from release 1.2 (runs, Release 1.2) and holds for revision 1 unless the
+record Release 1.3 gives another. Run 40 is ``make signoff NUM_THREADS=12``
 from a clean clone of the release with an empty build folder; run 39, an earlier clean clone of the same flow,
 recorded the sign-off figures that run 40's record check judged and gave the views in ``views/``, which run 40
 rebuilt. Our own checks and the port report ran on run 39's database, whose figures run 40 repeated. Each
@@ -375,6 +385,10 @@ Hand-off views
      - ``views/lavenham_mcc_pins.csv``
    * - grid report
      - ``make grid_report``, run 39's in ``runs/grid_report_run39.txt``
+   * - revision 1: GDS, netlists, SPEF
+     - ``make rev1`` writes them to ``build/lavenham_mcc_rev1/views/``. None of them is committed
+   * - revision 1: LEF abstract, Liberty models, SDC of each mode, pin order
+     - ``views/rev1/`` (``make rev1_handoff``)
 
 Not checked
 -----------

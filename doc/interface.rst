@@ -298,8 +298,8 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
    * - 0x004
      - BUILD
      - RO
-     - N_CARRIERS
-     - [3:0] N_CARRIERS
+     - 0x16 (revision 1), 0x06 (release 1.2)
+     - [3:0] N_CARRIERS, [7:4] REVISION
    * - 0x008
      - ENABLE
      - RW
@@ -329,7 +329,7 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
    * - 0x01C
      - WINDOW
      - RW
-     - 0x40
+     - 0xC0 (revision 1), 0x40 (release 1.2)
      - [15:0] playout window in rotations
    * - 0x020
      - MBIST_CONTROL
@@ -390,7 +390,12 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
 Fields not listed read as zero. c runs from 0 to N_CARRIERS-1; the addresses of carriers at
 N_CARRIERS or above are not in the map.
 
-ID reads as the ASCII characters LMCC. STATUS.CORE_READY and PKT_READY are 1 while the core and the
+ID reads as the ASCII characters LMCC. BUILD.REVISION tells the two revisions of the block apart: it
+reads 1 on revision 1 (release 1.3) and 0 on release 1.2. Revision 1 also resets WINDOW to 0xC0 (192
+rotations, 8.38 us) instead of 0x40, so that a packet up to 8 us late still plays before software has
+written WINDOW. Nothing else differs between the two.
+
+STATUS.CORE_READY and PKT_READY are 1 while the core and the
 packet domain are out of reset and not about to enter it. TIME_VALID is 1 once TIME has been written
 since the last core reset.
 

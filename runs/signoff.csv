@@ -15,3 +15,19 @@ lavenham_mcc,setup_slack_ns,0.103499
 lavenham_mcc,synth_cells,48229
 lavenham_mcc,timed_endpoints,47309
 lavenham_mcc,wire_length_um,5.23257e+06
+lavenham_mcc_rev1,bench_composite_cycles,6
+lavenham_mcc_rev1,cell_area_um2,1.3295e+06
+lavenham_mcc_rev1,core_area_um2,4.61235e+06
+lavenham_mcc_rev1,die_area_um2,4.7226e+06
+lavenham_mcc_rev1,die_aspect,3.5
+lavenham_mcc_rev1,excepted_endpoints,2030
+lavenham_mcc_rev1,exceptions,19
+lavenham_mcc_rev1,hold_slack_ns,0.004497
+lavenham_mcc_rev1,ir_drop_peak125_mv,8.93625
+lavenham_mcc_rev1,max_delays_ns,7
+lavenham_mcc_rev1,period_ns,7.2727
+lavenham_mcc_rev1,power_mw,94.3335
+lavenham_mcc_rev1,setup_slack_ns,0.1035
+lavenham_mcc_rev1,synth_cells,48218
+lavenham_mcc_rev1,timed_endpoints,47309
+lavenham_mcc_rev1,wire_length_um,5.23358e+06

@@ -10,12 +10,24 @@ AXI4-Lite at half the core clock.
 
 The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, at the slow
 corner (1.08 V, 125 C) and 137.5 MHz. It is **not signed off** by the specification's definition, SIGNOFF PASS with
-every project script passing: the sign-off command passes (run 40), but the project's clock report fails on the
-register spread budgets (pending row `scripts:clock_report`).
+every project script passing: the sign-off command passes on both revisions, but the project's clock report fails
+on the register spread budgets (pending row `scripts:clock_report`).
+
+**The hand-off views are revision 1 (release 1.3)**: `views/rev1/`, and `build/lavenham_mcc_rev1/views/` after
+`make rev1`. Release 1.2's views stay in `views/`, and release 1.2 stays buildable with its own sign-off.
 
 ![Routed layout](runs/release_1.2_layout.png)
 
 ## Status
+
+Release 1.3 is revision 1, a metal-only change on release 1.2's spare cells (runs/release_1.3.rst, specification
+section Revision 1). BUILD gains a field [7:4] REVISION that reads 1 (0 on release 1.2), and WINDOW resets to 0xC0
+(192 rotations, 8.38 us) instead of 0x40. The change lives in `eco/rev1/`: patches to the RTL, the testbench and the
+reference model, which make applies to copies under `build/lavenham_mcc_rev1/`, and the ECO scripts, which take
+three spare gates of release 1.2's final database (spare_1_a21o, spare_8_inv_0, spare_9_inv_0) and route the 11
+changed nets on Metal1 to Metal3 with every other wire held. `rtl/`, `tb/`, `constraints/` and `flow/` are release
+1.2's, and make rebuilds release 1.2's final database from them: run 41's final DEF, from a clean clone, equals run
+40's byte for byte (cmp). Revision 1's figures are in the table Revision 1 below.
 
 Release 1.2 is commit d312377 (runs/release_1.2.rst). Run 40 cloned 17c7c93 into an empty folder beside a copy of
 the locked limits, built every stage and the views with an empty build folder at 12 threads, took d312377, which adds
@@ -96,13 +108,16 @@ The project needs the tools installed on the build machine and nothing else:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the proof on mutant 93 and its bad inputs, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the proof on mutant 93 and its bad inputs, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database; then `make rev1_rtl`, revision 1's lock, design and bench checks, and `signoff run --early` on its synthesized netlist |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/lavenham_mcc/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, up to the filled database, the GDS and the routed picture |
 | `make pictures` | layout, density and clock-tree pictures of a database (`PICTURE_DB`) |
 | `make unit_map` | the placement coloured by unit, with a table of each unit's regions (`PICTURE_DB`) |
 | `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`); the record check judges runs/signoff.csv, and `RECORD=1` writes it instead |
+| `make rev1_rtl` | revision 1's patched RTL, bench and model under `build/lavenham_mcc_rev1/`, and their synthesis by release 1.2's script |
+| `make rev1`, `make rev1_handoff` | revision 1's ECO on release 1.2's final database, its finishing stage and views, and their copy into `views/rev1/` |
+| `make rev1_slack` | slack of the changed paths on release 1.2 and revision 1 |
+| `make signoff` | rebuilds both levels to GDS and runs the whole sign-off of each and the project's own checks (`SIGNOFF_CHECKS`, revision 1's sign-off and checks among them); the record check judges runs/signoff.csv, and `RECORD=1` writes it instead |
 | `make clock_cost` | each clock's network cells, area and power at the workload's activity, on the final database |
 | `make script_failures` | shows each project check failing on its bad input |
 | `make proof_mutant93` | the SymbiYosys proof that mutant 93 of the sign-off draw changes no output in function (`tests/formal/`) |
@@ -122,7 +137,8 @@ The project needs the tools installed on the build machine and nothing else:
 | `constraints/` | the SDC of each mode |
 | `flow/` | the Tcl flow: stage scripts in `flow/lib/`, the block's own files in `flow/lavenham_mcc/` |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `views/` | the hand-off abstract, timing models and SDC, generated by `make handoff` |
+| `eco/rev1/` | revision 1: the patches, the ECO scripts, its design file and its make rules |
+| `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
+| `views/` | release 1.2's abstract, timing models and SDC (`make handoff`); revision 1's in `views/rev1/` (`make rev1_handoff`) |
 | `doc/` | specification, interface, review table, flow, verification and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
