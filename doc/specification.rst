@@ -1543,15 +1543,15 @@ Liberty functions of the gates, and it takes the decodes from the nets whose tab
 four page decode nets and three low address decode nets, it takes the one nearest the a21o whose
 release 1.2 wiring lies within Metal1 to Metal3 and whose fanout is below the limit of 8. Both nets
 taken have a fanout of 1, so no spare sg13g2_buf_4 is needed. The session stops if every candidate is at
-the limit, since a buffer on such a net must also take over one of its loads to keep it at 8. Each spare
-is the nearest free one of its kind to the pins it joins. The session clears dont_touch on each spare taken, makes the connections, checks
-that every net whose pins change is wired within Metal1 to Metal3 in release 1.2, and removes that
-wiring. It stops if WINDOW[7]'s output reaches a scan input through a buffer or delay cell, which would
+the limit, since a buffer on such a net must also take over one of its loads to keep it at 8. Each
+spare is the nearest free one of its kind to the pins it joins. The session clears dont_touch on each
+spare taken, makes the connections, checks that every net whose pins change is wired within Metal1 to
+Metal3 in release 1.2, and removes that wiring. It stops if WINDOW[7]'s output reaches a scan input through a buffer or delay cell, which would
 then shift the inverse. In release 1.2 the next register's scan input sits on the output net itself.
 
-The route session (eco/rev1/route.tcl) starts from the patched DEF, since a scratch session from the
-database crashed. Every unchanged net becomes special, with each of its wire shapes as a special wire,
-so the routers neither route nor move it. The changed nets are routed globally and in detail on
+The route session (eco/rev1/route.tcl) is a scratch session that reads the patched DEF. Every
+unchanged net becomes special, with each of its wire shapes and the router's patches (RECT in the DEF)
+as special wires, so the routers neither route nor move it and keep their spacing to all of it. The changed nets are routed globally and in detail on
 Metal1 to Metal3. The session stops on any routing violation, on a changed net without wiring and on
 an antenna violation. No diode can be added in a metal-only change, so a violation would be mended by a
 layer hop within Metal1 to Metal3. The splice (eco/rev1/splice.py) takes the changed nets' wiring into
@@ -1571,9 +1571,10 @@ and every mask below Metal1 (base_layers), placement, pins, pin order, outline, 
 tree. The frozen check's layers are those that must not change, so the table names every layer above
 Metal3 (Via3 to TopMetal2), and Metal1 to Metal3 with Via1 and Via2 are left to the change. Its goals
 add no cell added, removed, moved or resized, at most 60 nets rerouted, and setup slack at least
-0.084 ns, release 1.2's +0.104 ns less 20 ps. The frozen check counts 11 rerouted nets (run 45),
-the edit session's list, but only the goal of 60 bounds that figure. The project's own checks (scan shift, four-state,
-utilization, clock report, grid report and the timing model check) run on revision 1's build as well.
+0.084 ns, release 1.2's +0.104 ns less 20 ps. The frozen check counts 11 rerouted nets (run 45), the
+edit session's list, but only the goal of 60 bounds that figure. The project's own checks (scan shift,
+four-state, utilization, clock report, grid report and the timing model check) run on revision 1's
+build as well.
 
 The views of the two revisions carry the same cell name, pins and port timing, so nothing in a LEF,
 Liberty file or netlist tells them apart. Revision 1's views are in views/rev1/ and

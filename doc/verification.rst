@@ -682,9 +682,10 @@ Each patch was seen to tell the revisions apart, in scratch copies with
      - revision 1's bench on release 1.2's RTL
      - fail, 5 of 12: axil, reset_core, reset_pkt, reset_axil, reset_all (BUILD 0x06, WINDOW 0x40; both
        late packets discarded with EVENTS.LATE set)
-   * - 42
-     - revision 1's bench on revision 1's RTL, in its sign-off run
-     - pass
+   * - 45, 46
+     - revision 1's bench on revision 1's RTL, in its sign-off runs, with gate-level runs of its
+       synthesis and final netlist
+     - pass (17 of 17 bench items, 24 of 24 gate-level runs)
 
 Known weaknesses and what was not run
 -------------------------------------

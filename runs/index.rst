@@ -5,7 +5,8 @@ Each row is a run of the flow on the RTL of the named commit, at the slow corner
 flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells without fill plus the
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
 explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline,
-Closure, second round, Closure, third round, Closure, fourth round, Release 1.1, Release 1.2).
+Closure, second round, Closure, third round, Closure, fourth round, Release 1.1, Release 1.2,
+Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +357,46 @@ Closure, second round, Closure, third round, Closure, fourth round, Release 1.1,
      - 2,484,701
    * - run 40, 17c7c93 from a clean clone, sign-off on d312377 (release 1.2)
      - sign-off run: SIGNOFF PASS
+     - +0.104 (sign-off)
+     - 0
+     - +0.004 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,484,701
+   * - run 41, 03f3dd9 from a clean clone, make views (release 1.2's flow)
+     - GDS and views; final DEF equal to run 40's
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 2,484,701
+   * - run 42, revision 1 on run 40's final database (working tree), sign-off with --record
+     - sign-off stopped after routing failed (3 Metal2 spacings at held patches)
+     - -
+     - -
+     - -
+     - 0
+     - 3 (sign-off router check)
+     - 2,484,701
+   * - runs 43 and 44, each revision's bench on the other's RTL (scratch copies)
+     - bench: fail, as required
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run 45, revision 1 with held patches on run 40's final database, sign-off with --record
+     - sign-off run: SIGNOFF PASS (revision 1)
+     - +0.104 (sign-off)
+     - 0
+     - +0.004 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,484,701
+   * - run 46, 5ee7683 from a clean clone on run 41's build folder, make signoff (both levels)
+     - sign-off runs: SIGNOFF PASS on both levels
      - +0.104 (sign-off)
      - 0
      - +0.004 (fast, sign-off)

@@ -35,7 +35,9 @@ Runs
        written to runs/signoff.csv)
    * - 46
      - clean clone of the release, run 41's build folder, ``make signoff NUM_THREADS=12``
-     - RESULT46
+     - ``SIGNOFF PASS lavenham_mcc``: 31 passed; ``SIGNOFF PASS lavenham_mcc_rev1``: 32 passed (record
+       judged); final DEFs equal run 40's and run 45's; project checks pass but the clock report on both
+       levels
 
 Route of the changed nets
 -------------------------
@@ -143,6 +145,24 @@ The slacks of the changed paths are in the specification, section Slack of the c
 a21o and the inverters cost 0.26 to 0.49 ns of setup on paths with 2 ns or more, and the block's worst
 paths are release 1.2's.
 
+Run 46, from a clean clone
+--------------------------
+
+Run 46 cloned 5ee7683 into an empty folder beside a copy of the locked limits and took run 41's build
+folder, whose stages make found up to date by content, so it rebuilt only release 1.2's views. ``make
+signoff NUM_THREADS=12`` then signed off release 1.2, ran its project checks, built revision 1 from
+its patches and release 1.2's final database, and signed it off::
+
+  SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS lavenham_mcc_rev1: 32 passed; not applicable: levels, faults
+
+Revision 1's record check judged run 45's figures. Its final DEF equals run 45's, and release 1.2's
+equals run 40's (``cmp``). Revision 1's project checks: scan shift through all eight chains, four-state
+on the patched RTL, utilization 53.87%, grid report and both model checks pass. The clock report fails
+on the register spreads exactly as release 1.2's does (core_clk 0.780 ns at slow and 0.509 ns at
+typical, pkt_clk 0.578 ns at slow, against 0.36 and 0.40 ns), with no clock-tree pin over 150 ps
+(worst 0.148 ns), so ``make signoff`` exits with an error on both levels' clock report only.
+
 Frozen layers
 -------------
 
@@ -162,3 +182,5 @@ Not checked
   layer check was (``make splice_bad_rev1``).
 - Revision 1's sign-off ran on run 40's base database in a working copy (run 45) and from a clean clone
   on run 41's (run 46); the two base databases are the same by their DEFs.
+- The landed commit differs from run 46's (5ee7683) in documents and in one comment of
+  eco/rev1/route.tcl; no run covers that comment change.

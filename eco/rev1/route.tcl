@@ -5,8 +5,7 @@ set_thread_count $::env(NUM_THREADS)
 file mkdir $reports
 
 # SCRATCH SESSION
-# Read from the DEF: a scratch session from the database crashed. Only this session's DEF leaves it, and only the
-# changed nets' wiring is taken from that.
+# Read from the DEF, and only the changed nets' wiring is taken from what this session writes.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef

@@ -29,6 +29,17 @@ changed nets on Metal1 to Metal3 with every other wire held. `rtl/`, `tb/`, `con
 1.2's, and make rebuilds release 1.2's final database from them: run 41's final DEF, from a clean clone, equals run
 40's byte for byte (cmp). Revision 1's figures are in the table Revision 1 below.
 
+Run 46 cloned 5ee7683 into an empty folder beside a copy of the locked limits, took run 41's build folder and ran
+`make signoff NUM_THREADS=12`, which rebuilt the base views and all of revision 1 and signed off both levels:
+
+    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lavenham_mcc_rev1: 32 passed; not applicable: levels, faults
+
+Both record checks judged runs/signoff.csv (revision 1's rows from run 45). Run 46's final DEFs equal run 40's (base)
+and run 45's (revision 1) byte for byte. The project's checks pass on both levels except the clock report, which
+fails on the register spreads with the same figures on both, since revision 1 keeps release 1.2's tree. The landed
+commit differs from 5ee7683 only in documents and one comment of eco/rev1/route.tcl.
+
 Release 1.2 is commit d312377 (runs/release_1.2.rst). Run 40 cloned 17c7c93 into an empty folder beside a copy of
 the locked limits, built every stage and the views with an empty build folder at 12 threads, took d312377, which adds
 only run 39's views and recorded figures, and ran `make signoff NUM_THREADS=12`. The sign-off ended:
@@ -90,6 +101,23 @@ otherwise.
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (survivors 92, 93 and 101 in the release handshake) | pass |
 | Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error (run 39) | pass (project script) |
 | Four-state simulation | no unknown control output after reset | none | pass (project script) |
+
+### Revision 1 (release 1.3)
+
+Every locked limit holds as on release 1.2, with the same figures (run 45, runs/release_1.3.rst); revision 1's own
+goals and checks:
+
+| Target | Limit | Measured | State |
+| --- | --- | --- | --- |
+| Sign-off, `signoff/lavenham_mcc_rev1.toml` | SIGNOFF PASS | SIGNOFF PASS, 32 passed, record judged (run 46, clean clone) | pass |
+| Cells added, removed, moved or resized | none | 0 | pass |
+| Nets rerouted | at most 60 | 11 | pass |
+| Layers above Metal3, cells, fill, placement, pins, pin order, outline, ports, clock tree | unchanged | 0 changes | pass (frozen) |
+| Setup at slow | at least +0.084 ns (release 1.2's less 20 ps) | +0.104 ns | pass |
+| Equivalence with the synthesis of revision 1's RTL | proved | 10,591 registers, 76 outputs | pass |
+| Revision 1's bench on its RTL and netlists; each revision's bench on the other's RTL | pass; fail | pass; fail (runs 43 and 44) | pass |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | pass |
+| Antennas with no diode added | clean | clean | pass |
 
 ## Tools
 
