@@ -294,7 +294,7 @@ The one clock-tree pin over 150 ps is gone: the far single load that left clkbuf
 0.154 ns is now reached through buffers at most 450 um apart, and no pin reads over 0.148 ns at any
 corner in either mode. The clock network has 17 cells fewer but 41.8 um2 (0.07%) more area and
 0.116 mW (0.5%) more power than release 1.1's, mostly for the 55 spare flops on core_clk and pkt_clk
-leaves; the issue's bar of no growth is missed by those amounts. pkt_clk's spread grew from 0.488 to
+leaves; the target of no growth is missed by those amounts. pkt_clk's spread grew from 0.488 to
 0.578 ns: its north channel mouths arrive 0.19 to 0.36 ns early after the first round's delay chains,
 as in release 1.1, and now set its earliest registers.
 
