@@ -11,6 +11,7 @@ SAMPLE_BITS = 16
 MU_BITS = 24
 STEP_ONE = 1 << 24
 STEP_LIMIT = 0xFC0000
+STEP_FLOOR = 1 << 12
 DIFFERENCE_BITS = 20
 COEFFICIENT_BITS = 18
 PHASE_OPERAND_BITS = 17  # mu[23:8] with a zero sign bit
@@ -182,7 +183,7 @@ class CarrierConfig:
 class Config:
     carriers: list = dataclasses.field(
         default_factory=lambda: [CarrierConfig() for _ in range(N_CARRIERS)])
-    window: int = 0x40
+    window: int = 0xC0
     time: int = 0
     time_valid: bool = False
 
@@ -438,7 +439,7 @@ class Combiner:
                 self.start(c)
 
         # phase step
-        step = min(max(config.step + carrier.trim, 0), STEP_ONE)
+        step = min(max(config.step + carrier.trim, STEP_FLOOR), STEP_ONE)
         check(step, MU_BITS + 1, "effective step", signed=False)
         total = check(carrier.mu + step, MU_BITS + 1, "phase sum", signed=False)
         advance = total >= STEP_ONE

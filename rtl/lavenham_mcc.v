@@ -321,7 +321,9 @@ wire [N_CARRIERS*9-1:0]  q_length;
 wire [N_CARRIERS*32-1:0] q_second_timestamp;
 wire [N_CARRIERS*9-1:0]  q_second_start;
 wire [N_CARRIERS*9-1:0]  q_second_length;
+wire [N_CARRIERS-1:0]    q_discard;
 wire [N_CARRIERS-1:0]    q_pop;
+wire [N_CARRIERS-1:0]    q_flush;
 wire [N_CARRIERS-1:0]    q_release;
 wire [8:0]               q_release_length;
 wire                     rd_valid;
@@ -355,7 +357,9 @@ generate
             .q_second_timestamp (q_second_timestamp[c*32 +: 32]),
             .q_second_start     (q_second_start[c*9 +: 9]),
             .q_second_length    (q_second_length[c*9 +: 9]),
+            .q_discard          (q_discard[c]),
             .q_pop              (q_pop[c]),
+            .q_flush            (q_flush[c]),
             .q_release          (q_release[c]),
             .q_release_length   (q_release_length)
         );
@@ -413,6 +417,7 @@ mcc_scheduler #(
     .test_mode          (test_mode),
     .pkt_ready          (pkt_ready),
     .ctrl_announce_n    (axil_announce_n),
+    .mbist_busy         (mbist_busy),
     .cfg_enable         (cfg_enable),
     .cfg_window         (cfg_window),
     .time_load          (time_load),
@@ -431,7 +436,9 @@ mcc_scheduler #(
     .q_second_timestamp (q_second_timestamp),
     .q_second_start     (q_second_start),
     .q_second_length    (q_second_length),
+    .q_discard          (q_discard),
     .q_pop              (q_pop),
+    .q_flush            (q_flush),
     .q_release          (q_release),
     .q_release_length   (q_release_length),
     .rd_valid           (rd_valid),
@@ -581,7 +588,9 @@ mcc_gain #(
     .out_z_q   (gain_z_q)
 );
 
-mcc_summer u_summer (
+mcc_summer #(
+    .SLOTS (SLOTS)
+) u_summer (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .in_valid         (gain_valid),

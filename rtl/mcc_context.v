@@ -40,6 +40,7 @@ module mcc_context #(
 
 localparam SLOTS = (N_CARRIERS > 6) ? N_CARRIERS : 6;
 localparam [24:0] ONE = 25'h1000000;
+localparam [24:0] FLOOR = 25'h0001000;
 
 integer i;
 genvar c;
@@ -157,11 +158,13 @@ always @(posedge clk) begin
     head_gain <= select_gain;
 end
 
-// Effective step, clamped to 0 and 1.0
+// Effective step, clamped to 2^-12 and 1.0
+// The floor keeps every carrier advancing, so every packet ends. Its compare is a 14-bit zero test beside
+// the 24-bit one at 1.0, so it adds no level to the path into visit_s.
 wire [26:0] trimmed_step = {2'b00, head_step} + {{7{selected_trim[19]}}, selected_trim};
-wire        step_below = trimmed_step[26];
+wire        step_below = trimmed_step[26] || (trimmed_step[25:12] == 14'd0);
 wire        step_above = !trimmed_step[26] && (trimmed_step[25] || (trimmed_step[24] && (trimmed_step[23:0] != 24'd0)));
-wire [24:0] head_s = step_below ? 25'd0 : step_above ? ONE : trimmed_step[24:0];
+wire [24:0] head_s = step_below ? FLOOR : step_above ? ONE : trimmed_step[24:0];
 
 // The phase is read a cycle early to leave only the adder in front of the step registers.
 reg [23:0] head_mu;

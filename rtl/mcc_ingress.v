@@ -133,7 +133,8 @@ wire       room = core_ready && selected_free && (selected_space >= {1'b0, lengt
 
 // PARSER
 // Each beat is parsed straight from the input register and never waits there. A packet without room waits in
-// STATE_ADMIT with tready low, before any of its samples is taken.
+// STATE_ADMIT with tready low, before any of its samples is taken. A memory test request drops the packet in flight
+// as a reset does, so that no packet is committed once the test has been requested.
 reg        write_q;
 reg        commit_stage1_q;
 reg [2:0]  commit_carrier_q;
@@ -178,7 +179,7 @@ always @(*) begin
         end
 
         STATE_TIMESTAMP: begin
-            if (!core_ready) begin
+            if (!core_ready || request_seen_q) begin
                 count_dropped = 1'b1;
                 state_next = state_dropped;
             end else if (in_valid_q) begin
@@ -192,7 +193,7 @@ always @(*) begin
         end
 
         STATE_ADMIT: begin
-            if (!core_ready) begin
+            if (!core_ready || request_seen_q) begin
                 count_dropped = 1'b1;
                 state_next = state_dropped;
             end else if (room) begin
@@ -201,7 +202,7 @@ always @(*) begin
         end
 
         STATE_SAMPLES: begin
-            if (!core_ready) begin
+            if (!core_ready || request_seen_q) begin
                 count_dropped = 1'b1;
                 state_next = state_dropped;
             end else if (in_valid_q) begin

@@ -76,7 +76,8 @@ module mcc_regs #(
 
     localparam [31:0] BLOCK_ID = 32'h4C4D4343;
     localparam [24:0] STEP_LIMIT = 25'hFC0000;
-    localparam [15:0] WINDOW_RESET = 16'h0040;
+    localparam [15:0] WINDOW_RESET = 16'h00C0;
+    localparam [3:0] REVISION = 4'd2;
 
     // EVENT BITS
     localparam EVENT_UNDERFLOW     = 0;
@@ -186,6 +187,28 @@ module mcc_regs #(
             dropped_previous <= dropped_sync;
         end
     end
+
+    // While the packet domain is announced, the counters are read from copies taken before the announce. Its
+    // counters clear together in its reset, many Gray bits at once, and only the announce reaches us before that.
+    reg [15:0] packets_held;
+    reg [15:0] malformed_held;
+    reg [15:0] dropped_held;
+
+    always @(posedge axil_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packets_held <= 16'd0;
+            malformed_held <= 16'd0;
+            dropped_held <= 16'd0;
+        end else if (pkt_ready_sync) begin
+            packets_held <= packets_sync;
+            malformed_held <= malformed_sync;
+            dropped_held <= dropped_sync;
+        end
+    end
+
+    wire [15:0] packets_read = pkt_ready_sync ? packets_sync : packets_held;
+    wire [15:0] malformed_read = pkt_ready_sync ? malformed_sync : malformed_held;
+    wire [15:0] dropped_read = pkt_ready_sync ? dropped_sync : dropped_held;
 
     // WRITE DECODE
     wire write_global = bus_write & (bus_write_address[11:8] == PAGE_GLOBAL);
@@ -372,7 +395,7 @@ module mcc_regs #(
     always @(*) begin
         case (bus_read_address[7:2])
             ADDRESS_ID[7:2]:            global_value = BLOCK_ID;
-            ADDRESS_BUILD[7:2]:         global_value = N_CARRIERS;
+            ADDRESS_BUILD[7:2]:         global_value = {24'd0, REVISION, 4'd0} | N_CARRIERS;
             ADDRESS_ENABLE[7:2]:        global_value = {{(32-N_CARRIERS){1'b0}}, cfg_enable};
             ADDRESS_STATUS[7:2]:        global_value = {28'd0, mbist_busy & core_ready_q, time_valid & core_ready_q, pkt_ready_sync, core_ready_q};
             ADDRESS_EVENTS[7:2]:        global_value = events;
@@ -381,9 +404,9 @@ module mcc_regs #(
             ADDRESS_WINDOW[7:2]:        global_value = {16'd0, cfg_window};
             ADDRESS_MBIST_CONTROL[7:2]: global_value = {30'd0, mbist_diagnostic, 1'b0};
             ADDRESS_MBIST_STATUS[7:2]:  global_value = mbist_status;
-            ADDRESS_PACKETS[7:2]:       global_value = {16'd0, gray_to_binary(packets_sync)};
-            ADDRESS_MALFORMED[7:2]:     global_value = {16'd0, gray_to_binary(malformed_sync)};
-            ADDRESS_DROPPED[7:2]:       global_value = {16'd0, gray_to_binary(dropped_sync)};
+            ADDRESS_PACKETS[7:2]:       global_value = {16'd0, gray_to_binary(packets_read)};
+            ADDRESS_MALFORMED[7:2]:     global_value = {16'd0, gray_to_binary(malformed_read)};
+            ADDRESS_DROPPED[7:2]:       global_value = {16'd0, gray_to_binary(dropped_read)};
             default:                    global_value = 32'd0;
         endcase
     end

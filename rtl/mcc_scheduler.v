@@ -7,6 +7,7 @@ module mcc_scheduler #(
     input                           test_mode,
     input                           pkt_ready,        // packet domain up, synchronized
     input                           ctrl_announce_n,  // control domain announce, axil_clk register
+    input                           mbist_busy,       // memory test started and not finished
 
     // CONFIGURATION
     input      [N_CARRIERS-1:0]     cfg_enable,
@@ -33,7 +34,9 @@ module mcc_scheduler #(
     input      [N_CARRIERS*32-1:0]  q_second_timestamp,
     input      [N_CARRIERS*9-1:0]   q_second_start,
     input      [N_CARRIERS*9-1:0]   q_second_length,
+    input      [N_CARRIERS-1:0]     q_discard,        // head packet was held at a disabled visit
     output reg [N_CARRIERS-1:0]     q_pop,
+    output reg [N_CARRIERS-1:0]     q_flush,
     output reg [N_CARRIERS-1:0]     q_release,
     output reg [8:0]                q_release_length,
 
@@ -51,7 +54,7 @@ module mcc_scheduler #(
     output     [31:0]               time_value,
     output reg                      time_valid,
     output     [N_CARRIERS-1:0]     carrier_playing,
-    output reg [N_CARRIERS*2-1:0]   carrier_waiting,
+    output     [N_CARRIERS*2-1:0]   carrier_waiting,
     output reg [N_CARRIERS-1:0]     underflow_toggle,
     output reg [N_CARRIERS-1:0]     late_toggle
 );
@@ -150,11 +153,9 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         ctrl_ready <= 1'b0;
         window <= 16'd0;
-        carrier_waiting <= {(N_CARRIERS*2){1'b0}};
     end else begin
         ctrl_ready <= ctrl_announce_n;
         window <= cfg_window;
-        carrier_waiting <= q_waiting;
     end
 end
 
@@ -223,17 +224,41 @@ generate
         assign length_all[c*9 +: 9] = length;
         assign address_all[c*9 +: 9] = address;
         assign pending_length_all[c*9 +: 9] = pending_length;
+
+        // Status
+        // PLAYING and the waiting count are taken together, and never while a pop or flush of the carrier is on
+        // its way to the slot queue, so that STATE cannot show the new playout state beside the old queue. Both
+        // clear at once while the packet domain is announced, because the queues empty then and the carriers stop
+        // only at their next visits.
+        reg       status_playing;
+        reg [1:0] status_waiting;
+
+        always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                status_playing <= 1'b0;
+                status_waiting <= 2'd0;
+            end else if (!pkt_ready) begin
+                status_playing <= 1'b0;
+                status_waiting <= 2'd0;
+            end else if (!q_pop[c] && !q_flush[c]) begin
+                status_playing <= playing;
+                status_waiting <= q_waiting[c*2 +: 2];
+            end
+        end
+
+        assign carrier_playing[c] = status_playing;
+        assign carrier_waiting[c*2 +: 2] = status_waiting;
     end
 endgenerate
 
-assign carrier_playing = playing_all;
 assign time_value = {time_high, time_low};
 
 // ============================================================
 // SELECT AND HEAD STAGES
 // ============================================================
 
-// Every enable is sampled two cycles ahead, together with the rest of the carrier's configuration.
+// Every enable is sampled two cycles ahead, together with the rest of the carrier's configuration. A memory test
+// disables every carrier from its start to its end, whatever ENABLE holds.
 reg head_enable;
 reg visit_enable;
 reg step_enable;
@@ -244,7 +269,7 @@ always @(posedge clk or negedge rst_n) begin
         visit_enable <= 1'b0;
         step_enable <= 1'b0;
     end else begin
-        head_enable <= |(select_next[N_CARRIERS-1:0] & cfg_enable);
+        head_enable <= |(select_next[N_CARRIERS-1:0] & cfg_enable) && !mbist_busy;
         visit_enable <= head_enable;
         step_enable <= visit_enable && (visit_slot < N_CARRIERS);
     end
@@ -259,6 +284,7 @@ reg [8:0]  head_length;
 reg [31:0] head_second_timestamp;
 reg [8:0]  head_second_first;
 reg [8:0]  head_second_length;
+reg        head_discard;
 reg        head_playing;
 reg        head_first_fetched;
 reg        head_pending;
@@ -275,6 +301,7 @@ always @(*) begin
     head_second_timestamp = 32'd0;
     head_second_first = 9'd0;
     head_second_length = 9'd0;
+    head_discard = 1'b0;
     head_playing = 1'b0;
     head_first_fetched = 1'b0;
     head_pending = 1'b0;
@@ -290,6 +317,7 @@ always @(*) begin
         head_second_timestamp = head_second_timestamp | ({32{head_select[i]}} & q_second_timestamp[i*32 +: 32]);
         head_second_first = head_second_first | ({9{head_select[i]}} & q_second_start[i*9 +: 9]);
         head_second_length = head_second_length | ({9{head_select[i]}} & q_second_length[i*9 +: 9]);
+        head_discard = head_discard | (head_select[i] & q_discard[i]);
         head_playing = head_playing | (head_select[i] & playing_all[i]);
         head_first_fetched = head_first_fetched | (head_select[i] & first_fetched_all[i]);
         head_pending = head_pending | (head_select[i] & pending_all[i]);
@@ -311,6 +339,7 @@ reg [8:0]  visit_head_length;
 reg [31:0] visit_follow_timestamp;
 reg [8:0]  visit_second_first;
 reg [8:0]  visit_second_length;
+reg        visit_discard;
 reg        visit_playing;
 reg        visit_first_fetched;
 reg        visit_pending;
@@ -328,6 +357,7 @@ always @(posedge clk or negedge rst_n) begin
         visit_follow_timestamp <= 32'd0;
         visit_second_first <= 9'd0;
         visit_second_length <= 9'd0;
+        visit_discard <= 1'b0;
         visit_playing <= 1'b0;
         visit_first_fetched <= 1'b0;
         visit_pending <= 1'b0;
@@ -343,6 +373,7 @@ always @(posedge clk or negedge rst_n) begin
         visit_follow_timestamp <= head_follow_timestamp;
         visit_second_first <= head_second_first;
         visit_second_length <= head_second_length;
+        visit_discard <= head_discard;
         visit_playing <= head_playing;
         visit_first_fetched <= head_first_fetched;
         visit_pending <= head_pending;
@@ -411,6 +442,7 @@ reg        step_second_refuse;
 reg [8:0]  step_second_first;
 reg [8:0]  step_second_first_plus_one;
 reg [8:0]  step_second_length;
+reg        step_discard;
 reg        step_playing;
 reg        step_first_fetched;
 reg        step_pending;
@@ -441,6 +473,7 @@ always @(posedge clk or negedge rst_n) begin
         step_second_first <= 9'd0;
         step_second_first_plus_one <= 9'd0;
         step_second_length <= 9'd0;
+        step_discard <= 1'b0;
         step_playing <= 1'b0;
         step_first_fetched <= 1'b0;
         step_pending <= 1'b0;
@@ -451,7 +484,7 @@ always @(posedge clk or negedge rst_n) begin
         step_address_plus_one <= 9'd0;
         step_pending_length <= 9'd0;
     end else begin
-        step_has_head <= visit_waiting != 2'd0;
+        step_has_head <= (visit_waiting != 2'd0) && !visit_discard;
         step_due <= due;
         step_early <= early;
         step_refuse <= late || !time_valid;
@@ -469,6 +502,7 @@ always @(posedge clk or negedge rst_n) begin
         step_second_first <= visit_second_first;
         step_second_first_plus_one <= visit_second_first + 9'd1;
         step_second_length <= visit_second_length;
+        step_discard <= visit_discard;
         step_playing <= visit_playing;
         step_first_fetched <= visit_first_fetched;
         step_pending <= visit_pending;
@@ -491,6 +525,7 @@ reg        fetch;
 reg [8:0]  fetch_address;
 reg        pop;
 reg        pop_second;
+reg        flush;
 reg        release_first;
 reg [8:0]  release_first_length;
 reg        release_second;
@@ -510,6 +545,7 @@ always @(*) begin
     fetch_address = step_address;
     pop = 1'b0;
     pop_second = 1'b0;
+    flush = 1'b0;
     release_first = 1'b0;
     release_first_length = step_length;
     release_second = 1'b0;
@@ -526,11 +562,14 @@ always @(*) begin
         next_playing = 1'b0;
         next_first_fetched = 1'b0;
     end else if (!enabled) begin
+        // A disabled visit flushes the queue, which marks every packet that it holds. Marked packets are never shown
+        // as a head packet, and are discarded one a visit from then on, also at visits that find the carrier enabled.
         next_playing = 1'b0;
         next_first_fetched = 1'b0;
+        flush = 1'b1;
         if (step_playing) begin
             release_first = 1'b1;
-        end else if (step_has_head) begin
+        end else if (step_has_head || step_discard) begin
             pop = 1'b1;
             release_first = 1'b1;
             release_first_length = step_head_length;
@@ -538,6 +577,12 @@ always @(*) begin
     end else if (!step_playing) begin
         if (!step_has_head) begin
             next_first_fetched = 1'b0;
+            if (step_discard) begin
+                // Packet held at a disabled visit
+                pop = 1'b1;
+                release_first = 1'b1;
+                release_first_length = step_head_length;
+            end
         end else if (step_due && step_refuse) begin
             pop = 1'b1;
             release_first = 1'b1;
@@ -660,6 +705,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         q_pop <= {N_CARRIERS{1'b0}};
         pop_again <= {N_CARRIERS{1'b0}};
+        q_flush <= {N_CARRIERS{1'b0}};
         q_release <= {N_CARRIERS{1'b0}};
         q_release_length <= 9'd0;
         rd_valid <= 1'b0;
@@ -672,6 +718,7 @@ always @(posedge clk or negedge rst_n) begin
     end else begin
         q_pop <= (step_select[N_CARRIERS-1:0] & {N_CARRIERS{pop}}) | pop_again;
         pop_again <= step_select[N_CARRIERS-1:0] & {N_CARRIERS{pop_second}};
+        q_flush <= step_select[N_CARRIERS-1:0] & {N_CARRIERS{flush}};
         q_release <= step_select[N_CARRIERS-1:0] & {N_CARRIERS{release_now}};
         q_release_length <= release_length;
         rd_valid <= fetch;

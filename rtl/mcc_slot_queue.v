@@ -25,7 +25,9 @@ module mcc_slot_queue (
     output [31:0] q_second_timestamp,
     output [8:0]  q_second_start,
     output [8:0]  q_second_length,
+    output        q_discard,
     input         q_pop,
+    input         q_flush,
     input         q_release,
     input  [8:0]  q_release_length
 );
@@ -151,6 +153,7 @@ assign write_pointer = write_pointer_q[8:0];
 reg        core_clear_q;
 reg        read_index_q;
 reg        head_valid_q;
+reg [1:0]  discard_q;        // slot held at a flush, discarded when popped
 reg [9:0]  release_pointer_q;
 
 wire [1:0] full_toggle_sync;
@@ -172,6 +175,7 @@ mcc_sync u_release_ack_sync (
 
 wire [1:0] slot_full = full_toggle_sync ^ free_toggle_q;
 wire       pop = q_pop && head_valid_q && core_announce_n;
+wire [1:0] popped = {pop && read_index_q, pop && !read_index_q};
 wire       next_index = read_index_q ^ pop;
 wire       next_full = slot_full[next_index];
 wire       head_load = !core_clear_q && core_announce_n && (pop || !head_valid_q) && next_full;
@@ -196,13 +200,14 @@ always @(posedge head_clk) begin
     head_length_q <= next_index ? slot1_length_q : slot0_length_q;
 end
 
-// Pop and release
+// Pop, flush and release
 always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
         core_clear_q <= 1'b1;
         free_toggle_q <= 2'b00;
         read_index_q <= 1'b0;
         head_valid_q <= 1'b0;
+        discard_q <= 2'b00;
         release_pointer_q <= 10'd0;
         release_send_q <= 10'd0;
         release_req_q <= 1'b0;
@@ -212,6 +217,7 @@ always @(posedge core_clk or negedge core_rst_n) begin
             free_toggle_q <= 2'b00;
             read_index_q <= 1'b0;
             head_valid_q <= 1'b0;
+            discard_q <= 2'b00;
             release_pointer_q <= 10'd0;
             release_send_q <= 10'd0;
             release_req_q <= 1'b0;
@@ -225,6 +231,8 @@ always @(posedge core_clk or negedge core_rst_n) begin
             if (pop || !head_valid_q) begin
                 head_valid_q <= next_full;
             end
+            // A flush marks every slot whose full flag has arrived, except the one popped at the same edge.
+            discard_q <= (discard_q | ({2{q_flush}} & slot_full)) & ~popped;
             if (q_release) begin
                 release_pointer_q <= release_pointer_q + {1'b0, q_release_length};
             end
@@ -236,10 +244,16 @@ always @(posedge core_clk or negedge core_rst_n) begin
     end
 end
 
+// Waiting packets
+// Marked slots always lie ahead of unmarked ones, so only the head can be marked with the other slot unmarked.
+// The count leaves marked slots out.
 wire other_full = slot_full[~read_index_q];
 wire second_shown = head_valid_q && other_full;
+wire head_marked = discard_q[read_index_q];
+wire other_waiting = other_full && !discard_q[~read_index_q];
 
-assign q_waiting = {second_shown, head_valid_q && !other_full};
+assign q_waiting = {second_shown && !head_marked, head_valid_q && (head_marked ? other_waiting : !other_full)};
+assign q_discard = head_valid_q && head_marked;
 assign q_timestamp = head_timestamp_q;
 assign q_start = head_start_q;
 assign q_length = head_length_q;

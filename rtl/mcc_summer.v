@@ -1,5 +1,7 @@
-// Sum of the six slots of a rotation, saturated to the composite sample.
-module mcc_summer (
+// Sum of the slots of a rotation, saturated to the composite sample.
+module mcc_summer #(
+  parameter SLOTS = 6
+) (
   input             clk,
   input             rst_n,
   input             in_valid,
@@ -12,6 +14,8 @@ module mcc_summer (
 );
 
   // ACCUMULATION
+  localparam [2:0] LAST_SLOT = SLOTS - 1;
+
   wire signed [20:0] z_i = {{3{in_z_i[17]}}, in_z_i};
   wire signed [20:0] z_q = {{3{in_z_q[17]}}, in_z_q};
   wire               first = in_slot == 3'd0;
@@ -26,13 +30,13 @@ module mcc_summer (
     end
   end
 
-  reg sum_done;  // duc_valid follows slot 5 by two cycles
+  reg sum_done;  // duc_valid follows the last slot by two cycles
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sum_done <= 1'b0;
     else
-      sum_done <= in_valid && in_slot == 3'd5;
+      sum_done <= in_valid && in_slot == LAST_SLOT;
   end
 
   // SATURATION

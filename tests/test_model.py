@@ -1,4 +1,5 @@
 import cmath
+import copy
 import itertools
 import math
 import os
@@ -253,6 +254,44 @@ def test_disable_clears_carrier():
     assert combiner.carriers[0].state() == 0
     assert combiner.carriers[0].history == [(0, 0)] * 4
     assert packets[1].fate == "disabled"
+
+
+def single_carrier(step, loop=False, kp=0, ki=0, window=0x40, time=1000):
+    writes = [(model.TIME, time), (model.WINDOW, window), (model.STEP, step), (model.GAIN, 0x4000),
+              (model.LOOP, kp | ki << 8 | int(loop) << 16), (model.ENABLE, 0x01)]
+    return model.config_from_writes(writes)
+
+
+def test_zero_step_advances_at_floor():
+    packets = [packet(1010, 3)]
+    combiner, rotations = model.run(single_carrier(0), packets)
+    assert packets[0].fate == "start"
+    visits = 3 * model.STEP_ONE // model.STEP_FLOOR
+    assert packets[0].boundary - packets[0].decided == visits - 1
+    assert any("UNDERFLOW 0" in r.events for r in rotations)
+    assert any(r.word for r in rotations)
+
+
+@pytest.mark.parametrize("step", [0x3FFFF, 0x20000, 0x8000])
+def test_clamped_trim_keeps_small_step_advancing(step):
+    settings = single_carrier(step, loop=True, kp=15, window=0xFFFF)
+    first = packet(1300, 3)
+    probe = copy.deepcopy(first)
+    model.run(copy.deepcopy(settings), [probe])
+    boundary = 1000 + probe.boundary
+
+    packets = [first, packet(boundary + 100, 3)]
+    combiner, rotations = model.run(settings, packets)
+    assert [p.fate for p in packets] == ["start", "follow"]
+    assert packets[0].boundary == probe.boundary
+    clamps = [r for r in rotations if "CLAMP 0" in r.events]
+    assert [r.tau for r in clamps] == [boundary]
+    assert combiner.carriers[0].trim == -model.TRIM_LIMIT
+    visits = packets[1].boundary - packets[0].boundary
+    per_sample = model.STEP_ONE // model.STEP_FLOOR
+    assert 2 * per_sample < visits <= 3 * per_sample
+    assert any("UNDERFLOW 0" in r.events for r in rotations[packets[1].boundary:])
+    assert combiner.register(model.STATE) == 0
 
 
 def test_step_register_holds_limit():

@@ -252,11 +252,11 @@ initial begin
     axil_read(12'h000, value);
     if (value != 32'h4C4D4343) fail("ID");
     axil_read(12'h004, value);
-    if (value != 32'd6) fail("BUILD");
+    if (value != 32'h26) fail("BUILD");
     axil_read(12'h00C, value);
     if (value[1:0] != 2'b11) fail("STATUS ready bits");
     axil_read(12'h01C, value);
-    if (value != 32'h40) fail("WINDOW reset value");
+    if (value != 32'hC0) fail("WINDOW reset value");
 
     axil_write(12'h104, 32'h00800000);
     axil_write(12'h100, 32'h02000000);

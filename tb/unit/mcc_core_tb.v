@@ -307,7 +307,7 @@ task model_visit;
         follow = 1'b0;
         pop = 1'b0;
         trimmed = {1'b0, step_s3[cc*25 +: 25]} + (loop_s3[cc] ? {{6{model_trim[cc][19]}}, model_trim[cc]} : 26'd0);
-        s_eff = trimmed[25] ? 25'd0 : (trimmed > 26'h1000000) ? 25'h1000000 : trimmed[24:0];
+        s_eff = (trimmed[25] || trimmed[24:12] == 13'd0) ? 25'h1000 : (trimmed > 26'h1000000) ? 25'h1000000 : trimmed[24:0];
         if (!pkt_ready) begin
             model_playing[cc] = 1'b0;
         end else if (!enabled) begin

@@ -6,6 +6,7 @@ module release_spacing #(
     input         test_mode,
     input         pkt_ready,
     input         ctrl_announce_n,
+    input         mbist_busy,
     input   [5:0] cfg_enable,
     input  [15:0] cfg_window,
     input         time_load,
@@ -18,7 +19,8 @@ module release_spacing #(
     input  [53:0] q_length,
     input [191:0] q_second_timestamp,
     input  [53:0] q_second_start,
-    input  [53:0] q_second_length
+    input  [53:0] q_second_length,
+    input   [5:0] q_discard
 );
 
   // The core reset is a register of the core clock, as u_core_reset makes it in functional mode.
@@ -36,6 +38,7 @@ module release_spacing #(
       .test_mode          (test_mode),
       .pkt_ready          (pkt_ready),
       .ctrl_announce_n    (ctrl_announce_n),
+      .mbist_busy         (mbist_busy),
       .cfg_enable         (cfg_enable),
       .cfg_window         (cfg_window),
       .time_load          (time_load),
@@ -49,6 +52,7 @@ module release_spacing #(
       .q_second_timestamp (q_second_timestamp),
       .q_second_start     (q_second_start),
       .q_second_length    (q_second_length),
+      .q_discard          (q_discard),
       .q_release          (q_release)
   );
 

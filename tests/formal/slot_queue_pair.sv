@@ -8,6 +8,7 @@ module slot_queue_pair #(
     input        pkt_period_end,
     input        ring_clear_next,
     input        q_pop_next,
+    input        q_flush_next,
     input        q_release_next,
     input  [8:0] q_release_length_next,
     input        pkt_hold_next,
@@ -86,12 +87,14 @@ module slot_queue_pair #(
   // Registers of the core clock, as the scheduler and the memory test drive them.
   reg       ring_clear_q;
   reg       q_pop;
+  reg       q_flush;
   reg       q_release;
   reg [8:0] q_release_length;
 
   always @(posedge core_clk) begin
     ring_clear_q <= ring_clear_next;
     q_pop <= q_pop_next;
+    q_flush <= q_flush_next;
     q_release <= q_release_next;
     q_release_length <= q_release_length_next;
   end
@@ -156,6 +159,8 @@ module slot_queue_pair #(
   wire  [8:0] write_pointer_mutant;
   wire  [1:0] q_waiting_original;
   wire  [1:0] q_waiting_mutant;
+  wire        q_discard_original;
+  wire        q_discard_mutant;
   wire [31:0] q_timestamp_original;
   wire [31:0] q_timestamp_mutant;
   wire  [8:0] q_start_original;
@@ -193,7 +198,9 @@ module slot_queue_pair #(
       .q_second_timestamp (q_second_timestamp_original),
       .q_second_start     (q_second_start_original),
       .q_second_length    (q_second_length_original),
+      .q_discard          (q_discard_original),
       .q_pop              (q_pop),
+      .q_flush            (q_flush),
       .q_release          (q_release),
       .q_release_length   (q_release_length)
   );
@@ -222,7 +229,9 @@ module slot_queue_pair #(
       .q_second_timestamp (q_second_timestamp_mutant),
       .q_second_start     (q_second_start_mutant),
       .q_second_length    (q_second_length_mutant),
+      .q_discard          (q_discard_mutant),
       .q_pop              (q_pop),
+      .q_flush            (q_flush),
       .q_release          (q_release),
       .q_release_length   (q_release_length)
   );
@@ -274,6 +283,8 @@ module slot_queue_pair #(
   wire probe_read_index_q_mutant;
   wire probe_head_valid_q_original;
   wire probe_head_valid_q_mutant;
+  wire [1:0] probe_discard_q_original;
+  wire [1:0] probe_discard_q_mutant;
   wire [9:0] probe_release_pointer_q_original;
   wire [9:0] probe_release_pointer_q_mutant;
   wire [1:0] probe_free_toggle_q_original;
@@ -309,6 +320,7 @@ module slot_queue_pair #(
     descriptor_free_equal: assert (descriptor_free_original == descriptor_free_mutant);
     write_pointer_equal: assert (write_pointer_original == write_pointer_mutant);
     q_waiting_equal: assert (q_waiting_original == q_waiting_mutant);
+    q_discard_equal: assert (q_discard_original == q_discard_mutant);
     q_timestamp_equal: assert (q_timestamp_original == q_timestamp_mutant);
     q_start_equal: assert (q_start_original == q_start_mutant);
     q_length_equal: assert (q_length_original == q_length_mutant);
@@ -343,6 +355,7 @@ module slot_queue_pair #(
     core_clear_q_equal: assert (probe_core_clear_q_original == probe_core_clear_q_mutant);
     read_index_q_equal: assert (probe_read_index_q_original == probe_read_index_q_mutant);
     head_valid_q_equal: assert (probe_head_valid_q_original == probe_head_valid_q_mutant);
+    discard_q_equal: assert (probe_discard_q_original == probe_discard_q_mutant);
     release_pointer_q_equal: assert (probe_release_pointer_q_original == probe_release_pointer_q_mutant);
     free_toggle_q_equal: assert (probe_free_toggle_q_original == probe_free_toggle_q_mutant);
     release_req_q_equal: assert (probe_release_req_q_original == probe_release_req_q_mutant);

@@ -42,6 +42,8 @@ connect -set probe_read_index_q_original u_original.read_index_q
 connect -set probe_read_index_q_mutant u_mutant.read_index_q
 connect -set probe_head_valid_q_original u_original.head_valid_q
 connect -set probe_head_valid_q_mutant u_mutant.head_valid_q
+connect -set probe_discard_q_original u_original.discard_q
+connect -set probe_discard_q_mutant u_mutant.discard_q
 connect -set probe_release_pointer_q_original u_original.release_pointer_q
 connect -set probe_release_pointer_q_mutant u_mutant.release_pointer_q
 connect -set probe_free_toggle_q_original u_original.free_toggle_q
