@@ -29,7 +29,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
 
-.PHONY: check_constraints_bad ci carriers all handoff synth floorplan place cts grt route eco finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
+.PHONY: check_constraints_bad ci eight_carriers carriers all handoff synth floorplan place cts grt route eco finish gds views lef lib spef sdc netlist signoff signoff_checks check_floorplan check_floorplan_bad clean FORCE
 all: place
 
 # SYNTHESIS
@@ -207,7 +207,6 @@ include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/reports.mk
 include tests/formal/mutant93.mk
-include eco/rev1/rev1.mk
 
 RECORD ?= 0
 signoff: views
@@ -252,6 +251,12 @@ check_floorplan_bad: $(BUILD)/3_place.odb
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+# EIGHT CARRIERS
+# The testbench at N_CARRIERS = 8 on the RTL, since the sign-off bench runs the delivered six.
+SIGNOFF_CHECKS += eight_carriers
+eight_carriers:
+	EIGHT_CARRIERS_DIR=$(BUILD)/eight_carriers tb/eight_carriers.sh
 
 # CARRIER COST
 # Synthesizes at 5, 6 and 8 carriers to record what a carrier costs.

@@ -71,14 +71,14 @@
     "plusargs": [
       "+test=workload",
       "+test=formats",
-      "+test=boundary",
-      "+test=malformed",
+      "+test=boundary +then=step_floor",
+      "+test=malformed +then=state_read",
       "+test=reset_core",
-      "+test=reset_pkt",
+      "+test=reset_pkt +then=counter_freeze",
       "+test=reset_axil",
       "+test=reset_all",
-      "+test=mbist",
-      "+test=axil",
+      "+test=mbist +then=mbist_enable",
+      "+test=axil +then=flush",
       "+test=ring",
       "+test=step_one"
     ]

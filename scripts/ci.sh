@@ -26,6 +26,8 @@ step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 # SIGN-OFF ON THE SOURCES
 step bench signoff run signoff/lavenham_mcc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
+step eight_carriers make eight_carriers
+
 # FOUR-STATE RESET CHECK
 step proof_mutant93 make proof_mutant93
 step proof_mutant93_bad make proof_mutant93_bad
@@ -39,11 +41,6 @@ step check_floorplan make check_floorplan
 step check_floorplan_bad make check_floorplan_bad
 step check_constraints_bad make check_constraints_bad
 step early signoff run signoff/lavenham_mcc.toml --early build/lavenham_mcc/3_place.odb
-
-# REVISION 1 ON ITS PATCHED SOURCES
-step rev1_rtl make rev1_rtl
-step rev1_bench signoff run signoff/lavenham_mcc_rev1.toml --only lock,design,bench -j 4 --out build/ci/rev1
-step rev1_early signoff run signoff/lavenham_mcc_rev1.toml --early build/lavenham_mcc_rev1/1_synth.v
 
 echo
 for name in "${failures[@]:-}"; do

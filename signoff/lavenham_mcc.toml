@@ -25,9 +25,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[extra_bench]]
 top = "lavenham_mcc_tb"
 files = ["tb/lavenham_mcc_tb.sv", "tb/mcc_release_check.sv"]
-plusargs = ["+test=workload", "+test=formats", "+test=boundary", "+test=malformed", "+test=reset_core",
-  "+test=reset_pkt", "+test=reset_axil", "+test=reset_all", "+test=mbist", "+test=axil", "+test=ring",
-  "+test=step_one"]
+plusargs = ["+test=workload", "+test=formats", "+test=boundary +then=step_floor",
+  "+test=malformed +then=state_read", "+test=reset_core", "+test=reset_pkt +then=counter_freeze",
+  "+test=reset_axil", "+test=reset_all", "+test=mbist +then=mbist_enable", "+test=axil +then=flush",
+  "+test=ring", "+test=step_one"]
 
 # The committed hand-off views (make handoff) against those of this build.
 [[rebuilt]]

@@ -1,9 +1,12 @@
 `timescale 1ns / 1ps
 
-module lavenham_mcc_tb;
+module lavenham_mcc_tb #(
+  parameter int CARRIERS = 6              // must equal the design's N_CARRIERS
+);
 
   // SIZES AND LIMITS
-  localparam int CARRIERS = 6;
+  localparam int SLOTS = CARRIERS > 6 ? CARRIERS : 6;   // core cycles in a rotation
+  localparam int PHASES = (SLOTS + 1) / 2;               // axil cycles in a rotation
   localparam int RESET_CYCLES = 40;
   localparam int QUIET_CYCLES = 12;       // internal reset at 10, port register at 11
   localparam real PKT_PERIOD = 8.0;
@@ -45,11 +48,14 @@ module lavenham_mcc_tb;
   localparam logic [31:0] STATUS_MBIST_BUSY = 32'h8;
 
   localparam logic [24:0] STEP_LIMIT = 25'hFC_0000;
+  localparam logic [31:0] BUILD_VALUE = 32'h26;       // REVISION 2, N_CARRIERS 6
+  localparam logic [31:0] WINDOW_RESET = 32'hC0;
 
   localparam int PATTERN_RAMP = 0;
   localparam int PATTERN_CONSTANT = 1;
   localparam int PATTERN_RANDOM = 2;
   localparam int PATTERN_FULL_SCALE = 3;
+  localparam int PATTERN_POSITIVE = 4;
 
   function automatic logic [11:0] freq_address(input int carrier);
     return 12'h100 + 12'(carrier * 16);
@@ -224,10 +230,14 @@ module lavenham_mcc_tb;
   int axil_low = 0;
   real core_fall_time = 0.0;
   real core_rise_time = 0.0;
+  real pkt_fall_time = 0.0;
+  real pkt_rise_time = 0.0;
   real last_pkt_edge = 0.0;
 
   always @(negedge core_rst_n) core_fall_time = $realtime;
   always @(posedge core_rst_n) core_rise_time = $realtime;
+  always @(negedge pkt_rst_n) pkt_fall_time = $realtime;
+  always @(posedge pkt_rst_n) pkt_rise_time = $realtime;
 
   // A port is judged quiet from QUIET_CYCLES into a reset up to the first edge after it ends.
   function automatic bit held(input logic reset_n, input int low);
@@ -264,8 +274,9 @@ module lavenham_mcc_tb;
           error("duc_valid restarted while the packet domain is in reset");
         if (core_rst_n && duc_restart && duc_data != 0)
           error($sformatf("first composite sample after a core reset is %08h, not zero", duc_data));
-        if (core_rst_n && !duc_restart && core_cycle - last_strobe != 6)
-          error($sformatf("duc_valid strobes %0d cycles apart, not 6", core_cycle - last_strobe));
+        if (core_rst_n && !duc_restart && core_cycle - last_strobe != SLOTS)
+          error($sformatf("duc_valid strobes %0d cycles apart, not %0d", core_cycle - last_strobe,
+                          SLOTS));
         if (core_rst_n)
           duc_restart <= 0;
         last_strobe <= core_cycle;
@@ -276,7 +287,7 @@ module lavenham_mcc_tb;
         end
         composite_count <= composite_count + 1;
       end else if (!duc_restart && core_rst_n) begin
-        if (core_cycle - last_strobe >= 6) begin
+        if (core_cycle - last_strobe >= SLOTS) begin
           error("duc_valid strobe missing while the core is out of reset");
           duc_restart <= 1;
         end
@@ -377,6 +388,7 @@ module lavenham_mcc_tb;
   logic [1:0] reply_read_response;
   longint write_edge;
   longint read_edge;
+  real read_accept_time;
 
   function automatic void request_plain(input int operation, input logic [11:0] address);
     request_operation = operation;
@@ -488,6 +500,7 @@ module lavenham_mcc_tb;
           if (s_axil_arvalid && s_axil_arready) begin
             ar_done = 1;
             read_edge = axil_cycle;
+            read_accept_time = $realtime;
           end
           if (s_axil_bvalid)
             b_seen++;
@@ -671,6 +684,10 @@ module lavenham_mcc_tb;
       PATTERN_FULL_SCALE: begin
         i_value = 32767;
         q_value = 32767;
+      end
+      PATTERN_POSITIVE: begin
+        i_value = 12000 + (index * 1700 + pattern_seed * 900) % 8001;
+        q_value = 20000 - (index * 1300 + pattern_seed * 500) % 8001;
       end
       default:
         return scramble(pattern_seed * 65536 + index);
@@ -1045,7 +1062,7 @@ module lavenham_mcc_tb;
   endtask
 
   task automatic wait_rotations(input int count);
-    repeat (6 * count) @(posedge core_clk);
+    repeat (SLOTS * count) @(posedge core_clk);
   endtask
 
   // CARRIER SET-UP
@@ -1077,6 +1094,24 @@ module lavenham_mcc_tb;
     model_play(0, carrier_step[carrier], carrier_freq[carrier], carrier_gain[carrier]);
     send_packet(carrier, tau + arrival_margin(count), count, pattern, pattern_seed);
     expect_composite(from, 400, what);
+  endtask
+
+  // The packet is already lateness rotations late when it is sent, so it plays only while WINDOW
+  // holds a value above that, such as its reset value of 192 rotations.
+  task automatic play_late_packet(input int carrier, input int lateness, input string when);
+    logic [31:0] tau;
+    int from;
+    write_register(REG_EVENTS, late_event(carrier));
+    read_time(tau);
+    from = composite_count;
+    expected_clear();
+    model_append(16, PATTERN_RAMP, lateness);
+    model_play(0, carrier_step[carrier], carrier_freq[carrier], carrier_gain[carrier]);
+    send_packet(carrier, tau - lateness, 16, PATTERN_RAMP, lateness);
+    expect_composite(from, 60, $sformatf("packet %0d rotations late %s", lateness, when));
+    expect_register(REG_EVENTS, late_event(carrier), 0,
+                    $sformatf("LATE[%0d] for a packet %0d rotations late %s", carrier, lateness,
+                              when));
   endtask
 
   // RESETS
@@ -1343,6 +1378,8 @@ module lavenham_mcc_tb;
 
     bring_up();
     write_register(REG_TIME, 32'h0000_1000);
+    // The boundary cases below are timed for a window of 64 rotations, not the reset value.
+    write_register(REG_WINDOW, 32'h40);
     configure_carrier(0, 32'h0100_0000, 25'h80_0000, 16'h3000);
     configure_carrier(1, 32'h0, 25'hC0_0000, 16'h4000);
     configure_carrier(2, 32'h0, 25'hC0_0000, 16'h4000);
@@ -1547,7 +1584,8 @@ module lavenham_mcc_tb;
     // registers keep their values
     expect_register(REG_ENABLE, 32'hFFFF_FFFF, 32'h03, "ENABLE after a core reset");
     expect_register(REG_IRQ_MASK, 32'hFFFF_FFFF, 32'h1000_0001, "IRQ_MASK after a core reset");
-    expect_register(REG_WINDOW, 32'hFFFF_FFFF, 32'h40, "WINDOW after a core reset");
+    expect_register(REG_WINDOW, 32'hFFFF_FFFF, WINDOW_RESET, "WINDOW after a core reset");
+    expect_register(REG_BUILD, 32'hFFFF_FFFF, BUILD_VALUE, "BUILD after a core reset");
     expect_register(freq_address(0), 32'hFFFF_FFFF, 32'h0200_0000, "FREQ[0] after a core reset");
     expect_register(step_address(0), 32'hFFFF_FFFF, 32'hC0_0000, "STEP[0] after a core reset");
     expect_register(gain_address(1), 32'hFFFF_FFFF, 32'h2800, "GAIN[1] after a core reset");
@@ -1571,6 +1609,9 @@ module lavenham_mcc_tb;
     read_register(REG_DROPPED, data);
     if (data[15:0] != 1)
       error($sformatf("DROPPED is %0d at the end, expected 1", data[15:0]));
+
+    // late packet with WINDOW unwritten
+    play_late_packet(0, 128, "after a core reset");
   endtask
 
   // RUN: RESET_PKT
@@ -1626,6 +1667,8 @@ module lavenham_mcc_tb;
     expect_register(REG_ENABLE, 32'hFFFF_FFFF, 32'h07, "ENABLE after a packet-domain reset");
     expect_register(step_address(1), 32'hFFFF_FFFF, 32'hA0_0000,
                     "STEP[1] after a packet-domain reset");
+    expect_register(REG_WINDOW, 32'hFFFF_FFFF, WINDOW_RESET, "WINDOW after a packet-domain reset");
+    expect_register(REG_BUILD, 32'hFFFF_FFFF, BUILD_VALUE, "BUILD after a packet-domain reset");
     wait_rotations(30);
     expect_composite_zero(from, composite_count, "composite after a packet-domain reset");
 
@@ -1708,6 +1751,8 @@ module lavenham_mcc_tb;
     axil_read_timed(REG_ENABLE, 0, 1, data, response);
     if (response != 2'b00 || data != 0)
       error($sformatf("first read after a control reset gives %08h, response %b", data, response));
+    expect_register(REG_WINDOW, 32'hFFFF_FFFF, WINDOW_RESET, "WINDOW after a control reset");
+    expect_register(REG_BUILD, 32'hFFFF_FFFF, BUILD_VALUE, "BUILD after a control reset");
 
     // The address taken before the reset must be forgotten, so data offered alone for eight cycles
     // completes nothing and the write lands where the later address points.
@@ -1862,7 +1907,7 @@ module lavenham_mcc_tb;
       end
     join
     axil_read_timed(REG_WINDOW, 0, 1, data, response);
-    if (response != 2'b00 || data != 32'h40)
+    if (response != 2'b00 || data != WINDOW_RESET)
       error($sformatf("first read after all resets gives %08h, response %b", data, response));
     from = composite_count;
 
@@ -1874,6 +1919,7 @@ module lavenham_mcc_tb;
     expect_register(REG_STATUS, 32'hF, STATUS_CORE_READY | STATUS_PKT_READY,
                     "STATUS after all resets");
     expect_register(REG_ENABLE, 32'hFFFF_FFFF, 0, "ENABLE after all resets");
+    expect_register(REG_BUILD, 32'hFFFF_FFFF, BUILD_VALUE, "BUILD after all resets");
     expect_register(REG_IRQ_MASK, 32'hFFFF_FFFF, 0, "IRQ_MASK after all resets");
     expect_register(REG_EVENTS, ~EVENT_DROPPED, 0, "EVENTS after all resets");
     expect_register(REG_PACKETS, 32'hFFFF, 0, "PACKETS after all resets");
@@ -1894,6 +1940,7 @@ module lavenham_mcc_tb;
     write_register(REG_ENABLE, 32'h04);
     play_known_packet(2, 16, PATTERN_RAMP, 21, "packet after all resets");
     expect_register(REG_PACKETS, 32'hFFFF, 1, "PACKETS after the packet that follows all resets");
+    play_late_packet(2, 128, "after all resets");
 
     // slot hand-over sweep
     for (int offset = 0; offset < 16; offset++) begin
@@ -2099,13 +2146,13 @@ module lavenham_mcc_tb;
 
     // reset values
     expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4C4D_4343, "ID");
-    expect_register(REG_BUILD, 32'hFFFF_FFFF, CARRIERS, "BUILD");
+    expect_register(REG_BUILD, 32'hFFFF_FFFF, BUILD_VALUE, "BUILD");
     expect_register(REG_ENABLE, 32'hFFFF_FFFF, 0, "ENABLE reset value");
     expect_register(REG_STATUS, 32'hFFFF_FFFF, STATUS_CORE_READY | STATUS_PKT_READY,
                     "STATUS reset value");
     expect_register(REG_EVENTS, 32'hFFFF_FFFF, 0, "EVENTS reset value");
     expect_register(REG_IRQ_MASK, 32'hFFFF_FFFF, 0, "IRQ_MASK reset value");
-    expect_register(REG_WINDOW, 32'hFFFF_FFFF, 32'h40, "WINDOW reset value");
+    expect_register(REG_WINDOW, 32'hFFFF_FFFF, WINDOW_RESET, "WINDOW reset value");
     expect_register(REG_MBIST_CONTROL, 32'hFFFF_FFFF, 0, "MBIST_CONTROL reset value");
     expect_register(REG_MBIST_STATUS, 32'hFFFF_FFFF, 0, "MBIST_STATUS reset value");
     expect_register(REG_PACKETS, 32'hFFFF_FFFF, 0, "PACKETS reset value");
@@ -2406,6 +2453,7 @@ module lavenham_mcc_tb;
     wait_ready();
     clear_events();
     expect_register(REG_STATUS, STATUS_TIME_VALID, 0, "TIME_VALID after a core reset");
+    expect_register(REG_WINDOW, 32'hFFFF_FFFF, 32'h40, "WINDOW written before a core reset");
     send_packet(0, 32'h0000_0020, 8, PATTERN_CONSTANT, 8);
     wait_rotations(30);
     expect_register(REG_EVENTS, late_event(0), late_event(0), "LATE[0] before TIME is written");
@@ -2415,9 +2463,550 @@ module lavenham_mcc_tb;
     play_known_packet(0, 12, PATTERN_RANDOM, 9, "packet after TIME is written");
   endtask
 
+  // CHAINED RUNS
+  // These runs start by stopping every carrier and write all that they use, so +then=NAME can run
+  // one of them after another run in the same simulation.
+  task automatic stop_carriers();
+    wait_stream_idle();
+    write_register(REG_ENABLE, 0);
+    write_register(REG_IRQ_MASK, 0);
+    write_register(REG_MBIST_CONTROL, 0);
+    wait_rotations(8);
+    clear_events();
+  endtask
+
+  // RUN: FLUSH
+  // Packet A plays with B, and in some cases C, waiting behind it. ENABLE is written low and high
+  // again while A plays, so that one to three visits see the carrier disabled.
+  task automatic flush_case(input int carrier, input int phase, input int gap, input bit third,
+                            input int pattern_seed, output int spacing);
+    logic [31:0] tau;
+    logic [31:0] start;
+    longint disable_edge;
+    int from;
+    int recorded;
+    int expected;
+    int cut;
+    string what;
+
+    write_register(REG_ENABLE, 32'h1 << carrier);
+    read_time(tau);
+    start = tau + arrival_margin(26);
+    from = composite_count;
+    expected_clear();
+    model_append(12, PATTERN_POSITIVE, pattern_seed);
+    model_play(0, carrier_step[carrier], carrier_freq[carrier], carrier_gain[carrier]);
+    save_alternate();
+    expected_clear();
+    queue_packet(carrier, start, 12, PATTERN_POSITIVE, pattern_seed);
+    queue_packet(carrier, start + 12, 9, PATTERN_POSITIVE, pattern_seed + 1);
+    if (third)
+      queue_packet(carrier, start + 21, 5, PATTERN_POSITIVE, pattern_seed + 2);
+    wait_playing(from);
+    wait_rotations(3);
+
+    // The enable starts in the cycle after the disable's response, or gap cycles later, so the two
+    // writes are accepted 8 + 2 * gap core cycles apart.
+    while (axil_cycle % PHASES != phase)
+      @(posedge axil_clk);
+    write_register(REG_ENABLE, 0);
+    disable_edge = write_edge;
+    repeat (gap) @(posedge axil_clk);
+    #SKEW;
+    axil_transfer(1, 0, REG_ENABLE, 32'h1 << carrier, 4'hF, 0, 0, 0, 0, 1);
+    if (reply_write_response != 2'b00)
+      error($sformatf("write of ENABLE got response %b", reply_write_response));
+    spacing = 2 * int'(write_edge - disable_edge);
+    what = $sformatf("carrier %0d enabled %0d core cycles after a disable with B", carrier,
+                     spacing);
+    what = {what, third ? " and C waiting" : " waiting"};
+
+    wait_rotations(8);
+    expect_register(state_address(carrier), 32'h7, 0, {"STATE after ", what});
+    wait_stream_idle();
+    wait_rotations(60);
+
+    // A up to the cut, then zero
+    recorded = first_recorded(from);
+    expected = first_alternate();
+    if (recorded < 0) begin
+      error({what, ": packet A never played"});
+      return;
+    end
+    cut = -1;
+    for (int i = 0; recorded + i < composite_count; i++) begin
+      if (cut < 0 && composite_data[recorded + i] != alternate_word(expected + i))
+        cut = i;
+      if (cut >= 0 && composite_data[recorded + i] != 0) begin
+        error($sformatf("%s: composite sample %0d is %08h, %0d after packet A was cut", what, i,
+                        composite_data[recorded + i], i - cut));
+        return;
+      end
+    end
+    if (cut < 0 || expected + cut >= alternate_length)
+      error({what, ": packet A was not cut"});
+  endtask
+
+  task automatic run_flush();
+    logic [31:0] tau;
+    int spacing;
+    int least;
+    int most;
+    int beats;
+    int waited;
+
+    stop_carriers();
+    write_register(REG_TIME, 32'h0900_0000);
+    write_register(REG_WINDOW, 32'h400);
+    configure_carrier(1, 32'h0, STEP_LIMIT, 16'h2000);
+    configure_carrier(2, 32'h0, STEP_LIMIT, 16'h2000);
+
+    // The gap runs up to three visits less two cycles (16 core cycles at six carriers). The writes
+    // take every phase of a rotation and the two carriers lie one core cycle apart, so the
+    // alignments cover every core cycle of the visit.
+    least = 1000;
+    most = 0;
+    for (int gap = 0; 8 + 2 * gap <= 3 * SLOTS - 2; gap++)
+      for (int alignment = 0; alignment < 2 * PHASES; alignment++) begin
+        flush_case(1 + alignment / PHASES, alignment % PHASES, gap, (gap + alignment) % 2 == 1,
+                   10 * gap + alignment, spacing);
+        if (spacing < least)
+          least = spacing;
+        if (spacing > most)
+          most = spacing;
+      end
+    note($sformatf("ENABLE written high again %0d to %0d core cycles after the disable", least,
+                   most));
+
+    // The flushed packets' space is back, so two packets that fill the ring are taken in full.
+    write_register(REG_ENABLE, 32'h02);
+    read_time(tau);
+    beats = stream_accepted;
+    queue_packet(1, tau + 20000, 256, PATTERN_RANDOM, 1);
+    queue_packet(1, tau + 20300, 256, PATTERN_RANDOM, 2);
+    waited = 0;
+    while (stream_accepted < beats + 516 && waited < 2000) begin
+      @(posedge pkt_clk);
+      waited++;
+    end
+    if (stream_accepted < beats + 516)
+      error("the ring of a flushed carrier did not take two packets of 256 samples");
+    wait_rotations(4);
+    expect_register(state_address(1), 32'h7, 32'h4, "STATE[1] with a full ring after the flushes");
+    write_register(REG_ENABLE, 0);
+    wait_stream_idle();
+    wait_rotations(4);
+    expect_register(state_address(1), 32'h7, 0, "STATE[1] after its full ring was discarded");
+
+    write_register(REG_ENABLE, 32'h06);
+    play_known_packet(1, 20, PATTERN_RAMP, 1, "carrier 1 after the flushes");
+    play_known_packet(2, 20, PATTERN_RAMP, 2, "carrier 2 after the flushes");
+  endtask
+
+  // RUN: MBIST_ENABLE
+  // The carrier is disabled for the START and enabled again while the ingress still takes a packet
+  // for it. That packet must be discarded, and nothing read from a macro under test may play.
+  task automatic mbist_enable_case(input int delay, input bit diagnostic, input int pattern_seed);
+    logic [31:0] tau;
+    int from;
+    int beats;
+    string what;
+
+    if (diagnostic)
+      what = $sformatf("carrier 3 enabled %0d core cycles after a diagnostic START", delay);
+    else
+      what = $sformatf("carrier 3 enabled %0d core cycles after a START", delay);
+    write_register(REG_ENABLE, 32'h08);
+    clear_events();
+    wait_rotations(4);
+    read_time(tau);
+    from = composite_count;
+    beats = stream_accepted;
+
+    // 100 samples, due 50 rotations ago, with 0 to 2 idle cycles before each sample beat
+    queue_beat(header(3, 100), 0, 0);
+    queue_beat(tau - 50, 0, 0);
+    for (int i = 0; i < 100; i++)
+      queue_beat({16'(15000), 16'(-9000)}, i == 99, i % 3);
+    wait_beats(beats + 7);
+
+    write_register(REG_ENABLE, 0);
+    write_register(REG_MBIST_CONTROL, diagnostic ? 32'h3 : 32'h1);
+    repeat (delay) @(posedge core_clk);
+    write_register(REG_ENABLE, 32'h08);
+    if (stream_accepted >= beats + 102)
+      note({what, ": the packet was complete before the enable"});
+
+    wait_register(REG_MBIST_STATUS, 32'h3, 32'h2, 1000, {"memory test with ", what});
+    for (int c = 0; c < CARRIERS; c++)
+      expect_register(state_address(c), 32'h7, 0,
+                      $sformatf("STATE[%0d] at the end of a memory test with %s", c, what));
+    expect_register(REG_MBIST_STATUS, 32'hFFFF_FFFF, diagnostic ? 32'h0FFF_0002 : 32'h2,
+                    {"MBIST_STATUS after a memory test with ", what});
+    expect_register(REG_EVENTS, EVENT_MBIST_REFUSED | EVENT_MBIST_DONE, EVENT_MBIST_DONE,
+                    {"EVENTS after a memory test with ", what});
+    wait_stream_idle();
+    wait_rotations(20);
+    expect_composite_zero(from, composite_count, {"composite through a memory test with ", what});
+
+    write_register(REG_MBIST_CONTROL, 0);
+    play_known_packet(3, 24, PATTERN_RAMP, pattern_seed,
+                      {"packet after a memory test with ", what});
+  endtask
+
+  task automatic run_mbist_enable();
+    stop_carriers();
+    write_register(REG_TIME, 32'h0A00_0000);
+    write_register(REG_WINDOW, WINDOW_RESET);
+    configure_carrier(3, 32'h0, 25'h80_0000, 16'h4000);
+    mbist_enable_case(0, 1, 1);
+    mbist_enable_case(30, 0, 2);
+    mbist_enable_case(60, 1, 3);
+  endtask
+
+  // RUN: STEP_FLOOR
+  // B follows A 100 rotations ahead of its timestamp, so KP 15 clamps the trim at -2^18 and STEP
+  // plus trim falls to zero or below. At the floor of 2^12, B's one sample must enter the history
+  // within 4,096 visits of the follow.
+  task automatic run_step_floor();
+    logic [24:0] steps [3];
+    logic [31:0] boundary [3];
+    logic [31:0] finish [3];
+    logic [31:0] tau;
+    logic [31:0] start;
+    logic [31:0] latest;
+    logic [31:0] events;
+    longint visits;
+    longint mu;
+    bit ended [3];
+    bit all_ended;
+
+    steps = '{25'h03_FFFF, 25'h02_0000, 25'h00_8000};
+    stop_carriers();
+    write_register(REG_TIME, 32'h0B00_0000);
+    write_register(REG_WINDOW, 32'hFFFF);
+    for (int c = 0; c < 3; c++) begin
+      configure_carrier(c, 32'h0, steps[c], 16'h4000);
+      write_register(loop_address(c), 32'h0001_000F);
+    end
+    write_register(REG_ENABLE, 32'h07);
+
+    // A's one sample enters the history at the visit whose running sum of steps first reaches
+    // 2^24, and mu carries the rest into B.
+    read_time(tau);
+    start = tau + 300;
+    latest = start;
+    for (int c = 0; c < 3; c++) begin
+      visits = ((longint'(1) << 24) + longint'(steps[c]) - 1) / longint'(steps[c]);
+      boundary[c] = start + 32'(visits - 1);
+      mu = visits * longint'(steps[c]) - (longint'(1) << 24);
+      finish[c] = boundary[c] + 32'(((longint'(1) << 24) - mu + 4095) / 4096);
+      if ($signed(finish[c] - latest) > 0)
+        latest = finish[c];
+      queue_packet(c, start, 1, PATTERN_CONSTANT, c);
+      queue_packet(c, boundary[c] + 100, 1, PATTERN_CONSTANT, c + 3);
+    end
+    wait_stream_idle();
+
+    // trim clamped at A's boundary
+    read_time(tau);
+    wait_rotations(int'(boundary[2] - tau) + 8);
+    expect_register(REG_EVENTS, 32'h0007_0000, 32'h0007_0000, "CLAMP after the early follows");
+    for (int c = 0; c < 3; c++) begin
+      expect_register(trim_address(c), 32'hFFFF_FFFF, 32'hFFFC_0000,
+                      $sformatf("TRIM[%0d] after an early follow", c));
+      expect_register(state_address(c), 32'h7, 32'h1, $sformatf("STATE[%0d] while B plays", c));
+    end
+
+    // B ends within the floor's bound
+    read_time(tau);
+    wait_rotations(int'(finish[0] - tau) - 24);
+    read_time(tau);
+    all_ended = 0;
+    ended = '{0, 0, 0};
+    while (!all_ended && $signed(tau - latest) <= 16) begin
+      read_register(REG_EVENTS, events);
+      all_ended = 1;
+      for (int c = 0; c < 3; c++) begin
+        if (events[c] && !ended[c]) begin
+          ended[c] = 1;
+          if ($signed(tau - finish[c]) < -8 || $signed(tau - finish[c]) > 16)
+            error($sformatf("carrier %0d at STEP %06h: B ended about %0d rotations after its %s",
+                            c, steps[c], tau - boundary[c],
+                            $sformatf("follow, expected %0d at a step of 2^12",
+                                      finish[c] - boundary[c])));
+        end
+        all_ended &= ended[c];
+      end
+      read_time(tau);
+    end
+    for (int c = 0; c < 3; c++)
+      if (!ended[c])
+        error($sformatf("carrier %0d at STEP %06h: B has not ended %0d rotations after its %s", c,
+                        steps[c], tau - boundary[c],
+                        $sformatf("follow, the bound at a step of 2^12 is %0d",
+                                  finish[c] - boundary[c])));
+    expect_register(REG_EVENTS, 32'h0000_0707, 32'h0000_0007, "UNDERFLOW and LATE after B");
+    for (int c = 0; c < 3; c++)
+      expect_register(state_address(c), 32'h7, 0, $sformatf("STATE[%0d] after B", c));
+    write_register(REG_ENABLE, 0);
+  endtask
+
+  // RUN: STATE_READ
+  // STATE is read back to back while a carrier's packets start, follow, end and are discarded, one
+  // group of packets after another. Every read must give a state that the carrier held, in the
+  // order in which it held them. states[] lists them from idle to idle.
+  task automatic read_states(input int carrier, input logic [2:0] states [8], input int count,
+                             ref bit done, input string what);
+    logic [31:0] data;
+    string recent;
+    int position;
+    int index;
+    int reads;
+    int mismatches;
+    position = 0;
+    reads = 0;
+    mismatches = 0;
+    recent = "";
+    while (!done) begin
+      read_register(state_address(carrier), data);
+      reads++;
+      if (recent.len() > 12)
+        recent = recent.substr(recent.len() - 12, recent.len() - 1);
+      recent = {recent, $sformatf(" %0h", data)};
+      if (position == count - 1)
+        position = 0;
+      index = position;
+      while (index < count && {29'h0, states[index]} != data)
+        index++;
+      if (index == count) begin
+        mismatches++;
+        if (mismatches <= 3)
+          error($sformatf("%s: reads%s of STATE[%0d], up to read %0d, %s", what, recent, carrier,
+                          reads, "are not states that the carrier held in that order"));
+        recent = "";
+        index = 0;
+        while (index < count - 1 && {29'h0, states[index]} != data)
+          index++;
+      end
+      position = index;
+    end
+    if (mismatches == 0 && position != 0 && position != count - 1)
+      error($sformatf("%s: STATE[%0d] reads %0h at the end, expected 0", what, carrier,
+                      states[position]));
+  endtask
+
+  task automatic wait_until_rotation(input longint base_cycle, input logic [31:0] base_tau,
+                                     input logic [31:0] target);
+    while (core_cycle < base_cycle + SLOTS * longint'($signed(target - base_tau)))
+      @(posedge core_clk);
+  endtask
+
+  // A back-to-back read takes 10 core cycles and a group 29 or 59 rotations, so the reads fall at
+  // another even core cycle after each group's changes, and five groups cover them all.
+  task automatic state_groups(input int carrier, input bit late, input string what);
+    logic [31:0] tau;
+    logic [31:0] start;
+    longint base_cycle;
+    int period;
+    bit done;
+
+    period = late ? 59 : 29;
+    read_time(tau);
+    base_cycle = core_cycle;
+    start = tau + 40;
+    done = 0;
+    fork
+      begin
+        for (int group = 0; group < 6; group++) begin
+          wait_until_rotation(base_cycle, tau, start - 11);
+          if (late) begin
+            queue_packet(carrier, start, 16, PATTERN_CONSTANT, group);
+            wait_until_rotation(base_cycle, tau, start + 3);
+            queue_packet(carrier, start + 31 - 500, 4, PATTERN_CONSTANT, group + 1);
+            queue_packet(carrier, start + 40, 4, PATTERN_CONSTANT, group + 2);
+          end else begin
+            queue_packet(carrier, start, 4, PATTERN_CONSTANT, group);
+            queue_packet(carrier, start + 8, 4, PATTERN_CONSTANT, group + 1);
+          end
+          start += period;
+        end
+        wait_until_rotation(base_cycle, tau, start);
+        done = 1;
+      end
+      if (late)
+        read_states(carrier, '{3'h0, 3'h2, 3'h1, 3'h3, 3'h5, 3'h2, 3'h1, 3'h0}, 8, done, what);
+      else
+        read_states(carrier, '{3'h0, 3'h2, 3'h4, 3'h3, 3'h1, 3'h0, 3'h0, 3'h0}, 6, done, what);
+    join
+    expect_register(REG_EVENTS, late_event(carrier) | underflow_event(carrier),
+                    (late ? late_event(carrier) : 0) | underflow_event(carrier),
+                    {"EVENTS after ", what});
+    clear_events();
+  endtask
+
+  task automatic run_state_read();
+    stop_carriers();
+    write_register(REG_TIME, 32'h0C00_0000);
+    write_register(REG_WINDOW, 32'h40);
+    configure_carrier(1, 32'h0, 25'h80_0000, 16'h1000);
+    configure_carrier(2, 32'h0, 25'h80_0000, 16'h1000);
+    write_register(REG_ENABLE, 32'h06);
+    state_groups(1, 0, "starts and follows on carrier 1");
+    state_groups(2, 0, "starts and follows on carrier 2");
+    state_groups(1, 1, "late packets at boundaries on carrier 1");
+    state_groups(2, 1, "late packets at boundaries on carrier 2");
+  endtask
+
+  // RUN: COUNTER_FREEZE
+  // While the packet domain is in reset, PACKETS, MALFORMED and DROPPED must read their values from
+  // before the reset, also once the ingress has cleared them, and zero when the domain is ready.
+  task automatic run_counter_freeze();
+    logic [11:0] counters [3];
+    logic [15:0] frozen [3];
+    logic [31:0] tau;
+    logic [31:0] data;
+    bit cleared [3];
+    bit ready;
+    bit in_reset;
+    int index;
+    int late_reads;
+    string name;
+
+    counters = '{REG_PACKETS, REG_MALFORMED, REG_DROPPED};
+    stop_carriers();
+    write_register(REG_TIME, 32'h0D00_0000);
+    write_register(REG_WINDOW, 32'h40);
+    configure_carrier(0, 32'h0, 25'hC0_0000, 16'h2000);
+    write_register(REG_ENABLE, 32'h01);
+
+    for (int round = 0; round < 3; round++) begin
+      read_time(tau);
+      for (int k = 0; k < 3 + round; k++)
+        send_packet(0, tau + 40 + 8 * k, 4, PATTERN_CONSTANT, k);
+      for (int k = 0; k < 2 + round; k++)
+        send_malformed(k, tau);
+      for (int k = 0; k < 1 + round; k++)
+        send_packet(4, tau, 4, PATTERN_CONSTANT, k);
+      wait_rotations(60);
+      for (int i = 0; i < 3; i++) begin
+        read_register(counters[i], data);
+        frozen[i] = data[15:0];
+        if (frozen[i] == 0)
+          error($sformatf("counter %03h reads zero before the reset", counters[i]));
+      end
+      clear_events();
+
+      // The ingress clears the counters about 80 ns into the reset, so reads from 160 ns on are
+      // taken from the cleared counters. STATUS is read only once the reset input is high.
+      repeat (round) @(posedge pkt_clk);
+      cleared = '{0, 0, 0};
+      late_reads = 0;
+      fork
+        pulse_pkt_reset();
+        begin
+          wait (!pkt_rst_n);
+          index = round;
+          ready = 0;
+          while (!ready) begin
+            read_register(counters[index], data);
+            name = $sformatf("counter %03h read %0.1f ns into a packet-domain reset",
+                             counters[index], read_accept_time - pkt_fall_time);
+            in_reset = !pkt_rst_n || read_accept_time < pkt_rise_time;
+            if (in_reset && read_accept_time > pkt_fall_time + 160.0)
+              late_reads++;
+            if (in_reset) begin
+              if (data != 32'(frozen[index]))
+                error($sformatf("%s gives %0d, expected its last value %0d", name, data,
+                                frozen[index]));
+            end else if (data == 0) begin
+              cleared[index] = 1;
+            end else if (cleared[index] || data != 32'(frozen[index])) begin
+              error($sformatf("%s gives %0d after the reset, expected %0d and then 0", name,
+                              data, frozen[index]));
+            end
+            if (pkt_rst_n) begin
+              read_register(REG_STATUS, data);
+              ready = data[1];
+            end
+            index = (index + 1) % 3;
+          end
+        end
+      join
+      if (late_reads < 2)
+        error($sformatf("only %0d counter reads fell in the reset after the counters cleared",
+                        late_reads));
+
+      // zero once ready
+      for (int i = 0; i < 3; i++)
+        expect_register(counters[i], 32'hFFFF_FFFF, 0,
+                        $sformatf("counter %03h once the packet domain is ready", counters[i]));
+      send_flush();
+      wait_rotations(8);
+      expect_register(REG_EVENTS, EVENT_MALFORMED | EVENT_DROPPED, 0,
+                      "EVENTS after the counters cleared in a packet-domain reset");
+      play_known_packet(0, 8, PATTERN_RAMP, round, "packet after a packet-domain reset");
+      expect_register(REG_PACKETS, 32'hFFFF_FFFF, 1,
+                      "PACKETS after the packet that follows the reset");
+    end
+  endtask
+
+  // RUN: EIGHT_CARRIERS
+  // The two highest carriers alone and then every carrier at once, against the model. The run
+  // works at any carrier count, and tb/eight_carriers.sh builds it with eight.
+  task automatic run_eight_carriers();
+    logic [31:0] tau;
+    logic [31:0] start;
+    int from;
+
+    stop_carriers();
+    expect_register(REG_BUILD, 32'hF, CARRIERS, "BUILD.N_CARRIERS against the testbench");
+    write_register(REG_TIME, 32'h0E00_0000);
+    write_register(REG_WINDOW, 32'h40);
+
+    // highest carriers alone
+    for (int c = CARRIERS - 2; c < CARRIERS; c++) begin
+      configure_carrier(c, 32'h0, STEP_LIMIT, 16'h4000);
+      write_register(REG_ENABLE, 32'h1 << c);
+      play_known_packet(c, 40, PATTERN_RAMP, c, $sformatf("carrier %0d alone", c));
+    end
+
+    // every carrier at once
+    for (int c = 0; c < CARRIERS; c++)
+      configure_carrier(c, 32'h0100_0000 * c, 25'h80_0000 + 25'h10_0000 * c,
+                        16'h1800 + 16'h100 * c);
+    write_register(REG_ENABLE, (32'h1 << CARRIERS) - 1);
+    wait_rotations(4);
+    read_time(tau);
+    start = tau + 80;
+    from = composite_count;
+    expected_clear();
+    for (int c = 0; c < CARRIERS; c++) begin
+      model_append(32, PATTERN_RANDOM, 40 + c);
+      model_play(0, carrier_step[c], carrier_freq[c], carrier_gain[c]);
+      queue_packet(c, start, 32, PATTERN_RANDOM, 40 + c);
+    end
+    wait_stream_idle();
+    expect_composite(from, 400, $sformatf("all %0d carriers at once", CARRIERS));
+  endtask
+
+  task automatic run_chained(input string name);
+    case (name)
+      "flush": run_flush();
+      "mbist_enable": run_mbist_enable();
+      "step_floor": run_step_floor();
+      "state_read": run_state_read();
+      "counter_freeze": run_counter_freeze();
+      "eight_carriers": run_eight_carriers();
+      default: error({"unknown test ", name});
+    endcase
+  endtask
+
   // MAIN
   initial begin
     longint watchdog_ns;
+    string then_name;
+    string run_name;
     int offset_ps;
 
     for (int c = 0; c < CARRIERS; c++) begin
@@ -2435,6 +3024,8 @@ module lavenham_mcc_tb;
       core_period = 7.2727;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     void'($urandom(seed));
 
     // pkt_clk phase of each run
@@ -2450,6 +3041,12 @@ module lavenham_mcc_tb;
       "mbist": offset_ps = 890;
       "ring": offset_ps = 6190;
       "step_one": offset_ps = 2750;
+      "flush": offset_ps = 1170;
+      "mbist_enable": offset_ps = 3490;
+      "step_floor": offset_ps = 4610;
+      "state_read": offset_ps = 5570;
+      "counter_freeze": offset_ps = 7090;
+      "eight_carriers": offset_ps = 2210;
       default: offset_ps = 5830;
     endcase
     if ($value$plusargs("pkt_offset_ps=%d", offset_ps))
@@ -2459,10 +3056,18 @@ module lavenham_mcc_tb;
     case (test_name)
       "workload", "formats", "boundary", "ring", "step_one": watchdog_ns = 3_000_000;
       "mbist": watchdog_ns = 600_000;
-      "reset_all": watchdog_ns = 500_000;
+      "mbist_enable": watchdog_ns = 800_000;
+      "reset_all", "flush": watchdog_ns = 500_000;
       default: watchdog_ns = 300_000;
     endcase
-    $display("test %s, core_clk %0.4f ns, pkt_clk offset %0.3f ns, seed %0d", test_name,
+    case (then_name)
+      "": ;
+      "mbist_enable": watchdog_ns += 800_000;
+      "flush": watchdog_ns += 500_000;
+      default: watchdog_ns += 300_000;
+    endcase
+    run_name = then_name == "" ? test_name : {test_name, " then ", then_name};
+    $display("test %s, core_clk %0.4f ns, pkt_clk offset %0.3f ns, seed %0d", run_name,
              core_period, pkt_offset, seed);
     start_clocks();
     fork
@@ -2472,7 +3077,7 @@ module lavenham_mcc_tb;
       end
       begin
         #(real'(watchdog_ns));
-        error($sformatf("watchdog: run %s still going after %0d ns", test_name, watchdog_ns));
+        error($sformatf("watchdog: run %s still going after %0d ns", run_name, watchdog_ns));
         finish_run();
       end
     join_none
@@ -2489,8 +3094,13 @@ module lavenham_mcc_tb;
       "reset_all": run_reset_all();
       "mbist": run_mbist();
       "axil": run_axil();
-      default: error({"unknown test ", test_name});
+      default: begin
+        bring_up();
+        run_chained(test_name);
+      end
     endcase
+    if (then_name != "")
+      run_chained(then_name);
     repeat (20) @(posedge axil_clk);
     finish_run();
   end
