@@ -12,7 +12,9 @@ tree, cells and every other mask are release 1.2's, and so are its ports' timing
 BUILD.REVISION reads 1 on revision 1 and 0 on release 1.2. The views of the two carry the same cell
 name, so keep them apart by folder: revision 1's are in ``views/rev1/`` and ``build/lavenham_mcc_rev1/views/``,
 release 1.2's in ``views/`` and ``build/lavenham_mcc/views/``. Revision 1's sign-off figures are in the
-runs record Release 1.3.
+runs record Release 1.3. Revision 2 of the block reads 2 in BUILD.REVISION (BUILD 0x26) and has
+revision 1's registers. The Lavenham-MCC interface, section Register map, lists the behaviours in
+which revision 1 differs from it.
 
 Every figure below comes from release 1.2 (runs, Release 1.2) and holds for revision 1 unless the
 record Release 1.3 gives another. Run 40 is ``make signoff NUM_THREADS=12``
@@ -295,23 +297,33 @@ time, with all clocks running. Each reset input must stay low for at least 40 cy
      - 291 ns
      - duc_valid falls and stays low. The time counter clears, every carrier stops and every buffer
        empties. s_axis_tready is low until the core is out of reset, and a packet that the reset cuts is
-       discarded up to its tlast. The registers keep their values.
+       discarded up to its tlast. The registers keep their values, except TIME, STATUS, MBIST_STATUS,
+       TRIM and STATE, which follow the core.
    * - pkt_rst_n
      - 320 ns
      - s_axis_tready falls, every carrier stops and every buffer empties. Afterwards the ingress
        discards every beat up to and including the first one with tlast high. The packet counters clear.
    * - axil_rst_n
      - 582 ns
-     - the AXI4-Lite slave drops every ready and valid and forgets a transfer in progress. Every
-       register takes its reset value, so every carrier is disabled. A memory test in progress runs to
-       its end.
+     - the AXI4-Lite slave drops every ready and valid and forgets a transfer in progress. The
+       registers take their reset values, so every carrier is disabled, but the time counter, the packet
+       counters and MBIST_STATUS carry on. A memory test in progress runs to its end.
 
-Before a domain enters reset it tells the others, which stop every transfer with it, so no port
-accepts a transfer while the logic behind it is in reset. duc_valid and s_axis_tready return only once
-both the core and the packet domain are out of reset. At power-up we expect the chip to assert all
-three together for at least 582 ns. Software then waits for STATUS.CORE_READY and PKT_READY, writes
-TIME, then the per-carrier registers, and ENABLE last. The Lavenham-MCC interface, section Resets, gives
-the full behaviour.
+Before a domain enters reset it tells the others (the control domain tells the core alone), which stop
+every transfer with it, so no port accepts a transfer while the logic behind it is in reset.
+s_axis_tready returns only once both the core and the packet domain are out of reset. After a core
+reset duc_valid starts once the packet domain is out of reset as well, and a packet reset alone does
+not stop it. At power-up we expect the chip to assert all three together for at least 582 ns.
+Software then waits for STATUS.CORE_READY and PKT_READY, writes TIME, then the per-carrier registers,
+and ENABLE last. The Lavenham-MCC interface, section Resets, gives the full behaviour.
+
+Software can flush a carrier by writing its ENABLE bit to 0 and back to 1. The 0 must stay in ENABLE
+for at least one rotation (six core cycles, N_CARRIERS above six), so that a visit of the carrier
+sees it. That visit stops the carrier and discards the playing packet and every packet that has
+arrived in full, and none of them plays after the second write. Their buffer space is back within
+four rotations (175 ns). A packet that is still arriving plays if the carrier is enabled once it has
+arrived, and one whose beat 0 comes while the ingress sees the 0 is dropped and counted in DROPPED
+(Lavenham-MCC interface, section Configuration and timing of changes).
 
 Scan and memory test
 --------------------
@@ -345,12 +357,18 @@ test_mode and scan_en must be 0.
 
 The memory test runs March C- on all twelve macros from software:
 
-1. Write 0 to ENABLE.
-2. Write MBIST_CONTROL with START set (and DIAGNOSTIC, to check that the compare can fail). A START
+1. Write 0 to ENABLE. A carrier that is enabled again during the test plays nothing until the test
+   has ended.
+2. Once STATUS.CORE_READY reads 1, write MBIST_CONTROL with START set (and DIAGNOSTIC, to check that
+   the compare can fail). A START while the core is in reset may be lost without an event. A START
    while a carrier is enabled or a test runs is refused and sets EVENTS.MBIST_REFUSED.
-3. The ingress finishes the packet in flight and holds s_axis_tready low for the whole test.
+3. The ingress discards the packet in flight up to its tlast, counts it in DROPPED and sets
+   EVENTS.DROPPED, and then holds s_axis_tready low for the whole test. Packets that arrived in full
+   before are discarded unplayed.
 4. Wait for MBIST_STATUS.DONE or EVENTS.MBIST_DONE (an interrupt if IRQ_MASK allows). The test takes
-   20,480 core cycles (149 us). MBIST_STATUS.BUSY is 1 meanwhile.
+   20,480 core cycles (149 us). MBIST_STATUS.BUSY is 1 meanwhile. A core reset clears BUSY, DONE
+   and FAIL and ends the test without DONE, so the test must then be started again. A control reset
+   leaves the test and MBIST_STATUS as they are.
 5. Read MBIST_STATUS.FAIL, one bit per macro. Every buffer is empty and the ingress takes packets again.
 
 Power

@@ -244,16 +244,19 @@ A packet with timestamp T for carrier c is due in a rotation when tau - T, taken
 than 2^31. The packet is late when that difference also exceeds WINDOW, and early when T - tau
 (modulo 2^32) lies between WINDOW+1 and 2^31-1.
 
-- A carrier that plays nothing starts its oldest waiting packet at its first visit in a rotation in
-  which the packet is due, counting only visits after the one at which the packet became visible to
-  the scheduler (the first word is fetched at that visit). If the packet is late by then, it is
-  discarded instead, EVENTS.LATE[c] is set and its buffer space is returned.
+- A carrier that plays nothing fetches the first word of its oldest waiting packet at the first visit
+  that sees the packet. If the packet is due at that visit and the effective step (STEP plus trim) is
+  below 1.0, the carrier starts it there. Otherwise it starts the packet at its first later visit in
+  a rotation in which the packet is due. At an effective step of 1.0 the start visit takes the first
+  sample into the history at once, so it always comes after the fetching visit. A packet that is late
+  at any of these visits is discarded instead, EVENTS.LATE[c] is set and its buffer space is returned.
 - When the last sample of the playing packet has entered the interpolator's history and the next
   packet is neither early nor late, the next packet follows without a gap. The rate loop then takes
   tau - T of the next packet as its timing error.
 - When the next packet is early, the carrier stops playing and starts it when it is due. When it is
-  late, it is discarded as above and the carrier stops, without UNDERFLOW. A packet behind it is
-  judged at the carrier's next visit.
+  late, it is discarded as above and the carrier stops, without UNDERFLOW. From the carrier's next
+  visit on, a packet behind it is taken as by any carrier that plays nothing, so at an effective step
+  of 1.0 it starts two visits after the discard at the earliest.
 - When the playing packet ends and no packet waits, the carrier stops playing, and EVENTS.UNDERFLOW[c]
   is set.
 - Until the time counter has been written after a core reset, the scheduler discards every packet
@@ -269,10 +272,11 @@ to zero therefore gives an output that is fixed by its samples and the configura
 Composite output
 ----------------
 
-While the core is out of reset, duc_valid is high for one cycle in every six, and duc_data carries the
-saturated sum of the six carriers of one rotation. duc_data holds its value between strobes. Carriers
-that play nothing contribute zero. The first composite samples after a core reset are zero. While the
-core is in reset duc_valid is low.
+Once started (section Resets), duc_valid is high for one cycle in every six, and duc_data carries the
+saturated sum of the six carriers of one rotation. A block built with N_CARRIERS above six strobes
+once in every N_CARRIERS cycles and sums all N_CARRIERS carriers. duc_data holds its value between
+strobes. Carriers that play nothing contribute zero. The first composite samples after a core reset
+are zero. While the core is in reset duc_valid is low.
 
 Register map
 ------------
@@ -280,7 +284,9 @@ Register map
 Registers are 32 bits wide. Address bits [1:0] are ignored. Byte strobes select which bytes of a
 register a write changes, for write-one-to-clear and command bits as well. A write to a read-only
 register changes nothing and gets OKAY. An address that is not in the map reads as zero and gets
-SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
+SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n, except that TIME, STATUS,
+MBIST_STATUS, TRIM and STATE follow the core, and PACKETS, MALFORMED and DROPPED the packet domain.
+After a control reset alone the time counter counts on, TIME_VALID stays 1 and the counters continue.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +304,7 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
    * - 0x004
      - BUILD
      - RO
-     - 0x16 (revision 1), 0x06 (release 1.2)
+     - 0x26 (revision 2), 0x16 (revision 1), 0x06 (release 1.2)
      - [3:0] N_CARRIERS, [7:4] REVISION
    * - 0x008
      - ENABLE
@@ -314,8 +320,8 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
      - EVENTS
      - W1C
      - 0
-     - [5:0] UNDERFLOW, [13:8] LATE, [21:16] CLAMP, [24] MALFORMED, [25] SATURATED, [26] MBIST_DONE,
-       [27] MBIST_REFUSED, [28] DROPPED
+     - [c] UNDERFLOW[c], [8+c] LATE[c], [16+c] CLAMP[c], [24] MALFORMED, [25] SATURATED,
+       [26] MBIST_DONE, [27] MBIST_REFUSED, [28] DROPPED
    * - 0x014
      - IRQ_MASK
      - RW
@@ -329,7 +335,7 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
    * - 0x01C
      - WINDOW
      - RW
-     - 0xC0 (revision 1), 0x40 (release 1.2)
+     - 0xC0 (revisions 1 and 2), 0x40 (release 1.2)
      - [15:0] playout window in rotations
    * - 0x020
      - MBIST_CONTROL
@@ -340,7 +346,7 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
      - MBIST_STATUS
      - RO
      - 0
-     - [0] BUSY, [1] DONE, [27:16] FAIL, one bit per macro
+     - [0] BUSY, [1] DONE, [16+m] FAIL of macro m
    * - 0x028
      - PACKETS
      - RO
@@ -387,19 +393,35 @@ SLVERR (2'b10) for reads and writes. Reset values apply after axil_rst_n.
      - 0
      - [0] PLAYING, [2:1] packets waiting (0 to 2)
 
-Fields not listed read as zero. c runs from 0 to N_CARRIERS-1; the addresses of carriers at
-N_CARRIERS or above are not in the map.
+Fields not listed read as zero. c runs from 0 to N_CARRIERS-1 and m from 0 to 2 N_CARRIERS - 1, so
+the fields keep these places for N_CARRIERS up to 8. The addresses of carriers at N_CARRIERS or above
+are not in the map.
 
-ID reads as the ASCII characters LMCC. BUILD.REVISION tells the two revisions of the block apart: it
-reads 1 on revision 1 (release 1.3) and 0 on release 1.2. Revision 1 also resets WINDOW to 0xC0 (192
-rotations, 8.38 us) instead of 0x40, so that a packet up to 8 us late still plays before software has
-written WINDOW. Nothing else differs between the two.
+ID reads as the ASCII characters LMCC. BUILD.REVISION tells the revisions of the block apart. It reads
+2 on revision 2, which this document describes, 1 on revision 1 (release 1.3) and 0 on release 1.2.
+Revisions 1 and 2 reset WINDOW to 0xC0 (192 rotations, 8.38 us) instead of 0x40, so that a packet up
+to 8 us late still plays before software has written WINDOW. Revision 2 has the registers of revision
+1. Revision 1 and release 1.2 differ from this document in six behaviours: a short disable can leave
+waiting packets that play later, a carrier enabled during a memory test can play the test's words,
+STEP plus trim at or below zero holds a carrier still, the composite leaves out carriers 6 and 7 at
+eight carriers, a STATE read can mix two states, and a counter read during a packet reset can return a
+torn count.
 
 STATUS.CORE_READY and PKT_READY are 1 while the core and the
 packet domain are out of reset and not about to enter it. TIME_VALID is 1 once TIME has been written
-since the last core reset.
+since the last core reset. A write of TIME, or a START, while CORE_READY reads 0 may be lost, and a
+lost START sets no event, so software must wait for CORE_READY before either.
 
-A write of a STEP value above 0xFC0000 (1.0 less the trim range of 2^-6) stores 0xFC0000.
+A write of STEP ignores bits 31 to 25 of the word, and a value above 0xFC0000 (1.0 less the trim
+range of 2^-6) stores 0xFC0000. A carrier whose STEP plus trim is below 0x1000 plays at a step of
+0x1000 (2^-12 of a sample a visit), so no STEP or LOOP value holds a carrier still.
+
+STATE takes PLAYING and the waiting count in the same core cycle, 1 to 3 core cycles after the
+carrier's visit, and never while a change made by the visit is still reaching the carrier's queue. A
+read therefore shows the state just before a visit's change or just after it, never a mix. Written as
+(PLAYING, waiting), a start from idle takes STATE from (0, n) to (1, n-1), a follow at a boundary from
+(1, n) to (1, n-1), a late discard at a boundary from (1, n) to (0, n-1) and an underflow from (1, 0)
+to (0, 0). A disable takes it from (p, n) to (0, 0) at the visit, a packet-domain announce at once.
 
 While the core is in reset, STATUS.TIME_VALID and MBIST_BUSY, TIME, MBIST_STATUS, TRIM and STATE read as
 zero.
@@ -430,10 +452,12 @@ IRQ_MASK is set in both. The events are:
    * - MBIST_REFUSED
      - a START was written while a carrier was enabled or a test was running
    * - DROPPED
-     - the ingress discarded a packet because its carrier was disabled, a memory test was pending, or
-       a reset interrupted it
+     - the ingress discarded a packet because its carrier was disabled, a memory test was requested,
+       or a reset interrupted it
 
-Counters PACKETS, MALFORMED and DROPPED count in the packet domain and wrap at 2^16.
+Counters PACKETS, MALFORMED and DROPPED count in the packet domain and wrap at 2^16. A packet counts
+in PACKETS when its last sample beat is taken, and a packet found malformed after its admission counts
+in MALFORMED only.
 
 Configuration and timing of changes
 -----------------------------------
@@ -441,14 +465,23 @@ Configuration and timing of changes
 A write to FREQ, STEP, GAIN or LOOP takes effect at the carrier's next visit after the write
 completes, and never inside a visit. A carrier is enabled and disabled through ENABLE:
 
-- Disabling a carrier makes it stop at its next visit. Its waiting packets are discarded, its buffer
-  space is returned, and its history, interpolation phase, NCO phase, trim and integrator are
-  cleared. Its output is zero from that visit on.
-- The ingress samples the enable of a packet's carrier at beat 0. A packet whose carrier was disabled
-  then is discarded up to its tlast, counted in DROPPED and flagged in EVENTS.DROPPED. A packet whose
-  carrier is disabled after beat 0 is received in full, also while it waits for room, and is then
-  discarded by the scheduler. Disabling a carrier thus returns its space and never stalls the ingress
-  for good.
+- A visit that finds a carrier disabled stops it. The carrier is disabled while its ENABLE bit is 0,
+  while the control domain is announced or in reset, and from a memory test's START to its end. The
+  playing packet and every packet whose descriptor has reached the core by the cycle after the visit
+  are discarded. They never play, even if the carrier is enabled again at its next visit, STATE
+  counts none of them from that visit on, and they set no event. Their buffer space returns one
+  packet per visit, so all of it is back within three visits, or four if the release of a late
+  discard is still waiting. Until then a new packet for the carrier can wait at its first sample
+  beat for up to about three rotations. The carrier's history, interpolation phase, NCO phase, trim
+  and integrator are cleared, and its output is zero from that visit on.
+- The ingress samples the enable of a packet's carrier at beat 0, after the checks of beat 0 in
+  section Packet format. A packet whose carrier was disabled then is discarded up to its tlast, counts
+  in DROPPED alone, whatever its length, and is flagged in EVENTS.DROPPED. A packet whose carrier is
+  disabled after beat 0 is received in full, also while it waits for room. Its descriptor reaches the
+  core a few cycles after its last beat is taken. If a visit finds the carrier disabled from then
+  until the packet starts, the packet is discarded as above. Otherwise it plays as any other packet,
+  also when the carrier was disabled and enabled again while the packet arrived. Disabling a carrier
+  thus returns its space and never stalls the ingress for good.
 - Enabling a carrier lets the ingress and scheduler take its packets from the next packet on.
 
 Requests that meet
@@ -470,6 +503,9 @@ Requests that meet
      - the packet plays on; the new time applies at its next boundary
    * - carrier disabled in mid-packet, at the ingress or while playing
      - see the list above
+   * - ENABLE bit written 0 and back to 1 before a visit of the carrier has seen the 0
+     - the carrier plays on and keeps its packets. A packet whose beat 0 the ingress takes meanwhile
+       can be dropped
    * - packet for a carrier whose two descriptors are taken
      - the ingress waits at its first sample beat and holds up all carriers
    * - START of a memory test during traffic
@@ -483,15 +519,28 @@ Memory test
 -----------
 
 A write of MBIST_CONTROL with START set begins a March C- test of all twelve macros, provided that
-ENABLE is zero and no test runs. Otherwise the write sets EVENTS.MBIST_REFUSED and starts nothing. The
-test then waits for the ingress to finish the packet in flight, which it discards since no carrier is
-enabled, and to hold s_axis_tready low. It writes and reads every word of every macro through their
-test pins, with one access per macro in every eighth core cycle, and takes about 20,500 core cycles
-(150 us). During the test MBIST_STATUS.BUSY is 1. At its end BUSY falls, DONE and EVENTS.MBIST_DONE
-are set, FAIL holds one bit per macro that returned a wrong word, every carrier buffer is empty and
-the ingress takes packets again. DONE and FAIL keep their values until the next START. With
-DIAGNOSTIC set, the test expects the inverse of every word, so every FAIL bit of a working macro is
-set.
+ENABLE is zero and no test runs. Otherwise the write sets EVENTS.MBIST_REFUSED and starts nothing.
+Every write of MBIST_CONTROL stores DIAGNOSTIC, also one whose START is refused. The test then waits
+for the ingress to end the packet in flight and to hold s_axis_tready low. Once the ingress has seen
+the test's request it commits no packet. The packet in flight is discarded up to its tlast, whatever
+ENABLE holds, and counted once in DROPPED with EVENTS.DROPPED set (in MALFORMED if its beat 0 fails
+the checks of section Packet format). A packet whose last beat the ingress took before it saw the
+request counts in PACKETS and is discarded by the test without playing. The test writes and reads
+every word of every macro through their test pins, with one access per macro in every eighth core
+cycle, and takes about 20,500 core cycles (150 us). During the test MBIST_STATUS.BUSY is 1. At its end
+BUSY falls, DONE and EVENTS.MBIST_DONE are set, FAIL holds one bit per macro that returned a wrong
+word, every carrier buffer is empty and the ingress takes packets again. DONE and FAIL keep their
+values until the next START or core reset. A core reset clears BUSY, DONE and FAIL, and a test that it
+cuts short ends without DONE or EVENTS.MBIST_DONE. A control reset keeps all three, and a test in
+progress still ends with DONE, and with EVENTS.MBIST_DONE unless it ends while the control domain is
+in reset. With DIAGNOSTIC set, the test expects the inverse of every word, so every FAIL bit of a
+working macro is set.
+
+A carrier that software enables during the test stays disabled until the test ends (section
+Configuration and timing of changes), so it plays nothing, contributes zero and reads 0 in STATE. The
+ENABLE write is stored and takes effect at the carrier's first visit after the test. The carrier's
+first packet is then the first one that the ingress takes after the test, if the carrier is enabled
+at that packet's beat 0.
 
 Macro 2c holds samples 0 to 255 of carrier c's buffer and macro 2c+1 samples 256 to 511.
 
@@ -500,8 +549,9 @@ Resets
 
 Each domain has its own reset input. A reset input must be held low for at least 40 cycles of its
 own clock (291 ns for core_rst_n, 320 ns for pkt_rst_n, 582 ns for axil_rst_n), with all clocks
-running. Before a domain enters reset, it tells the other domains, which stop every transfer with it,
-so that no port accepts a transfer while the logic behind it is in reset or about to enter it.
+running. Before a domain enters reset, it tells the other domains (the control domain tells the core
+alone), which stop every transfer with it, so that no port accepts a transfer while the logic behind it
+is in reset or about to enter it.
 
 .. list-table::
    :header-rows: 1
@@ -509,20 +559,30 @@ so that no port accepts a transfer while the logic behind it is in reset or abou
    * - Reset alone
      - What it does
    * - core_rst_n
-     - duc_valid falls and stays low. The time counter clears and TIME_VALID falls. Every carrier stops
-       and every buffer and descriptor empties. s_axis_tready is low until the core is out of reset.
-       A packet that the reset interrupts is discarded up to its tlast and counted in DROPPED. The
-       registers keep their values, and the core-side fields read as in section Register map.
+     - duc_valid falls and stays low, and duc_data clears to zero without a strobe. The time counter
+       clears and then counts on from zero. TIME_VALID falls and stays 0 until TIME is written. Every
+       carrier stops and every buffer and descriptor empties. s_axis_tready is low until the core is
+       out of reset. A packet that the reset interrupts is discarded up to its tlast and counted in
+       DROPPED. MBIST_STATUS clears, and a memory test in progress ends without DONE or
+       EVENTS.MBIST_DONE. Registers other than TIME, STATUS, MBIST_STATUS, TRIM and STATE keep their
+       values, and those five read as in section Register map.
    * - pkt_rst_n
      - s_axis_tready falls. Every carrier stops, and every buffer and descriptor empties. After the
        reset the ingress discards every beat up to and including the first beat with tlast high,
        because a packet may have been interrupted. The packet engine can send a one-beat packet with
-       tlast to end this at once. The counters PACKETS, MALFORMED and DROPPED clear.
+       tlast to end this at once. The counters PACKETS, MALFORMED and DROPPED clear. Until
+       STATUS.PKT_READY reads 1 again, reads of them return their counts from before the reset, and
+       the cleared counts from then on.
    * - axil_rst_n
-     - the AXI4-Lite slave drops every ready and valid and forgets a transfer in progress. Every
-       register takes its reset value, so every carrier is disabled. The core stops every carrier
-       before the registers clear. A memory test in progress runs to its end.
+     - the AXI4-Lite slave drops every ready and valid and forgets a transfer in progress. The
+       registers take their reset values (section Register map), so every carrier is disabled. The core
+       stops every carrier before the registers clear. The ingress has no control announce and takes
+       the cleared enables two or three packet cycles after the registers clear. A packet whose beat 0
+       arrives before then, up to about 180 ns after axil_rst_n falls, is received, counted in PACKETS
+       and then discarded unplayed by the core. A memory test in progress runs to its end, and
+       MBIST_STATUS keeps its value.
 
-The core starts duc_valid again, and the ingress raises s_axis_tready, only once both the core and
-the packet domain are out of reset. An access in the first cycle after a reset input rises is held
+After a core reset, duc_valid starts again once the packet domain is out of reset as well, and a
+packet reset alone does not stop duc_valid. The ingress raises s_axis_tready only once both the core
+and the packet domain are out of reset. An access in the first cycle after a reset input rises is held
 off until the domain is out of reset, which takes a few cycles of its clock.

@@ -76,9 +76,11 @@ whose time counter reads tau does the following, in this order:
 1. Scheduling, as the interface document gives it: a carrier that plays nothing may start its oldest
    waiting packet or discard it as late. At a start, mu and theta are set to zero and the packet's
    first sample becomes the next sample of the carrier.
-2. Phase step. The effective step is ``s = min(max(STEP + trim, 0), 2^24)``, then
+2. Phase step. The effective step is ``s = min(max(STEP + trim, 2^12), 2^24)``, then
    ``acc = mu + s``. When acc is 2^24 or more, the visit advances, and mu becomes ``acc - 2^24``;
-   otherwise mu becomes acc.
+   otherwise mu becomes acc. The floor of 2^12 (2^-12 of a sample a visit) keeps every carrier
+   advancing whatever STEP and the trim are, so every packet reaches its end and the rate loop its
+   next update.
 3. History. When the visit advances, the history shifts by one: h0 takes h1, h1 takes h2, h2 takes
    h3, and h3 takes the next sample of the playing packet, or zero if the carrier plays nothing. If
    that was the packet's last sample, the boundary of the interface document's section Packets and
@@ -87,10 +89,12 @@ whose time counter reads tau does the following, in this order:
 5. Rotation of the interpolated sample by theta; theta then advances by FREQ modulo 2^32.
 6. Gain.
 
-A carrier that is disabled, or any carrier while the control domain is in reset or announced,
-contributes zero and has its state cleared (history, mu, theta, trim, integrator and playout). So does every slot at or
-above N_CARRIERS. While the packet domain is in reset or announced, every carrier stops playing as at
-an underflow, without the event, and its history decays to zero through the zeros that it takes in.
+A carrier that is disabled, or any carrier while the control domain is in reset or announced or from
+a memory test's START to its end, contributes zero and has its state cleared (history, mu, theta,
+trim, integrator and playout). Its packets are discarded (section Playout buffer). Every slot at or
+above N_CARRIERS contributes zero as well. While the packet domain is in reset or announced, every
+carrier stops playing as at an underflow, without the event, and its history decays to zero through
+the zeros that it takes in.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -159,9 +163,9 @@ Each rail is scaled by the carrier's gain G::
     zI = (rI * G + 2^14) >> 15                           18 bits
     zQ = (rQ * G + 2^14) >> 15
 
-The summer adds the six scaled samples of one rotation in 21 bits per rail and saturates each rail
-once, to -32768 to 32767. A clipped rail sets EVENTS.SATURATED. duc_data is {I, Q} of the saturated
-sum.
+The summer adds the scaled samples of one rotation, all N_CARRIERS of them, in 21 bits per rail and
+saturates each rail once, to -32768 to 32767. A clipped rail sets EVENTS.SATURATED. duc_data is
+{I, Q} of the saturated sum.
 
 Rate loop
 ~~~~~~~~~
@@ -179,8 +183,10 @@ means that the carrier plays late and must speed up. With KP, KI and LOOP_ENABLE
                             and EVENTS.CLAMP[c] is set
 
 The trim range of 2^-6 is also why STEP holds at most 1.0 - 2^-6: the effective step then never
-exceeds 1.0, so a visit consumes at most one input sample. While LOOP_ENABLE is 0, trim and the
-integrator are zero and the loop does not update.
+exceeds 1.0, so a visit consumes at most one input sample. The range does not scale with STEP, so
+below a STEP of 2^18 + 2^12 a negative trim can take the effective step down to the floor of 2^12
+(section Visit, step 2). While LOOP_ENABLE is 0, trim and the integrator are zero and the loop does
+not update.
 
 Units and pipeline
 ------------------
@@ -207,7 +213,8 @@ synchronizers are reached only through their wrappers.
    * - slot queue (x6)
      - ``mcc_slot_queue``
      - pkt_clk, core_clk
-     - two waiting descriptors in flops, their full and free flags, the release pointer
+     - two waiting descriptors in flops, their full and free flags and discard marks, the release
+       pointer
    * - buffer channel (x6)
      - ``mcc_buffer_channel``
      - pkt_clk, core_clk
@@ -216,8 +223,8 @@ synchronizers are reached only through their wrappers.
    * - scheduler
      - ``mcc_scheduler``
      - core_clk
-     - slot counter, time counter, playing packet of each carrier, start, follow and discard
-       decisions, ring read pointer of each carrier, release of ring space
+     - slot counter, time counter, playing packet of each carrier, start, follow, discard and flush
+       decisions, ring read pointer of each carrier, release of ring space, STATE sampling
    * - context
      - ``mcc_context``
      - core_clk
@@ -265,7 +272,8 @@ rotator, the gain and the summer follow in that order. Every stage carries its s
 data, and theta and the gain travel beside the samples, so the latency of each tagged unit is a local
 parameter (``LATENCY``) that does not enter the arithmetic. Everything a visit takes from the register bank (STEP,
 FREQ, GAIN and LOOP) is sampled once, in cycle t. A write therefore never takes effect inside a visit.
-The summer adds the slots of a rotation in slot order and strobes duc_valid after slot 5. With fewer
+The summer adds the slots of a rotation in slot order and strobes duc_valid after the rotation's last
+slot (slot 5, or slot N_CARRIERS - 1 above six carriers). With fewer
 than six carriers the rotation keeps its six slots, and the spare slots carry zeros.
 
 Playout buffer
@@ -285,16 +293,22 @@ consecutive addresses, wraps from 511 to 0, and may span both macros.
   the playing one and two waiting.
 - Space is returned by whole packets, in the order in which they were committed, when a packet has
   finished playing or has been discarded. The scheduler advances the carrier's release pointer by the
-  packet's length, and the pointer crosses back to the ingress.
+  packet's length, and the pointer crosses back to the ingress. A visit releases at most one packet.
+- A visit that finds the carrier disabled releases the playing packet, or pops and releases the head
+  packet when none plays, and flushes the slot queue (``q_flush``, registered after the visit). The
+  flush sets the discard mark of every descriptor whose full flag has arrived. A marked head is never
+  started. The scheduler pops and releases it at the carrier's next visit, enabled or not, so the
+  space of every packet held at the flush is back within three visits, the disabled one included, or
+  four if a release from a late discard is still waiting. The waiting count, which STATE shows,
+  leaves marked descriptors out.
 
-An earlier version of the design kept one packet in each macro. The Lavenham-MCC design review showed
-that a carrier of 16-sample packets beside five carriers of 256-sample packets runs dry at the rated
-load. At 100 M samples/s each carrier plays about 16.7 M samples/s, so a 16-sample packet lasts about
-0.96 us. A 256-sample packet of another carrier holds the shared stream for 258 beats, at least 2.06 us
-at 125 MHz, and the next short packet needs about 0.15 us more to arrive. With one packet per macro the
-short carrier holds at most two packets (1.92 us) and underflows behind every long packet. The ring
-holds three (2.88 us). A carrier of 256-sample packets holds the playing packet and one waiting packet,
-as before.
+The ring is sized for a carrier of 16-sample packets beside five carriers of 256-sample packets at
+the rated load. At 100 M samples/s each carrier plays about 16.7 M samples/s, so a 16-sample packet
+lasts about 0.96 us. A 256-sample packet of another carrier holds the shared stream for 258 beats, at
+least 2.06 us at 125 MHz, and the next short packet needs about 0.15 us more to arrive. The short
+carrier holds three packets (2.88 us) in the ring, where one packet per macro would give it two
+(1.92 us) and an underflow behind every long packet. A carrier of 256-sample packets holds the playing
+packet and one waiting packet.
 
 The carrier loop
 ----------------
@@ -348,7 +362,9 @@ packet's last sample is therefore fetched only when the next packet is visible, 
 first word, read at its start address. When no packet is visible at the boundary, nothing is read and
 the carrier stops. When the next packet is discarded as late at the boundary, nothing is read in that
 visit. A carrier that plays nothing fetches the first word of its oldest waiting packet at the first
-visit that sees it, and can start that packet from its next visit on.
+visit that sees it. Below an effective step of 1.0 that visit can also start the packet, because a
+start visit then takes no sample. At a step of 1.0 the start visit takes the first word into the
+history, so the packet starts at a later visit (interface, Packets and playout).
 
 Memories
 --------
@@ -430,9 +446,11 @@ Clocks and crossings
 
 The chip's divider makes axil_clk late by 0.11 ns at fast to 0.45 ns at slow. The integration notes
 therefore state a window, in which the rising edge of axil_clk reaches its pin between 0 and 0.6 ns
-after the matching edge of core_clk at every corner. The SDC declares axil_clk as a generated clock of
-the core_clk port, divided by 2, and applies the window as source latency (-early 0, -late 0.6). Paths
-between the two domains are then timed as synchronous paths across the window, setup and hold alike.
+after the matching edge of core_clk at every corner. Both SDCs declare axil_clk with create_clock on
+its own port, in phase with core_clk, and apply the window as source latency (-early 0, -late 0.6). A
+generated clock would lose the window, because its source latency replaces the latency measured from
+its master. Paths between the two domains are then timed as synchronous paths across the window, setup
+and hold alike.
 The AXI-Lite port budgets count from axil_clk's own edge, so the window does not enter them.
 
 An axil_clk edge sees only every other core edge. Signals from the core to the control domain are
@@ -470,8 +488,8 @@ independent of each other.
    * - carrier enables
      - control to pkt
      - synchronizer, one bit per carrier, sampled at beat 0
-   * - announce levels of the control and the packet domain
-     - both ways
+   * - announce level of the packet domain
+     - pkt to control
      - synchronizer
    * - PACKETS, MALFORMED and DROPPED counters
      - pkt to control
@@ -513,8 +531,9 @@ during reset.
      - rises 1 cycle after rst_n
      - rises 2 cycles later
 
-Every domain receives the announce levels of the other two. Between core and packet domain and between
-control and packet domain they pass a synchronizer, and between core and control domain a single flop.
+The core and the control domain each receive the announce levels of the other two domains, and the
+packet domain receives the core's alone. Between core and control domain they pass a single flop, and
+to or from the packet domain a synchronizer.
 A domain that sees a partner's announce stops every transfer with that partner before the logic behind
 the partner's port enters reset:
 
@@ -524,10 +543,18 @@ the partner's port enters reset:
   ring cleared. A control announce stops the carriers in this way before the registers clear. The core
   reads the register bank directly, so no copy of the configuration needs reloading afterwards.
 - The control domain shows the core-side fields as the interface document gives for a core reset and
-  ignores the core's event toggles. While the packet domain is announced, it freezes the counters and
-  sets no event from them. It takes their cleared values as its new reference once the packet domain
-  is ready again.
-- The ingress treats every carrier as disabled while the control domain is announced.
+  ignores the core's event toggles. Reads of PACKETS, MALFORMED and DROPPED come from copies in
+  ``mcc_regs``, which take the synchronized Gray counts only while the synchronized ready level of
+  the packet domain is high. While the packet domain is announced or in reset, the copies hold the
+  counts from before the announce and no event is set from the counters. Once the packet domain is
+  ready again, the copies take the cleared counts, which are also the new reference for the events.
+  The packet announce reaches the control domain within 43.6 ns, and the counters clear 64.0 ns
+  after the announce (table below), so a copy never takes a count in the middle of the clear.
+
+The ingress has no control announce. It takes the carrier enables alone, which clear with the
+registers 116.4 ns after the announce and reach it two or three packet cycles later. A packet whose
+beat 0 arrives before then is received, counted in PACKETS, and then discarded unplayed by the core,
+whose carriers the announce has already stopped.
 
 The core and the ingress stop within 4 of their own cycles, synchronizer or flop included, plus one
 cycle for the phase of an asynchronous clock. The control domain acts
@@ -570,13 +597,10 @@ take the whole of the core's hold. The worst cases are:
    * - control
      - 116.4 ns
      - packet
-     - 40.0 ns (5 cycles)
-     - 76.4 ns
+     - not stopped, takes the cleared enables 16 to 24 ns after the internal reset
+     - not needed
 
-The announce was added after the Lavenham-MCC design review found two faults of the earlier reset
-scheme. Up to three beats were accepted while the core was already in reset, and a control reset cleared
-the configuration before the core had stopped its carriers. What each reset alone does at the ports is
-given in the Lavenham-MCC interface, section Resets.
+What each reset alone does at the ports is given in the Lavenham-MCC interface, section Resets.
 
 A core announce during a memory test makes ``mcc_mbist`` leave through its exit sequence (section Memory
 test) within the hold, so BIST_EN never changes while a macro is enabled.
@@ -1146,9 +1170,12 @@ workload. At one access in eight cycles the macros draw about what they draw at 
 A test starts and ends in this order:
 
 1. Software writes START while ENABLE is zero and no test runs. Otherwise the write is refused.
-2. The core raises the request, which crosses to pkt_clk.
-3. The ingress finishes the packet in flight, holds s_axis_tready and A_MEN low, clears its side of
-   every descriptor and ring, and raises the acknowledge.
+2. The core raises the request, which crosses to pkt_clk. From START until the test ends,
+   ``mbist_busy`` gates the scheduler's sampled enables, so every carrier is disabled whatever ENABLE
+   holds and is stopped at its next visit, with its packets discarded (section Playout buffer).
+3. The ingress drops the packet in flight as at a core announce, up to its tlast and counted in
+   DROPPED, so that it commits no packet once it has seen the request. It holds s_axis_tready and
+   A_MEN low, clears its side of every descriptor and ring, and raises the acknowledge.
 4. The core holds B_MEN low. Once the acknowledge has crossed, A_MEN has been low for at least a full
    packet cycle, because the synchronizer alone takes two core cycles. One core cycle later BIST_EN
    rises on both ports.
@@ -1526,12 +1553,12 @@ read loads what it did before. BUILD reads 0 in bit 4 on release 1.2, so the OR 
 No net of release 1.2 means the whole decode, and a new one from the ten address bits would take about
 three spare groups.
 
-The WINDOW[7] register resets low. It now holds the inverse of WINDOW[7]: one spare inverter sits
-between its next-state logic and its D pin, and a second drives the old output net from its Q pin, so
-every functional load, the next-state feedback included, keeps the net it had. The register's Q pin and
-the scan input of the next register in the chain move to a new net, so the register keeps its name,
-its place in the chain and its scan connections, and the chain shifts the stored value. WINDOW[6], whose
-reset value is 1 in both revisions, is built the same way by synthesis.
+The WINDOW[7] register resets low. In revision 1 it holds the inverse of WINDOW[7]: one spare inverter
+sits between its next-state logic and its D pin, and a second drives the old output net from its Q pin,
+so every functional load, the next-state feedback included, keeps the net it had. The register's Q pin
+and the scan input of the next register in the chain move to a new net, so the register keeps its name,
+its place in the chain and its scan connections, and the chain shifts the stored value. WINDOW[6],
+whose reset value is 1 in both revisions, is built the same way by synthesis.
 
 Change by query
 ~~~~~~~~~~~~~~~

@@ -75,9 +75,9 @@ The testbench holds these rules in every run:
   edge after either ends. The AXI4-Lite readies and valids obey the same rule for axil_rst_n, and
   duc_valid for core_rst_n. The 12 cycles are the 10 after which the specification puts the internal
   reset, plus the port register and a margin.
-- While the core is out of reset, duc_valid is high once in every six core cycles and duc_data holds
-  between strobes. The first strobe after a core reset carries zero and comes only once the packet
-  domain is out of reset as well.
+- Once started after a core reset, duc_valid is high once in every six core cycles (N_CARRIERS above
+  six) and duc_data holds between strobes. The first strobe carries zero and comes only once the
+  packet domain is out of reset as well, and a packet reset alone does not stop the strobes.
 - AXI4-Lite responses hold until they are taken, and no write response comes before both its address
   and its data have been accepted.
 
@@ -87,7 +87,12 @@ with tlast unless the interrupted packet ends the discard itself.
 Runs
 ~~~~
 
-Together the twelve runs take about 4 s of simulation on the RTL.
+The design file lists twelve runs, the most that the sign-off command accepts. Five further tests
+therefore run after one of the twelve in the same simulation, given as ``+then=NAME`` (for example
+``+test=axil +then=flush``), and each of them can also run alone as ``+test=NAME``. Such a test
+first disables every carrier and then writes all the registers that it uses. The sixth,
+eight_carriers, needs the design at eight carriers and runs from ``tb/eight_carriers.sh``. Together
+the twelve runs take about 4 s of simulation on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +124,9 @@ Together the twelve runs take about 4 s of simulation on the RTL.
        the last write
    * - reset_core
      - core_rst_n for exactly 40 core cycles in mid-packet. STATUS and TIME are read during the
-       reset. The interrupted packet counts in DROPPED, registers keep their values, a packet before
-       the TIME write is late, and a packet after it plays as the model gives.
+       reset. The interrupted packet counts in DROPPED, registers other than TIME, STATUS,
+       MBIST_STATUS, TRIM and STATE keep their values, a packet before the TIME write is late, and a
+       packet after it plays as the model gives.
      - phantom full slot after a core reset, time counter after a core reset, late announce
    * - reset_pkt
      - pkt_rst_n for exactly 40 packet cycles in mid-packet, with a packet playing and one waiting.
@@ -161,6 +167,55 @@ Together the twelve runs take about 4 s of simulation on the RTL.
      - The step_one case from the model: one-sample packets that start from idle at an effective step
        of exactly 1.0 with a packet waiting behind them, so that start and boundary fall in one visit.
      - rate loop at step 1.0
+   * - step_floor, after boundary
+     - Carriers 0 to 2 at STEP 0x3FFFF, 0x20000 and 0x8000, with the rate loop on (KP 15, KI 0), each
+       play a one-sample packet A, and packet B follows it 100 rotations ahead of B's timestamp. CLAMP
+       must be set and TRIM must read -2^18, so STEP plus trim lies at or below zero. B's sample must
+       then enter the history at the floor step of 2^12, within 8 rotations before and 16 after the
+       visit that the specification's phase step gives (4,033 to 4,096 visits after the follow), and
+       UNDERFLOW and STATE 0 follow.
+     -
+   * - state_read, after malformed
+     - STATE is read back to back, once every 10 core cycles, while six groups of packets pass on
+       each of carriers 1 and 2. A group is either a start from idle with a packet that follows on,
+       or a playing packet whose next packet is 500 rotations late at the boundary, with a third
+       packet behind it. Every read must be a state that the carrier held, in the order it held them
+       (0, 2, 4, 3, 1, 0 in the first kind). Groups of 29 and 59 rotations put the reads on every even
+       core cycle after each change.
+     -
+   * - counter_freeze, after reset_pkt
+     - Three packet-domain resets, each after good, malformed and dropped packets have made all three
+       counters nonzero. PACKETS, MALFORMED and DROPPED are read in turn through the reset, with at
+       least two reads more than 160 ns into it, once the ingress has cleared them. Each read must
+       return the counter's value from before the reset, then zero once STATUS.PKT_READY is back,
+       with no MALFORMED or DROPPED event. PACKETS reads 1 after the next packet.
+     -
+   * - mbist_enable, after mbist
+     - Three memory tests (START at 0 and 60 core cycles with DIAGNOSTIC, at 30 without) while a
+       packet of 100 samples for carrier 3, already due, still arrives with 0 to 2 idle cycles per
+       beat. ENABLE is written low before the START and high again that many core cycles after it.
+       The composite must stay zero through the test, every STATE must read 0 at its end,
+       MBIST_STATUS must give DONE with FAIL zero or all ones, MBIST_REFUSED must stay clear, and a
+       packet after the test must play as the model gives.
+     -
+   * - flush, after axil
+     - Thirty cases in which packet A (12 samples) plays at a step of 0xFC0000 with B (9 samples),
+       and in half of them C (5 samples), waiting. ENABLE is written low and high again, accepted 8
+       to 16 core cycles apart, at every core cycle of the visit on carriers 1 and 2. The
+       composite must follow A from idle up to the cut and be zero for 60 rotations from there, and
+       STATE must read 0 eight rotations after the second write. Two packets of 256 samples must then
+       fill the ring, so the discarded packets' space is back, and a packet on each carrier must play
+       as the model gives.
+     -
+   * - eight_carriers, then flush
+     - The testbench parameter CARRIERS (6 unless set) must equal the design's N_CARRIERS. The bench
+       may not override a design parameter, so ``tb/eight_carriers.sh`` builds a copy of the top with
+       N_CARRIERS at 8 and the bench with ``-GCARRIERS=8``. The run plays a packet on carrier 6 and
+       on carrier 7 alone and then packets on all eight carriers at once, against the model's
+       saturated sum, with duc_valid every eight core cycles. flush follows at eight carriers, with
+       the two writes 8 to 22 core cycles apart. The script exits with 1 unless the run ends with
+       BENCH PASS.
+     -
 
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
