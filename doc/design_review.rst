@@ -448,7 +448,8 @@ reader's findings on the specification as first written.
 Revision 1
 ----------
 
-Revision 1 is a metal-only change on release 1.2's spare cells (specification, section Revision 1).
+Revision 1 is a metal-only change on release 1.2's spare cells (specification at commit 2cf75df, section
+Revision 1).
 F30 to F34 were found on the plan before the change was built. F35 to F42 are the findings of a reader
 who had only the requirements and the specification with its Revision 1 and Spares in use sections,
 and who tried to break the change; the reader found no fault in the logic itself.
@@ -494,7 +495,7 @@ and who tried to break the change; the reader found no fault in the logic itself
        without REVISION and WINDOW's reset as 0x40 while the hand-off views are revision 1.
      - minor
      - The specification and the interface document give both revisions' values.
-     - interface, section Register map; specification, section Revision 1
+     - interface, section Register map; specification at commit 2cf75df, section Revision 1
    * - F35. Both revisions' views carry the same cell name, pins and port timing and no revision
        marker, so a chip could stream release 1.2's GDS with revision 1's netlist and nothing would
        complain until BUILD is read in silicon.

@@ -322,10 +322,16 @@ brings its own, axil_clk's window included.
 Revision 1
 ----------
 
-Revision 1 is built by ``eco/rev1/rev1.mk`` in ``build/lavenham_mcc_rev1/`` from release 1.2's final database, which
-make builds first. ``make rev1_rtl`` copies the RTL, bench and model, applies the revision's patches and runs the
-synthesis script of release 1.2 on the copy. ``make rev1`` runs four sessions and then release 1.2's own finishing
-stage and hand-off script:
+Revision 1 is a metal-only ECO on release 1.2's final database. Its scripts and patches in ``eco/rev1/`` and its
+configuration ``signoff/lavenham_mcc_rev1.toml`` are outside the build and CI. They run at commit 2cf75df, where
+``eco/rev1/rev1.mk`` builds the revision in ``build/lavenham_mcc_rev1/``:
+
+- ``make rev1_rtl`` copies the RTL, bench and model, applies the patches and synthesizes the copy.
+- ``make rev1`` runs the four ECO sessions below and then release 1.2's finishing stage and hand-off script.
+- ``make rev1_handoff`` copies the LEF, Liberty models, SDC and pin order to ``views/rev1/``.
+- ``make signoff_rev1`` runs ``signoff run signoff/lavenham_mcc_rev1.toml``.
+
+The ECO sessions are:
 
 - ``eco/rev1/eco.tcl`` finds the registers, the decodes and the spares by query, makes the change and lists the
   changed nets, whose wiring it removes. It writes ``6_1_eco.odb`` and its DEF.
@@ -342,8 +348,7 @@ Sign-off
 ``make signoff`` rebuilds whatever is out of date up to the GDS and the views, runs
 ``signoff run signoff/lavenham_mcc.toml``, and then every make target listed in ``SIGNOFF_CHECKS``, the project's
 own checks. Both parts run even when the first fails, and the target fails if either does or if no check is
-listed. Revision 1's sign-off (``signoff run signoff/lavenham_mcc_rev1.toml``, after ``make rev1_rtl rev1``) and its
-project checks are among ``SIGNOFF_CHECKS``.
+listed.
 
 State of the first pass
 -----------------------

@@ -5,16 +5,10 @@ Lavenham-MCC is hardened as one flat block on IHP SG13G2 and placed between the 
 west side and the DUC on its east side. The chip feeds it at ten TopMetal2 taps on its center line,
 drives its three clocks and three resets, and reaches its registers over AXI4-Lite from the south.
 
-The hand-off is release 1.3, which is revision 1 of the block (Lavenham-MCC specification, section
-Revision 1). It differs from release 1.2 only in two register behaviours, made with release 1.2's spare
-cells and new wiring on Metal1, Via1, Metal2, Via2 and Metal3. Its outline, pins, taps, grid, clock
-tree, cells and every other mask are release 1.2's, and so are its ports' timing budgets. In the chip,
-BUILD.REVISION reads 1 on revision 1 and 0 on release 1.2. The views of the two carry the same cell
-name, so keep them apart by folder: revision 1's are in ``views/rev1/`` and ``build/lavenham_mcc_rev1/views/``,
-release 1.2's in ``views/`` and ``build/lavenham_mcc/views/``. Revision 1's sign-off figures are in the
-runs record Release 1.3. Revision 2 of the block reads 2 in BUILD.REVISION (BUILD 0x26) and has
-revision 1's registers. The Lavenham-MCC interface, section Register map, lists the behaviours in
-which revision 1 differs from it.
+The hand-off is release 1.4, which is revision 2 of the block (Lavenham-MCC specification, section
+Revisions). Its views are in ``views/`` and ``build/lavenham_mcc/views/``. In the chip, BUILD.REVISION
+reads 2 (BUILD 0x26). The Lavenham-MCC interface, section Register map, lists the behaviours in which
+the earlier revisions differ from it.
 
 Every figure below comes from release 1.2 (runs, Release 1.2) and holds for revision 1 unless the
 record Release 1.3 gives another. Run 40 is ``make signoff NUM_THREADS=12``
@@ -403,10 +397,8 @@ Hand-off views
      - ``views/lavenham_mcc_pins.csv``
    * - grid report
      - ``make grid_report``, run 39's in ``runs/grid_report_run39.txt``
-   * - revision 1: GDS, netlists, SPEF
-     - ``make rev1`` writes them to ``build/lavenham_mcc_rev1/views/``. None of them is committed
-   * - revision 1: LEF abstract, Liberty models, SDC of each mode, pin order
-     - ``views/rev1/`` (``make rev1_handoff``)
+
+Revision 1's views are at commit 2cf75df.
 
 Not checked
 -----------

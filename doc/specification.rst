@@ -1122,38 +1122,6 @@ placement utilization is 51.64%, against 51.39% at release 1.1's placement (run 
 design fills 53.87% (run 39). Our utilization
 script counts the spare cells with the rest and prints their share.
 
-Spares in use
-~~~~~~~~~~~~~
-
-Revision 1 (section Revision 1) takes three spare gates and leaves the other 57 groups whole. Each
-taken gate loses dont_touch, and its unused inputs stay on their tie cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Region
-     - Cell
-     - Location (um)
-     - Revision 1 role
-   * - 1
-     - south band
-     - ``spare_1_a21o``
-     - 439.7, 60.5
-     - ORs the BUILD decode into read data bit 4
-   * - 8
-     - south spine
-     - ``spare_8_inv_0``
-     - 112.8, 548.1
-     - WINDOW[7] next state, inverted into the register's D
-   * - 9
-     - south spine
-     - ``spare_9_inv_0``
-     - 329.8, 540.5
-     - WINDOW[7] from the register's Q, inverted back
-
-The unit map of revision 1 marks these groups in red (runs/rev1_units.png).
-
 Memory test
 -----------
 
@@ -1510,159 +1478,36 @@ composite sample, and five carriers leave a slot of the rotation idle. The trial
 carriers (section Size) records the cost of a carrier. Because the count at 6 lay more than 15% from
 33,000, the planned size was corrected in the documents, and nothing was padded or cut.
 
-Revision 1
-----------
+Revisions
+---------
 
-Revision 1 is release 1.3. It changes two register behaviours with release 1.2's spare cells and new
-wiring on Metal1 to Metal3 and their vias, so every other mask is release 1.2's. Software tells the two
-revisions apart by BUILD.REVISION.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Release 1.2
-     - Revision 1
-   * - BUILD.REVISION [7:4]
-     - 0
-     - 1
-   * - BUILD.N_CARRIERS [3:0]
-     - 6
-     - 6
-   * - WINDOW reset value
-     - 0x40 (64 rotations, 2.79 us)
-     - 0xC0 (192 rotations, 8.38 us)
-
-The larger window lets a packet up to 8 us late play before software has written WINDOW. The
-scheduler's copy of WINDOW resets to 0 in both revisions and follows the register bank's.
-
-The RTL, testbench, reference model, constraints and flow of release 1.2 stay as they are, and make
-rebuilds release 1.2's final database from them. Revision 1 lives in eco/rev1/: patches to the RTL, the
-testbench and the reference model, which make applies to copies under build/lavenham_mcc_rev1/, the ECO
-scripts and the revision's design file. The frozen synthesis script synthesizes the patched RTL, and
-the equivalence check compares the routed netlist with that synthesis.
-
-Logic change
-~~~~~~~~~~~~
-
-The read data register's bit 4 loads through a mux2 whose other input is its own output. The spare
-a21o takes the read value at its B1 input and the AND of two decodes that synthesis already made at
-A1 and A2: the global page (bus_read_address[11:8] = 0) and the low address (bus_read_address[7:2] = 1).
-Its output replaces the read value at the mux, so a read of 0x004 loads a 1 into bit 4 and every other
-read loads what it did before. BUILD reads 0 in bit 4 on release 1.2, so the OR gives REVISION = 1.
-No net of release 1.2 means the whole decode, and a new one from the ten address bits would take about
-three spare groups.
-
-The WINDOW[7] register resets low. In revision 1 it holds the inverse of WINDOW[7]: one spare inverter
-sits between its next-state logic and its D pin, and a second drives the old output net from its Q pin,
-so every functional load, the next-state feedback included, keeps the net it had. The register's Q pin
-and the scan input of the next register in the chain move to a new net, so the register keeps its name,
-its place in the chain and its scan connections, and the chain shifts the stored value. WINDOW[6],
-whose reset value is 1 in both revisions, is built the same way by synthesis.
-
-Change by query
-~~~~~~~~~~~~~~~
-
-The edit session (eco/rev1/eco.tcl) reads release 1.2's final database and finds every object by
-query. Registers go by their RTL names. For each net that depends on the read address alone (319 nets
-in release 1.2), it computes a truth table over the 1,024 values of bus_read_address[11:2] from the
-Liberty functions of the gates, and it takes the decodes from the nets whose tables match. Of the
-four page decode nets and three low address decode nets, it takes the one nearest the a21o whose
-release 1.2 wiring lies within Metal1 to Metal3 and whose fanout is below the limit of 8. Both nets
-taken have a fanout of 1, so no spare sg13g2_buf_4 is needed. The session stops if every candidate is at
-the limit, since a buffer on such a net must also take over one of its loads to keep it at 8. Each
-spare is the nearest free one of its kind to the pins it joins. The session clears dont_touch on each
-spare taken, makes the connections, checks that every net whose pins change is wired within Metal1 to
-Metal3 in release 1.2, and removes that wiring. It stops if WINDOW[7]'s output reaches a scan input through a buffer or delay cell, which would
-then shift the inverse. In release 1.2 the next register's scan input sits on the output net itself.
-
-The route session (eco/rev1/route.tcl) is a scratch session that reads the patched DEF. Every
-unchanged net becomes special, with each of its wire shapes and the router's patches (RECT in the DEF)
-as special wires, so the routers neither route nor move it and keep their spacing to all of it. The changed nets are routed globally and in detail on
-Metal1 to Metal3. The session stops on any routing violation, on a changed net without wiring and on
-an antenna violation. No diode can be added in a metal-only change, so a violation would be mended by a
-layer hop within Metal1 to Metal3. The splice (eco/rev1/splice.py) takes the changed nets' wiring into
-the patched DEF and refuses any other layer or pin. Release 1.2's finishing stage and hand-off script
-then write the database, DEF, netlist, parasitics, GDS and views under build/lavenham_mcc_rev1/.
-
-Sign-off
-~~~~~~~~
-
-The flow draws no metal fill, so the fill that the frozen check holds is the filler cells, which the
-change leaves in place. The new wires are drawn between them like any other signal wiring.
-
-Revision 1 has its own sign-off configuration, signoff/lavenham_mcc_rev1.toml, with the same locked
-limits as release 1.2 and the base configuration's modes, macros, crossings, inserted scan, extra bench
-and port budgets. Its frozen table starts from release 1.2's final database and holds the cells, fill
-and every mask below Metal1 (base_layers), placement, pins, pin order, outline, ports and the clock
-tree. The frozen check's layers are those that must not change, so the table names every layer above
-Metal3 (Via3 to TopMetal2), and Metal1 to Metal3 with Via1 and Via2 are left to the change. Its goals
-add no cell added, removed, moved or resized, at most 60 nets rerouted, and setup slack at least
-0.084 ns, release 1.2's +0.104 ns less 20 ps. The frozen check counts 11 rerouted nets (run 45), the
-edit session's list, but only the goal of 60 bounds that figure. The project's own checks (scan shift,
-four-state, utilization, clock report, grid report and the timing model check) run on revision 1's
-build as well.
-
-The views of the two revisions carry the same cell name, pins and port timing, so nothing in a LEF,
-Liberty file or netlist tells them apart. Revision 1's views are in views/rev1/ and
-build/lavenham_mcc_rev1/views/, release 1.2's in views/ and build/lavenham_mcc/views/, and in
-silicon BUILD.REVISION tells them apart. The masks that differ are Metal1, Via1, Metal2, Via2 and
-Metal3.
-
-Slack of the changed paths
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both changed registers are on axil_clk, and their paths to and from core_clk cross the 0 to 0.6 ns
-window between the two clocks. Release 1.2's slack on them was read before the spares were chosen
-(eco/rev1/slack.tcl, on the finishing stage's parasitics, func mode). Setup is at slow and hold at fast.
+Software tells the revisions of the block apart by BUILD.REVISION. This specification describes
+revision 2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Check
-     - Release 1.2 (run 40)
-     - Revision 1 (run 45)
-   * - core_clk to read data bit 4
-     - setup
-     - 2.342 ns
-     - 2.080 ns
-   * - axil_clk to read data bit 4
-     - setup
-     - 4.768 ns
-     - 4.506 ns
-   * - WINDOW[7] to core_clk
-     - setup
-     - 5.061 ns
-     - 4.573 ns
-   * - WINDOW[7] to axil_clk
-     - setup
-     - 11.106 ns
-     - 10.637 ns
-   * - into WINDOW[7]
-     - setup
-     - 9.319 ns
-     - 9.000 ns
-   * - core_clk to read data bit 4
-     - hold
-     - 0.131 ns
-     - 0.198 ns
-   * - axil_clk to read data bit 4
-     - hold
-     - 0.273 ns
-     - 0.273 ns
-   * - WINDOW[7] to core_clk
-     - hold
-     - 0.216 ns
-     - 0.356 ns
-   * - WINDOW[7] to axil_clk
-     - hold
-     - 0.188 ns
-     - 0.216 ns
-   * - into WINDOW[7]
-     - hold
-     - 0.273 ns
-     - 0.498 ns
+   * - BUILD.REVISION
+     - Release
+     - Layout
+   * - 0
+     - 1.2
+     - laid out from the RTL by the flow
+   * - 1
+     - 1.3
+     - metal-only ECO on release 1.2's final database
+   * - 2
+     - 1.4
+     - laid out from rtl/ by the flow
 
-The a21o and the inverters add 0.26 to 0.49 ns to paths with 2 ns or more of setup slack, and only
-lengthen the hold paths. The block's worst paths lie elsewhere and are unchanged.
+Revision 2 is built by the normal flow from rtl/, with release 1.2's floorplan, flow and spare cell
+groups. It has revision 1's registers, and BUILD reads 0x26. The Lavenham-MCC interface, section
+Register map, lists the behaviours in which the earlier revisions differ. None of the 60 spare groups
+(section Spare cells) is in use.
+
+Revision 1 adds BUILD.REVISION and resets WINDOW to 0xC0 with three of release 1.2's spare gates and
+new wiring on Metal1 to Metal3. Its ECO scripts and its patches to the RTL, testbench and reference
+model are in eco/rev1/, and its sign-off configuration is signoff/lavenham_mcc_rev1.toml. They are
+outside the build and CI and run at commit 2cf75df. The runs record Release 1.3 names the spare
+gates it takes, and the specification at that commit gives their places and the slack of the changed
+paths.

@@ -2,7 +2,7 @@ Release 1.3
 ===========
 
 Release 1.3 is revision 1 of the block: BUILD gains a field [7:4] REVISION that reads 1, and WINDOW
-resets to 0xC0 instead of 0x40 (specification, section Revision 1). It is a metal-only change on
+resets to 0xC0 instead of 0x40 (specification at commit 2cf75df, section Revision 1). It is a metal-only change on
 release 1.2's final database. Three spare gates are taken and 11 nets are routed again on Metal1 to
 Metal3, with every other wire of release 1.2 held.
 
@@ -141,7 +141,8 @@ signoff/lavenham_mcc_rev1.toml --record``::
      - equal
      - equal (views/rev1/)
 
-The slacks of the changed paths are in the specification, section Slack of the changed paths: the
+The slacks of the changed paths are in the specification at commit 2cf75df, section Slack of the
+changed paths: the
 a21o and the inverters cost 0.26 to 0.49 ns of setup on paths with 2 ns or more, and the block's worst
 paths are release 1.2's.
 
