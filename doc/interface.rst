@@ -250,6 +250,8 @@ than 2^31. The packet is late when that difference also exceeds WINDOW, and earl
   a rotation in which the packet is due. At an effective step of 1.0 the start visit takes the first
   sample into the history at once, so it always comes after the fetching visit. A packet that is late
   at any of these visits is discarded instead, EVENTS.LATE[c] is set and its buffer space is returned.
+  Every late discard also clears the carrier's trim and integrator (TRIM[c] reads 0) from its next
+  visit on.
 - When the last sample of the playing packet has entered the interpolator's history and the next
   packet is neither early nor late, the next packet follows without a gap. The rate loop then takes
   tau - T of the next packet as its timing error.

@@ -185,8 +185,10 @@ means that the carrier plays late and must speed up. With KP, KI and LOOP_ENABLE
 The trim range of 2^-6 is also why STEP holds at most 1.0 - 2^-6: the effective step then never
 exceeds 1.0, so a visit consumes at most one input sample. The range does not scale with STEP, so
 below a STEP of 2^18 + 2^12 a negative trim can take the effective step down to the floor of 2^12
-(section Visit, step 2). While LOOP_ENABLE is 0, trim and the integrator are zero and the loop does
-not update.
+(section Visit, step 2). A late discard clears the trim and the integrator, because the packets that
+the loop tracked are lost, so a clamped loop can never outlast its packet stream. The visit that
+discards still steps with the trim from before. While LOOP_ENABLE is 0, trim and the integrator are
+zero and the loop does not update.
 
 Units and pipeline
 ------------------
@@ -916,6 +918,7 @@ and axil_clk (clock_tree_synthesis -clk_nets), and none above them.
   registers arrive more than 0.1 ns before their clock's mean gets a chain of sg13g2_buf_4 at its
   input, and again on the first extraction of the ECO. A tap's chain stands below the tap and ends in an
   sg13g2_buf_8 that takes over the tap's loads, so the trunk is not changed.
+
 With a trunk, the lifts and delay chains would move axil_clk's gap to core_clk after its root delay is
 set at the tree stage, so the window's hold would fall to the ECO's repair.
 

@@ -323,6 +323,7 @@ class Carrier:
         self.playing = None
         self.index = 0
         self.fetched = None
+        self.loop_lost = False
 
     def state(self):
         return int(self.playing is not None) | len(self.waiting) << 1
@@ -368,6 +369,7 @@ class Combiner:
 
     def discard(self, c, events):
         self.pop(c, "late")
+        self.carriers[c].loop_lost = True
         events.append(f"LATE {c}")
         self.events |= 1 << (LATE_BIT + c)
 
@@ -454,6 +456,12 @@ class Combiner:
             carrier.history = carrier.history[1:] + [sample]
             if carrier.playing is not None and carrier.index == len(carrier.playing.samples):
                 self.finish(c, tau, events)
+
+        # A late discard clears the loop after this visit's step, since the packets that it tracked are lost.
+        if carrier.loop_lost:
+            carrier.trim = 0
+            carrier.integrator = 0
+            carrier.loop_lost = False
 
         # interpolate, rotate, scale
         h = carrier.history

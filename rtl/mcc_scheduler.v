@@ -725,7 +725,7 @@ always @(posedge clk or negedge rst_n) begin
         rd_carrier <= step_slot;
         rd_addr <= fetch_address;
         loop_follow <= follow;
-        loop_clear <= step_clear;
+        loop_clear <= step_clear || discard_late;
         underflow_toggle <= underflow_toggle ^ (step_select[N_CARRIERS-1:0] & {N_CARRIERS{underflow}});
         late_toggle <= late_toggle ^ (step_select[N_CARRIERS-1:0] & {N_CARRIERS{discard_late}});
     end
