@@ -548,3 +548,91 @@ and who tried to break the change; the reader found no fault in the logic itself
        WINDOW with byte 0's strobe low is not among them; equivalence proves the register against the
        patched RTL.
      - revision 1's bench (runs 43 to 45)
+
+Revision 2
+----------
+
+Revision 2 changes the RTL and is laid out again by the flow (specification, section Revisions).
+F43 to F53 are the findings of a reader who had only the requirements, the specification and the
+interface, and who tried to break the rules that revision 2 changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F43. At STEP 0x40000 and KP 11, one follow 128 rotations early clamps the trim at -2^18, so the
+       carrier plays at the floor of 2^12. Its next packet is late and discarded without a loop
+       update, every later packet plays at the floor, and the ingress waits for milliseconds.
+     - serious
+     - A late discard clears the trim and integrator from the carrier's next visit (specification,
+       Rate loop; interface, Packets and playout).
+     - testbench run step_floor (STEP 0x40000, KP 11, clamp, late discard, TRIM reads 0, the next
+       packet plays at the nominal step); model/gen_cases.py case step_one, written again
+   * - F44. A TIME or START write while CORE_READY reads 0 gets OKAY and is lost. A TIME write in the
+       first control cycle after core_rst_n rises leaves every packet late.
+     - serious as reported
+     - Not changed: the interface states it (Register map) and software waits for CORE_READY before
+       either write. The AXI4-Lite port's own logic is out of reset then.
+     - none (the testbench writes TIME only after CORE_READY); open
+   * - F45. A START just after ENABLE 0, with three packets on each carrier: releases that reach the
+       ingress after it has cleared its side would leave its ring room at 48 on an empty ring and
+       stall every carrier.
+     - none (serious as reported)
+     - Does not happen: the core's ring clear holds the ingress's side cleared until the acknowledge
+       falls. The specification states it (Memory test, step 3).
+     - a directed simulation outside the testbench (not kept): START with ENABLE 0 and 1 to 3
+       rotations later, both sides' pointers 0 and two 256-sample packets taken on every carrier
+       after DONE
+   * - F46. "As at a core announce" reads as tready falling in mid-packet while the test waits for
+       that packet's tlast, so the test would never start.
+     - moderate
+     - At the request the ingress takes the rest of the packet up to its tlast, with tready high in
+       every other cycle, discards it and then holds tready low (interface, Flow control;
+       specification, Memory test).
+     - testbench run mbist (a test started in mid-packet; every beat of the packet is taken before
+       the test ends, none while it runs)
+   * - F47. A packet whose beat 0 arrives early in a control reset plays if ENABLE is written again
+       before its descriptor reaches the core, where both documents give it as discarded.
+     - moderate
+     - Both documents give the exception (interface, Resets; specification, Resets).
+     - testbench run reset_axil (the discard); no test of a carrier enabled again
+   * - F48. A DIAGNOSTIC write, or a control reset, during a test has no stated outcome.
+     - moderate
+     - A test takes DIAGNOSTIC at its START, so the change applies to the next test (interface,
+       Memory test).
+     - none
+   * - F49. A packet dropped for a test or a reset whose tlast then comes early could count in
+       DROPPED or in MALFORMED.
+     - moderate
+     - A dropped packet counts in DROPPED alone, and its remaining beats are not checked (interface,
+       Events and interrupt).
+     - none (the testbench drops only well-formed packets)
+   * - F50. At eight carriers the interface keeps a rotation of six cycles, so a bench would advance
+       the time counter every six cycles and misjudge every start and late decision.
+     - moderate
+     - A rotation is max(6, N_CARRIERS) core cycles, and times are given for six carriers (interface,
+       Packets and playout; specification, Datapath).
+     - testbench run eight_carriers (duc_valid every eight core cycles)
+   * - F51. The specification describes revision 1's ECO as the build and not how revision 2 is
+       built.
+     - moderate
+     - The specification's Revisions section gives all three revisions and revision 2's build.
+     - none (document)
+   * - F52. A control reset alone could set UNDERFLOW or counter events for nothing, or make the
+       counters read 0, if the control side's copies reset to 0.
+     - none (moderate as reported)
+     - Does not happen: the copies reload in the first cycle after the reset, while the ready levels
+       of the core and the packet domain still hold the events off.
+     - a directed simulation outside the testbench (not kept): odd and even toggle counts, axil_rst_n
+       at its minimum, four clock settings; testbench run counter_freeze (first reads after
+       axil_rst_n alone)
+   * - F53. Wording: the control-to-core stop time, "three rotations" after a disable, the step
+       range, the order of STEP's clamp and byte strobes, and "in reset" for core-side reads.
+     - minor
+     - All changed: 58.2 ns (72.7 ns at eight carriers) in the specification's Resets, four
+       rotations, 2^-12 to 1.0, strobes before the clamp, and "in reset or about to enter it".
+     - none; testbench run axil checks the clamp with whole-word writes only

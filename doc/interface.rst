@@ -76,7 +76,7 @@ Ports
      - out
      - 1
      - core_clk
-     - composite sample strobe, one cycle in six
+     - composite sample strobe, one cycle a rotation
    * - s_axil_awaddr
      - in
      - 12
@@ -222,7 +222,8 @@ pkt_clk. s_axis_tready is low:
 - while the packet domain or the core is in reset, or is about to enter reset (section Resets);
 - from the first sample beat of a packet until its carrier has a free descriptor and room in its
   buffer for the whole packet;
-- while a memory test runs, from the end of the packet in flight until the test has finished;
+- from a memory test's request until the test has finished, except that it is high in every other
+  cycle until the tlast of the packet in flight, whose remaining beats the ingress takes and discards;
 - in a few further cycles of the ingress's own pipeline, which the packet engine must allow for.
 
 Each carrier has a buffer of 512 samples and two descriptors for packets that wait to play, besides
@@ -236,9 +237,10 @@ The aggregate ingress rate is at most 100 M samples/s.
 Packets and playout
 -------------------
 
-The time counter is 32 bits wide and counts rotations. A rotation is six core cycles, in which the
-datapath visits carriers 0 to 5 once each, so one rotation is one composite sample period (43.64 ns).
-All six visits of a rotation see the same counter value, called tau below.
+The time counter is 32 bits wide and counts rotations. A rotation is max(6, N_CARRIERS) core cycles,
+in which the datapath visits every carrier once, so one rotation is one composite sample period. All
+visits of a rotation see the same counter value, called tau below. Times in this document are for six
+carriers, with a rotation of 43.64 ns.
 
 A packet with timestamp T for carrier c is due in a rotation when tau - T, taken modulo 2^32, is less
 than 2^31. The packet is late when that difference also exceeds WINDOW, and early when T - tau
@@ -274,9 +276,8 @@ to zero therefore gives an output that is fixed by its samples and the configura
 Composite output
 ----------------
 
-Once started (section Resets), duc_valid is high for one cycle in every six, and duc_data carries the
-saturated sum of the six carriers of one rotation. A block built with N_CARRIERS above six strobes
-once in every N_CARRIERS cycles and sums all N_CARRIERS carriers. duc_data holds its value between
+Once started (section Resets), duc_valid is high for one cycle in every rotation, and duc_data
+carries the saturated sum of all N_CARRIERS carriers of that rotation. duc_data holds its value between
 strobes. Carriers that play nothing contribute zero. The first composite samples after a core reset
 are zero. While the core is in reset duc_valid is low.
 
@@ -414,9 +415,10 @@ packet domain are out of reset and not about to enter it. TIME_VALID is 1 once T
 since the last core reset. A write of TIME, or a START, while CORE_READY reads 0 may be lost, and a
 lost START sets no event, so software must wait for CORE_READY before either.
 
-A write of STEP ignores bits 31 to 25 of the word, and a value above 0xFC0000 (1.0 less the trim
-range of 2^-6) stores 0xFC0000. A carrier whose STEP plus trim is below 0x1000 plays at a step of
-0x1000 (2^-12 of a sample a visit), so no STEP or LOOP value holds a carrier still.
+A write of STEP ignores bits 31 to 25 of the word. Its byte strobes apply first, and a result above
+0xFC0000 (1.0 less the trim range of 2^-6) stores 0xFC0000. A carrier whose STEP plus trim is below
+0x1000 plays at a step of 0x1000 (2^-12 of a sample a visit), so no STEP or LOOP value holds a
+carrier still.
 
 STATE takes PLAYING and the waiting count in the same core cycle, 1 to 3 core cycles after the
 carrier's visit, and never while a change made by the visit is still reaching the carrier's queue. A
@@ -425,8 +427,8 @@ read therefore shows the state just before a visit's change or just after it, ne
 (1, n) to (1, n-1), a late discard at a boundary from (1, n) to (0, n-1) and an underflow from (1, 0)
 to (0, 0). A disable takes it from (p, n) to (0, 0) at the visit, a packet-domain announce at once.
 
-While the core is in reset, STATUS.TIME_VALID and MBIST_BUSY, TIME, MBIST_STATUS, TRIM and STATE read as
-zero.
+While the core is in reset or about to enter it, STATUS.TIME_VALID and MBIST_BUSY, TIME, MBIST_STATUS,
+TRIM and STATE read as zero.
 
 Events and interrupt
 --------------------
@@ -459,7 +461,8 @@ IRQ_MASK is set in both. The events are:
 
 Counters PACKETS, MALFORMED and DROPPED count in the packet domain and wrap at 2^16. A packet counts
 in PACKETS when its last sample beat is taken, and a packet found malformed after its admission counts
-in MALFORMED only.
+in MALFORMED only. A packet that the ingress drops counts in DROPPED only, because the rest of its beats
+is discarded unchecked.
 
 Configuration and timing of changes
 -----------------------------------
@@ -474,7 +477,7 @@ completes, and never inside a visit. A carrier is enabled and disabled through E
   counts none of them from that visit on, and they set no event. Their buffer space returns one
   packet per visit, so all of it is back within three visits, or four if the release of a late
   discard is still waiting. Until then a new packet for the carrier can wait at its first sample
-  beat for up to about three rotations. The carrier's history, interpolation phase, NCO phase, trim
+  beat for up to about four rotations. The carrier's history, interpolation phase, NCO phase, trim
   and integrator are cleared, and its output is zero from that visit on.
 - The ingress samples the enable of a packet's carrier at beat 0, after the checks of beat 0 in
   section Packet format. A packet whose carrier was disabled then is discarded up to its tlast, counts
@@ -536,7 +539,8 @@ values until the next START or core reset. A core reset clears BUSY, DONE and FA
 cuts short ends without DONE or EVENTS.MBIST_DONE. A control reset keeps all three, and a test in
 progress still ends with DONE, and with EVENTS.MBIST_DONE unless it ends while the control domain is
 in reset. With DIAGNOSTIC set, the test expects the inverse of every word, so every FAIL bit of a
-working macro is set.
+working macro is set. A test takes DIAGNOSTIC at its START, so a later write of it, or a control reset,
+changes only the next test.
 
 A carrier that software enables during the test stays disabled until the test ends (section
 Configuration and timing of changes), so it plays nothing, contributes zero and reads 0 in STATE. The
@@ -580,9 +584,10 @@ is in reset or about to enter it.
        registers take their reset values (section Register map), so every carrier is disabled. The core
        stops every carrier before the registers clear. The ingress has no control announce and takes
        the cleared enables two or three packet cycles after the registers clear. A packet whose beat 0
-       arrives before then, up to about 180 ns after axil_rst_n falls, is received, counted in PACKETS
-       and then discarded unplayed by the core. A memory test in progress runs to its end, and
-       MBIST_STATUS keeps its value.
+       arrives before then, up to about 180 ns after axil_rst_n falls, is received and counted in
+       PACKETS. The core discards it, unless software enables its carrier again before its descriptor
+       reaches the core (section Configuration and timing of changes). A memory test in progress runs
+       to its end, and MBIST_STATUS keeps its value.
 
 After a core reset, duc_valid starts again once the packet domain is out of reset as well, and a
 packet reset alone does not stop duc_valid. The ingress raises s_axis_tready only once both the core

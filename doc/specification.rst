@@ -15,9 +15,10 @@ clocks and resets, the test logic, the floorplan, the power grid and the timing 
 Datapath
 --------
 
-The datapath works on one carrier visit per core cycle. Carrier c is visited in the cycle of slot c
-of each rotation. The arithmetic below is exact: the reference model follows it bit for bit, and the
-RTL must give the same composite samples.
+The datapath works on one carrier visit per core cycle. A rotation has max(6, N_CARRIERS) slots of one
+core cycle each, and carrier c is visited in the cycle of slot c. Times in this document are for six
+carriers, with a rotation of 43.64 ns. The arithmetic below is exact: the reference model follows it
+bit for bit, and the RTL must give the same composite samples.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -33,7 +34,7 @@ Number formats
      - full scale (FS) is 2^15
    * - step
      - 25-bit unsigned, 24 fraction bits
-     - 0 to 1.0
+     - 2^-12 to 1.0
    * - interpolation phase mu
      - 24-bit unsigned fraction
      - 0 to 1 - 2^-24
@@ -79,8 +80,7 @@ whose time counter reads tau does the following, in this order:
 2. Phase step. The effective step is ``s = min(max(STEP + trim, 2^12), 2^24)``, then
    ``acc = mu + s``. When acc is 2^24 or more, the visit advances, and mu becomes ``acc - 2^24``;
    otherwise mu becomes acc. The floor of 2^12 (2^-12 of a sample a visit) keeps every carrier
-   advancing whatever STEP and the trim are, so every packet reaches its end and the rate loop its
-   next update.
+   advancing whatever STEP and the trim are, so every packet reaches its end.
 3. History. When the visit advances, the history shifts by one: h0 takes h1, h1 takes h2, h2 takes
    h3, and h3 takes the next sample of the playing packet, or zero if the carrier plays nothing. If
    that was the packet's last sample, the boundary of the interface document's section Packets and
@@ -555,11 +555,13 @@ the partner's port enters reset:
 
 The ingress has no control announce. It takes the carrier enables alone, which clear with the
 registers 116.4 ns after the announce and reach it two or three packet cycles later. A packet whose
-beat 0 arrives before then is received, counted in PACKETS, and then discarded unplayed by the core,
-whose carriers the announce has already stopped.
+beat 0 arrives before then is received, counted in PACKETS, and discarded by the core, whose carriers
+the announce has already stopped, unless software enables its carrier again before the descriptor
+reaches the core.
 
 The core and the ingress stop within 4 of their own cycles, synchronizer or flop included, plus one
-cycle for the phase of an asynchronous clock. The control domain acts
+cycle for the phase of an asynchronous clock. After a control announce the core stops each carrier
+at its next visit instead, within its flop and one rotation. The control domain acts
 on the level in the cycle in which its synchronizer or flop delivers it, because 4 of its cycles would
 take the whole of the core's hold. The worst cases are:
 
@@ -594,8 +596,8 @@ take the whole of the core's hold. The worst cases are:
    * - control
      - 116.4 ns
      - core
-     - 29.1 ns (4 cycles)
-     - 87.3 ns
+     - 58.2 ns (8 cycles), 72.7 ns (10 cycles) at eight carriers
+     - 58.2 ns, 43.6 ns at eight carriers
    * - control
      - 116.4 ns
      - packet
@@ -629,10 +631,10 @@ overlap in practice:
      - 8
      - 8
      - 8
-   * - slowest partner's synchronizer and stop (up to 4 partner cycles)
+   * - slowest partner's synchronizer and stop
      - 8
      - 8
-     - 3
+     - 5
    * - partner's cleared flags through the own synchronizers
      - 3
      - 3
@@ -644,7 +646,7 @@ overlap in practice:
    * - sum
      - 27
      - 24
-     - 18
+     - 20
 
 We set every reset's minimum length to 40 cycles of its own clock, about 50% above the largest sum.
 That is 291 ns for core_rst_n, 320 ns for pkt_rst_n and 582 ns for axil_rst_n, with all clocks running.
@@ -1144,9 +1146,11 @@ A test starts and ends in this order:
 2. The core raises the request, which crosses to pkt_clk. From START until the test ends,
    ``mbist_busy`` gates the scheduler's sampled enables, so every carrier is disabled whatever ENABLE
    holds and is stopped at its next visit, with its packets discarded (section Playout buffer).
-3. The ingress drops the packet in flight as at a core announce, up to its tlast and counted in
-   DROPPED, so that it commits no packet once it has seen the request. It holds s_axis_tready and
-   A_MEN low, clears its side of every descriptor and ring, and raises the acknowledge.
+3. The ingress takes the rest of the packet in flight up to its tlast and discards it (interface,
+   Flow control), counted in DROPPED, so that it commits no packet once it has seen the request. It
+   then holds s_axis_tready and A_MEN low and raises the acknowledge. It holds its side of every
+   descriptor and ring cleared for the whole test, so a free flag or release that reaches it
+   meanwhile changes nothing.
 4. The core holds B_MEN low. Once the acknowledge has crossed, A_MEN has been low for at least a full
    packet cycle, because the synchronizer alone takes two core cycles. One core cycle later BIST_EN
    rises on both ports.

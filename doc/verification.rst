@@ -173,7 +173,11 @@ the twelve runs take about 4 s of simulation on the RTL.
        must be set and TRIM must read -2^18, so STEP plus trim lies at or below zero. B's sample must
        then enter the history at the floor step of 2^12, within 8 rotations before and 16 after the
        visit that the specification's phase step gives (4,033 to 4,096 visits after the follow), and
-       UNDERFLOW and STATE 0 follow.
+       UNDERFLOW and STATE 0 follow. Carrier 3 then clamps in the same way at STEP 0x40000 (KP 11,
+       WINDOW 0xC0, B 128 rotations ahead), its packet C, timed to follow B at STEP alone, must be
+       discarded as late at B's boundary with TRIM[3] reading 0 afterwards, and a packet D of four
+       samples from idle must end (UNDERFLOW, STATE 0) within 16 rotations of the 256 visits that
+       STEP gives it.
      -
    * - state_read, after malformed
      - STATE is read back to back, once every 10 core cycles, while six groups of packets pass on
@@ -188,7 +192,10 @@ the twelve runs take about 4 s of simulation on the RTL.
        counters nonzero. PACKETS, MALFORMED and DROPPED are read in turn through the reset, with at
        least two reads more than 160 ns into it, once the ingress has cleared them. Each read must
        return the counter's value from before the reset, then zero once STATUS.PKT_READY is back,
-       with no MALFORMED or DROPPED event. PACKETS reads 1 after the next packet.
+       with no MALFORMED or DROPPED event. PACKETS reads 1 after the next packet. Then, with all
+       three counters nonzero, axil_rst_n alone is held low for 40 axil cycles, and the first three
+       reads after it, back to back from the cycle the reset input rises, must return PACKETS,
+       MALFORMED and DROPPED as they were before the reset.
      -
    * - mbist_enable, after mbist
      - Three memory tests (START at 0 and 60 core cycles with DIAGNOSTIC, at 30 without) while a

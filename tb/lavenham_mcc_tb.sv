@@ -2667,7 +2667,9 @@ module lavenham_mcc_tb #(
   // RUN: STEP_FLOOR
   // B follows A 100 rotations ahead of its timestamp, so KP 15 clamps the trim at -2^18 and STEP
   // plus trim falls to zero or below. At the floor of 2^12, B's one sample must enter the history
-  // within 4,096 visits of the follow.
+  // within 4,096 visits of the follow. Carrier 3 then clamps at STEP 2^18, and its packet C, timed to
+  // follow B at STEP alone, is late at B's boundary. The discard must clear the trim, so that D plays
+  // at STEP and not at the floor.
   task automatic run_step_floor();
     logic [24:0] steps [3];
     logic [31:0] boundary [3];
@@ -2675,6 +2677,9 @@ module lavenham_mcc_tb #(
     logic [31:0] tau;
     logic [31:0] start;
     logic [31:0] latest;
+    logic [31:0] follow;
+    logic [31:0] discard;
+    logic [31:0] ending;
     logic [31:0] events;
     longint visits;
     longint mu;
@@ -2749,6 +2754,57 @@ module lavenham_mcc_tb #(
     expect_register(REG_EVENTS, 32'h0000_0707, 32'h0000_0007, "UNDERFLOW and LATE after B");
     for (int c = 0; c < 3; c++)
       expect_register(state_address(c), 32'h7, 0, $sformatf("STATE[%0d] after B", c));
+    write_register(REG_ENABLE, 0);
+
+    // clamp at STEP 2^18
+    // A's three samples take 64 visits each from its start, and B is due 128 rotations after A's
+    // last sample enters the history, so KP 11 alone takes the trim to -2^18 - 128.
+    clear_events();
+    write_register(REG_WINDOW, WINDOW_RESET);
+    configure_carrier(3, 32'h0, 25'h04_0000, 16'h4000);
+    write_register(loop_address(3), 32'h0001_000B);
+    write_register(REG_ENABLE, 32'h08);
+    read_time(tau);
+    start = tau + 100;
+    follow = start + 3 * 64 - 1;
+    discard = follow + 4096;
+    queue_packet(3, start, 3, PATTERN_CONSTANT, 6);
+    queue_packet(3, follow + 128, 1, PATTERN_CONSTANT, 7);
+    wait_stream_idle();
+    read_time(tau);
+    wait_rotations(int'(follow - tau) + 8);
+    expect_register(REG_EVENTS, 32'h0008_0808, 32'h0008_0000,
+                    "CLAMP[3] after B follows 128 rotations early");
+    expect_register(trim_address(3), 32'hFFFF_FFFF, 32'hFFFC_0000,
+                    "TRIM[3] after B follows 128 rotations early");
+
+    // C late at B's boundary
+    // C is due 64 rotations after B, but B's sample takes 4,096 visits at the floor.
+    send_packet(3, follow + 128 + 64, 1, PATTERN_CONSTANT, 8);
+    read_time(tau);
+    wait_rotations(int'(discard - tau) - 8);
+    expect_register(state_address(3), 32'h7, 32'h3, "STATE[3] while B plays at the floor");
+    read_time(tau);
+    wait_rotations(int'(discard - tau) + 16);
+    expect_register(REG_EVENTS, 32'h0000_0808, 32'h0000_0800,
+                    "LATE[3] without UNDERFLOW[3] after C is discarded at B's boundary");
+    expect_register(state_address(3), 32'h7, 0, "STATE[3] after C is discarded");
+    expect_register(trim_address(3), 32'hFFFF_FFFF, 0, "TRIM[3] after C is discarded as late");
+
+    // D from idle at STEP
+    clear_events();
+    read_time(tau);
+    start = tau + 32'(arrival_margin(4));
+    ending = start + 4 * 64 - 1;
+    send_packet(3, start, 4, PATTERN_CONSTANT, 9);
+    read_time(tau);
+    wait_rotations(int'(ending - tau) - 8);
+    expect_register(state_address(3), 32'h7, 32'h1, "STATE[3] while D plays");
+    read_time(tau);
+    wait_rotations(int'(ending - tau) + 16);
+    expect_register(REG_EVENTS, 32'h0000_0808, 32'h0000_0008,
+                    "UNDERFLOW[3] by 16 rotations after D's end at 64 visits a sample");
+    expect_register(state_address(3), 32'h7, 0, "STATE[3] after D");
     write_register(REG_ENABLE, 0);
   endtask
 
@@ -2860,12 +2916,14 @@ module lavenham_mcc_tb #(
 
   // RUN: COUNTER_FREEZE
   // While the packet domain is in reset, PACKETS, MALFORMED and DROPPED must read their values from
-  // before the reset, also once the ingress has cleared them, and zero when the domain is ready.
+  // before the reset, also once the ingress has cleared them, and zero when the domain is ready. A
+  // control reset alone leaves them as they were, from the first read after it on.
   task automatic run_counter_freeze();
     logic [11:0] counters [3];
     logic [15:0] frozen [3];
     logic [31:0] tau;
     logic [31:0] data;
+    logic [1:0] response;
     bit cleared [3];
     bit ready;
     bit in_reset;
@@ -2948,6 +3006,34 @@ module lavenham_mcc_tb #(
       play_known_packet(0, 8, PATTERN_RAMP, round, "packet after a packet-domain reset");
       expect_register(REG_PACKETS, 32'hFFFF_FFFF, 1,
                       "PACKETS after the packet that follows the reset");
+    end
+
+    // counts before a control reset
+    read_time(tau);
+    for (int k = 0; k < 2; k++)
+      send_malformed(k, tau);
+    for (int k = 0; k < 3; k++)
+      send_packet(4, tau, 4, PATTERN_CONSTANT, k);
+    wait_rotations(60);
+    for (int i = 0; i < 3; i++) begin
+      read_register(counters[i], data);
+      frozen[i] = data[15:0];
+      if (frozen[i] == 0)
+        error($sformatf("counter %03h reads zero before the control reset", counters[i]));
+    end
+
+    // control reset and back-to-back reads
+    wait (!axil_request);
+    @(posedge axil_clk);
+    #SKEW;
+    axil_rst_n = 0;
+    #(RESET_CYCLES * 2.0 * core_period);
+    axil_rst_n = 1;
+    for (int i = 0; i < 3; i++) begin
+      axil_read_timed(counters[i], 0, 1, data, response);
+      if (response != 2'b00 || data != 32'(frozen[i]))
+        error($sformatf("counter %03h in read %0d after a control reset gives %0d (%b), not %0d",
+                        counters[i], i + 1, data, response, frozen[i]));
     end
   endtask
 
@@ -3057,13 +3143,13 @@ module lavenham_mcc_tb #(
       "workload", "formats", "boundary", "ring", "step_one": watchdog_ns = 3_000_000;
       "mbist": watchdog_ns = 600_000;
       "mbist_enable": watchdog_ns = 800_000;
-      "reset_all", "flush": watchdog_ns = 500_000;
+      "reset_all", "flush", "step_floor": watchdog_ns = 500_000;
       default: watchdog_ns = 300_000;
     endcase
     case (then_name)
       "": ;
       "mbist_enable": watchdog_ns += 800_000;
-      "flush": watchdog_ns += 500_000;
+      "flush", "step_floor": watchdog_ns += 500_000;
       default: watchdog_ns += 300_000;
     endcase
     run_name = then_name == "" ? test_name : {test_name, " then ", then_name};
