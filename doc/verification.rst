@@ -227,9 +227,37 @@ the twelve runs take about 4 s of simulation on the RTL.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-All twelve runs pass on the RTL of this commit, in about 4 s of simulation, and the workload gives
-``FIGURE composite_cycles 6.0000`` (``signoff run --only lock,design,bench``). Two runs found design
-faults on their way in, both fixed in the RTL:
+All twelve runs, with the five tests that follow them through ``+then``, and ``tb/eight_carriers.sh``
+pass on the RTL of this commit, and the workload gives ``FIGURE composite_cycles 6.0000``
+(``signoff run --only lock,design,bench``). Each of the six tests of revision 2's behaviour failed on
+revision 1's RTL before the RTL changed, with these first errors (runs record, Release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First error on revision 1's RTL
+   * - flush
+     - STATE after carrier 1 enabled 8 core cycles after a disable with B and C waiting reads 3,
+       expected 0
+   * - mbist_enable
+     - composite sample 56 is 0019ffd5 through a memory test with carrier 3 enabled 30 core cycles
+       after the START, expected zero
+   * - step_floor
+     - carrier 0 at STEP 0x3FFFF: B has not ended 4,561 rotations after its follow, against a bound
+       of 4,033
+   * - state_read
+     - reads 0 0 2 4 4 4 5 of STATE[1] are not states that the carrier held in that order
+   * - counter_freeze
+     - PACKETS read 171.9 ns into a packet-domain reset gives 0, expected its last value 1
+   * - eight_carriers
+     - carrier 6 alone gives no nonzero composite sample within 400 rotations
+
+The checks added to step_floor (a loop clamped on STEP 0x40000 through a late discard) and to
+counter_freeze (the counters first after a control reset) failed on copies of this RTL with the
+loop clear taken out and with the counters read from the held copies alone.
+
+Two runs found design faults on their way in, both fixed in the RTL:
 
 - ``test=malformed``: the ingress took up to four sample beats of a packet whose carrier had no
   free descriptor or room before s_axis_tready fell, against section Flow control of the interface
@@ -746,7 +774,16 @@ Known weaknesses and what was not run
   93 is proved to change no output in functional mode, but not under metastability or in scan mode
   (section Mutant 93).
 - The counters' wrap at 2^16 packets and two writes of one register between visits are not tested.
-- Revision 1's bench: a packet-domain reset that wrongly reset WINDOW would pass, since WINDOW is not
+- counter_freeze reads PACKETS first after the control reset, so only PACKETS is read in the first
+  cycle that the bus allows. A fault on the read select of MALFORMED or DROPPED alone could pass.
+- step_floor's loop case runs at KI 0 and starts the next packet from idle, so it shows that a late
+  discard clears the trim, but not the integrator, and not that the discarding visit steps with the
+  trim from before.
+- The eight-carrier test runs on the RTL alone. The netlists are built at six carriers.
+- A TIME or START write before CORE_READY is not sent (design review, F44).
+- The directed simulations that showed F45 and F52 of the design review not to happen are not kept
+  in the testbench.
+- The WINDOW checks: a packet-domain reset that wrongly reset WINDOW would pass, since WINDOW is not
   written before reset_pkt's reset. A late packet after axil_rst_n alone is not sent, because reset_axil
   writes WINDOW right after its reset; only reset_all covers a control-domain reset. The late packet
   shows that the window exceeds about 135 rotations, not that it is exactly 192; the register reads pin
