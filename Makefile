@@ -133,18 +133,34 @@ $(BUILD)/5_3_eco_6_repair.odb: $(call hashes,$(BUILD)/5_3_eco.odb $(ECO_INPUTS) 
 	$(call run_stage,5_3_eco_6_repair,sh -c '$(OPENROAD) flow/lib/eco_close.tcl || env ECO_ROUND=6 $(OPENROAD) flow/lib/eco_stop.tcl')
 	@grep -h "^eco:" $(LOGS)/5_3_eco_6_repair.log
 
-$(BUILD)/5_4_eco.odb: $(call hashes,$(BUILD)/5_3_eco_6_repair.odb $(ECO_INPUTS) flow/lib/eco_close.tcl)
+$(BUILD)/5_4_1_close.odb: $(call hashes,$(BUILD)/5_3_eco_6_repair.odb $(ECO_INPUTS) flow/lib/eco_close.tcl)
 	@if [ -s $(BUILD)/5_3_eco_6.nets ]; then \
 	  $(MAKE) --no-print-directory eco_close_route; \
-	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco_6$$suffix $(BUILD)/5_4_eco$$suffix; done; \
+	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco_6$$suffix $(BUILD)/5_4_1_close$$suffix; done; \
 	else \
-	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco$$suffix $(BUILD)/5_4_eco$$suffix; done; \
+	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco$$suffix $(BUILD)/5_4_1_close$$suffix; done; \
 	fi
 
-.PHONY: eco_close_route
+# The slew round buffers the drivers of nets that the closing round's route left over a slew or capacitance limit,
+# and routes them as round 7. An input within the limits passes through.
+$(BUILD)/5_4_eco.odb: $(call hashes,$(BUILD)/5_4_1_close.odb $(ECO_INPUTS) flow/lib/eco_slew.tcl)
+	$(call run_stage,5_4_2_slew_repair,$(OPENROAD) flow/lib/eco_slew.tcl)
+	@grep -h "^eco:" $(LOGS)/5_4_2_slew_repair.log
+	@if [ -s $(BUILD)/5_3_eco_7.nets ]; then \
+	  $(MAKE) --no-print-directory eco_slew_route; \
+	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_3_eco_7$$suffix $(BUILD)/5_4_eco$$suffix; done; \
+	else \
+	  for suffix in .odb _slow.spef _typ.spef _fast.spef; do cp $(BUILD)/5_4_1_close$$suffix $(BUILD)/5_4_eco$$suffix; done; \
+	fi
+
+.PHONY: eco_close_route eco_slew_route
 eco_close_route:
 	$(call run_stage,5_3_eco_6_route,env ECO_ROUND=6 $(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco:\|DRT-0199" $(LOGS)/5_3_eco_6_route.log | tail -n 3
+
+eco_slew_route:
+	$(call run_stage,5_3_eco_7_route,env ECO_ROUND=7 $(OPENROAD) flow/lib/eco_route.tcl)
+	@grep -h "^eco:\|DRT-0199" $(LOGS)/5_3_eco_7_route.log | tail -n 3
 
 # FINISHING
 # The finishing stage fills the rows and writes the final database, DEF, netlist, parasitics and GDS.

@@ -297,9 +297,13 @@ through, so a crash costs one round. A round after a stop passes its input
 through, and ``flow/lib/eco_select.tcl`` copies the best round's database and extraction to ``5_3_eco.odb``. A
 round's state, the best round with its figures, is a Tcl dict in ``5_3_eco_<k>.state``. A closing round
 (``flow/lib/eco_close.tcl``, routed by the same route session as round 6) then repairs ``5_3_eco.odb`` once more
-for slews, setup and hold only, with no repeater, trim, size or split, and writes ``5_4_eco.odb``, which the
-finishing stage reads; an input that meets every limit passes through. It repairs slews with a margin of 10%, since
-run 37's, at 5%, still left six pins of one net at 0.72 ns after its route.
+for slews, setup and hold only, with no repeater, trim, size or split, and writes ``5_4_1_close.odb``; an input
+that meets every limit passes through. It repairs slews with a margin of 10%, since run 37's, at 5%, still left six
+pins of one net at 0.72 ns after its route. The closing round judges slews before it routes, so a slew round
+(``flow/lib/eco_slew.tcl``, routed as round 7) reads its routed extraction and puts an sg13g2_buf_4 at the driver
+of each net still over a slew or capacitance limit. Run 49's closing round left two such nets at 0.97 and 0.86 ns.
+The slew round writes ``5_4_eco.odb``, which the finishing stage reads, and passes an input within the limits
+through.
 
 Finishing and hand-off views
 ----------------------------

@@ -1,0 +1,100 @@
+source flow/lavenham_mcc/setup.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_THREADS)
+
+# ECO SLEW ROUND, REPAIR SESSION
+# The closing round judges slews on the extraction that it starts from, and the nets that it changes are routed only
+# afterwards. In run 49 two of them, an sg13g2_nor2_1 on a 100 um net and an sg13g2_inv_1 on a 280 um net, came out
+# of its route at 0.97 and 0.86 ns against 0.70 ns. This round reads the closing round's routed extraction and gives
+# each net still over a slew or capacitance limit a buffer at its driver, which then drives only that buffer. The
+# rounds' route session routes the changed nets as round 7. An input within the limits lists no net.
+source flow/lib/eco_state.tcl
+set round 7
+set to [eco_stem $round]
+read_db $build/5_4_1_close.odb
+source flow/lib/views.tcl
+source flow/lib/constraints.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+source flow/lib/parasitics.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_4_1_close_$corner.spef
+}
+report_timing_summary "ECO slew round start"
+lassign [eco_figures] setup hold misses
+puts [format "eco: slew round starts at setup %.3f ns hold %.3f ns, %d electrical misses" $setup $hold $misses]
+
+# NETS OVER THE LIMITS
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+puts $text
+set nets [dict create]
+foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    error "slew round: no net found for the miss at $pin"
+  }
+  dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+}
+if {[dict size $nets] == 0 && $misses != 0} {
+  error "slew round: $misses electrical misses, but no pin read from the report"
+}
+set state [dict create best_round $round best_setup $setup best_hold $hold best_misses $misses stopped 1 \
+  reason "the slew round is the last"]
+eco_write_state $build $round $state
+if {[dict size $nets] == 0} {
+  puts "eco: slew round changes nothing: its input is within the slew and capacitance limits"
+  eco_write_nets $build/$to.nets {}
+  exit 0
+}
+
+# BUFFERS AT THE DRIVERS
+set cells_before [eco_cells $block]
+set pins_before [eco_pins $block]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {name db_net} $nets {
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "slew round: the miss on $name has no cell driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -net $name -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  incr index
+}
+puts "eco: slew round, $index buffers at the drivers of nets over a limit"
+
+# LEGALIZATION
+# Only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set names {}
+foreach net [eco_changed_nets $block $cells_before $pins_before] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend names [$net getName]
+}
+puts "eco: slew round, [llength $names] nets to route again"
+eco_write_nets $build/$to.nets $names
+write_db $build/${to}_repair.odb
