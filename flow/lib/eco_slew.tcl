@@ -7,8 +7,9 @@ set_thread_count $::env(NUM_THREADS)
 # The closing round judges slews on the extraction that it starts from, and the nets that it changes are routed only
 # afterwards. In run 49 two of them, an sg13g2_nor2_1 on a 100 um net and an sg13g2_inv_1 on a 280 um net, came out
 # of its route at 0.97 and 0.86 ns against 0.70 ns. This round reads the closing round's routed extraction and gives
-# each net still over a slew or capacitance limit a buffer at its driver, which then drives only that buffer. The
-# rounds' route session routes the changed nets as round 7. An input within the limits lists no net.
+# each net still over a slew or capacitance limit a buffer at its driver, which then drives only that buffer. It
+# also gives each register clock pin that lies more than 450 um from its tree buffer a chain of buffers. The rounds'
+# route session routes the changed nets as round 7. An input with neither lists no net.
 source flow/lib/eco_state.tcl
 set round 7
 set to [eco_stem $round]
@@ -46,11 +47,38 @@ foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
 if {[dict size $nets] == 0 && $misses != 0} {
   error "slew round: $misses electrical misses, but no pin read from the report"
 }
+
+# FAR CLOCK LOADS
+# The tree builder can cluster a register with a leaf far away: run 49 hung spare_3_flop in the south band on a net
+# whose other loads stood 1.2 mm north, and its clock pin read 211 ps at typical on the sign-off's extraction against
+# 150 ps, while the flow's own extraction read it under the limit. The distance is therefore the test here, with the
+# 450 um step of the rounds' clock load splits.
+set dbu [$block getDbUnitsPerMicron]
+set far_loads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$reach > 450.0} {
+      lappend far_loads [list $iterm $net $driver_x $driver_y $x $y $reach]
+    }
+  }
+}
+foreach far $far_loads {
+  lassign $far iterm net driver_x driver_y x y reach
+  puts [format "eco: slew round, %s/CLK lies %.0f um from the driver of %s" [[$iterm getInst] getName] $reach \
+    [$net getName]]
+}
 set state [dict create best_round $round best_setup $setup best_hold $hold best_misses $misses stopped 1 \
   reason "the slew round is the last"]
 eco_write_state $build $round $state
-if {[dict size $nets] == 0} {
-  puts "eco: slew round changes nothing: its input is within the slew and capacitance limits"
+if {[dict size $nets] == 0 && ![llength $far_loads]} {
+  puts "eco: slew round changes nothing: its input is within the limits and no register is far from its clock"
   eco_write_nets $build/$to.nets {}
   exit 0
 }
@@ -58,7 +86,6 @@ if {[dict size $nets] == 0} {
 # BUFFERS AT THE DRIVERS
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 dict for {name db_net} $nets {
   set driver [$db_net getFirstOutput]
@@ -71,6 +98,32 @@ dict for {name db_net} $nets {
   incr index
 }
 puts "eco: slew round, $index buffers at the drivers of nets over a limit"
+
+# A chain of sg13g2_buf_8 runs from the driver to each far register, one every 450 um or less, and the last one
+# drives the register alone.
+set cell [[ord::get_db] findMaster sg13g2_buf_8]
+set chained 0
+foreach far $far_loads {
+  lassign $far iterm net driver_x driver_y x y reach
+  set count [expr {int(ceil($reach / 450.0)) - 1}]
+  set upstream $net
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set buffer [odb::dbInst_create $block $cell eco_clock_chain_$chained]
+    set chain_net [odb::dbNet_create $block eco_clock_chain_net_$chained]
+    $chain_net setSigType CLOCK
+    $buffer setLocation [expr {round($driver_x + ($x - $driver_x) * $fraction)}] \
+      [expr {round($driver_y + ($y - $driver_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $chain_net
+    set upstream $chain_net
+    incr chained
+  }
+  $iterm disconnect
+  $iterm connect $upstream
+}
+puts "eco: slew round, $chained clock buffers for [llength $far_loads] far registers"
 
 # LEGALIZATION
 # Only the new buffers move.
