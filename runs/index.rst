@@ -6,7 +6,7 @@ flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells with
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
 explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline,
 Closure, second round, Closure, third round, Closure, fourth round, Release 1.1, Release 1.2,
-Release 1.3).
+Release 1.3, Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +403,36 @@ Release 1.3).
      - 0
      - 0 (router), clean (sign-off)
      - 2,484,701
+   * - run 47, 2cf75df (release 1.3) from a clean clone on this machine, make views at 8 threads
+     - views: final DEF equal to run 40's (md5 bec3385e)
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 2,484,701
+   * - run 48, 5dab77f (revision 2 before the design review's F43), clean clone
+     - placement, then stopped: the RTL changed
+     - -0.712 (ideal clocks)
+     - -6.110
+     - -
+     - -
+     - -
+     - 2,390,701 (placed, before the tree)
+   * - run 49, c5f3db9 (revision 2), clean clone, make views at 8 threads; slew rounds of 816a5a6 and a7babce
+     - views; first sign-off failed clocks (spare_3_flop at 211 ps); timing, clock and electrical checks pass after a7babce
+     - +0.043 (sign-off)
+     - 0
+     - +0.021 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 2,489,584
+   * - run 50, a7babce and d557ecc (revision 2), clean clone, empty build folder, make views and make signoff
+       RECORD=1 at 8 threads
+     - sign-off run: SIGNOFF PASS, record written; clock report fails (spreads, 43 tree pins at slow)
+     - +0.043 (sign-off)
+     - 0
+     - +0.021 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,489,584

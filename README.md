@@ -10,114 +10,96 @@ AXI4-Lite at half the core clock.
 
 The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, at the slow
 corner (1.08 V, 125 C) and 137.5 MHz. It is **not signed off** by the specification's definition, SIGNOFF PASS with
-every project script passing: the sign-off command passes on both revisions, but the project's clock report fails
-on the register spread budgets (pending row `scripts:clock_report`).
+every project script passing: the sign-off command passes, but the project's clock report fails on the register
+spread budgets and on clock-tree pin slews at slow and typical (pending row `scripts:clock_report`).
 
-**The hand-off views are revision 1 (release 1.3)**: `views/rev1/`, and `build/lavenham_mcc_rev1/views/` after
-`make rev1`. Release 1.2's views stay in `views/`, and release 1.2 stays buildable with its own sign-off.
+The hand-off is **release 1.4, revision 2 of the block** (BUILD reads 0x26): `views/`, and `build/lavenham_mcc/views/`
+after `make views`.
 
-![Routed layout](runs/release_1.2_layout.png)
+![Routed layout](runs/release_1.4_layout.png)
 
 ## Status
 
-Release 1.3 is revision 1, a metal-only change on release 1.2's spare cells (runs/release_1.3.rst, specification
-section Revision 1). BUILD gains a field [7:4] REVISION that reads 1 (0 on release 1.2), and WINDOW resets to 0xC0
-(192 rotations, 8.38 us) instead of 0x40. The change lives in `eco/rev1/`: patches to the RTL, the testbench and the
-reference model, which make applies to copies under `build/lavenham_mcc_rev1/`, and the ECO scripts, which take
-three spare gates of release 1.2's final database (spare_1_a21o, spare_8_inv_0, spare_9_inv_0) and route the 11
-changed nets on Metal1 to Metal3 with every other wire held. `rtl/`, `tb/`, `constraints/` and `flow/` are release
-1.2's, and make rebuilds release 1.2's final database from them: run 41's final DEF, from a clean clone, equals run
-40's byte for byte (cmp). Revision 1's figures are in the table Revision 1 below.
+Release 1.4 is revision 2, laid out again from `rtl/` by the flow (runs/release_1.4.rst; specification, section
+Revisions). It repairs six functional faults of revision 1 and keeps its registers:
 
-Run 46 cloned 5ee7683 into an empty folder beside a copy of the locked limits, took run 41's build folder and ran
-`make signoff NUM_THREADS=12`, which rebuilt the base views and all of revision 1 and signed off both levels:
+| Fault of revision 1 | Repair | Test (fails on revision 1's RTL) |
+| --- | --- | --- |
+| A short disable left the waiting packets, which then played | a disabled visit marks every packet that the slot queue holds, and marked packets are discarded also once the carrier is enabled again | `flush` |
+| A carrier enabled during a memory test played the macros' test words | a test disables every carrier, and the ingress drops the packet in flight at the test's request | `mbist_enable` |
+| The rate loop could stop a carrier for good | the effective step has a floor of 2^12, and a late discard clears the trim and integrator | `step_floor` |
+| At eight carriers, carriers 6 and 7 never reached the composite | the summer strobes after the rotation's last slot | `tb/eight_carriers.sh` |
+| STATE counted one packet twice at a start | PLAYING and the waiting count are taken in one cycle | `state_read` |
+| A counter read during a packet reset could return a torn count | the control domain reads held copies while the packet domain is announced | `counter_freeze` |
 
-    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS lavenham_mcc_rev1: 32 passed; not applicable: levels, faults
+The late discard's loop clear closes F43 of the design review of the repairs (doc/design_review.rst, section
+Revision 2); F44 (a TIME or START write before CORE_READY is lost) stays open and is stated in the interface.
+The flow gains a slew round after the ECO's closing round, which buffers the drivers of nets that the closing
+round's route left over a slew limit and gives a register far from its clock tree buffer a buffer chain (run 49).
 
-Both record checks judged runs/signoff.csv (revision 1's rows from run 45). Run 46's final DEFs equal run 40's (base)
-and run 45's (revision 1) byte for byte. The project's checks pass on both levels except the clock report, which
-fails on the register spreads with the same figures on both, since revision 1 keeps release 1.2's tree. The landed
-commit differs from 5ee7683 only in documents and one comment of eco/rev1/route.tcl.
+Run 50 cloned a7babce into an empty folder beside a copy of the locked limits, built every stage with an
+empty build folder (`make views NUM_THREADS=8`), and ran `make signoff RECORD=1 NUM_THREADS=8`:
 
-Release 1.2 is commit d312377 (runs/release_1.2.rst). Run 40 cloned 17c7c93 into an empty folder beside a copy of
-the locked limits, built every stage and the views with an empty build folder at 12 threads, took d312377, which adds
-only run 39's views and recorded figures, and ran `make signoff NUM_THREADS=12`. The sign-off ended:
+    SIGNOFF PASS lavenham_mcc: 30 passed; not applicable: frozen, levels, faults, record
 
-    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+Its final DEF equals run 49's byte for byte (md5 35cefdb1), and its build of the abstract and the timing models equals
+the committed views, which come from run 49. The record check wrote runs/signoff.csv and judged nothing. Of the
+project's own checks, scan shift, four-state, utilization, grid report, the eight-carrier
+testbench, model check and the proof on mutant 93 pass. The clock report fails: core_clk's registers spread over
+0.896 ns at slow and 0.524 ns at typical against 0.36 ns, pkt_clk's over 0.630 ns at slow against 0.40 ns, and 43
+clock-tree pins read over 150 ps at slow (worst 0.243 ns, clock_trim_4/A) and 3 at typical on the sign-off's
+parasitics. Release 1.2's tree had none over; in run 49 the ECO's first round sized and split the clock drivers but
+lost setup and did not stand, and the closing and slew rounds leave the tree alone, so it keeps the detailed route's
+sizes.
 
-Its lock check compared the locked limits and testbench, and its record check judged the figures that run 39, an
-earlier clean-clone run of 17c7c93, had recorded in runs/signoff.csv (18 of 18 within 2%); the final DEFs of runs 39
-and 40 are identical. Of the project's own checks, scan shift, four-state, utilization, grid report, model check and the
-proof on mutant 93 pass. The clock report fails on the specification's spread budgets: core_clk's registers spread
-over 0.780 ns at slow and 0.509 ns at typical against 0.36 ns, and pkt_clk's over 0.578 ns at slow against 0.40 ns.
-No clock-tree pin is over 150 ps at any corner in either mode any more (worst 0.148 ns at slow).
-
-Release 1.2 adds 60 spare cell groups for metal-only changes, places the antenna diodes at global route after the
-last slew repair, gives a single far clock load a buffer every 450 um, skips pin swaps in the ECO's setup repair
-after a crash in one, and measures the clock report at slow, typical and fast. A designed clock trunk for core_clk
-and pkt_clk was built and judged (runs 34 to 36): it matched its taps within 0.10 ns and cut core_clk's insertion by
-0.6 ns, but spread pkt_clk's registers over 0.967 ns, so by the stop rule of its plan the release keeps the tree
-builder's tree, and the trunk stays in the flow behind the `clock_trunks` setting. `views/` holds run 39's views,
-which run 40 rebuilt.
+Revision 1 (release 1.3) was a metal-only ECO on release 1.2's final database. Its scripts, patches and sign-off
+configuration stay in `eco/rev1/` and `signoff/lavenham_mcc_rev1.toml`, outside the build and CI, and run at commit
+2cf75df (`make rev1_rtl rev1 rev1_handoff signoff_rev1` there), where its views are also kept. Release 1.2 is commit
+d312377 (runs/release_1.2.rst); run 47 rebuilt it from a clean clone of 2cf75df on this machine, with a final DEF
+equal to run 40's.
 
 ## RTL freeze
 
-The RTL is frozen at commit 17a8e5d, and `rtl/` has not changed since. From here on an RTL change needs a reason
-from a report, a review or a failing test. Coverage runs in CI and in every sign-off run.
+The RTL froze at commit 17a8e5d. Since then it changes only for a reason from a report, a review or a failing test:
+revision 2's changes come from the failing tests above and from F43 of the design review. Coverage and mutants run
+in CI and in every sign-off run.
 
 The outline is 1,161.6 x 4,065.6 um (2,420 sites by 1,069 rows, aspect 3.5000, core 4.612 mm2). It moved once after
 RTL freeze, because the outline of the freeze had been sized from the first pass's 2,537,743 um2, whose tree and
 hold repair were far larger than the closure design's 2,443,273 um2 (51.03% of that core). It is fixed from here
-on, and run 40 fills 53.87% of it.
+on, and run 50 fills 53.98% of it.
 
 ## Targets and results
 
-Figures from run 40's sign-off run (release 1.2, runs/release_1.2.rst, runs/signoff.csv), unless the row says
+Figures from run 50's sign-off run (revision 2, runs/release_1.4.rst, runs/signoff.csv), unless the row says
 otherwise.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
-| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.104 ns | pass |
-| Hold at fast and slow, func and shift | slack at least 0 | +0.004 ns (fast) | pass |
+| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.043 ns | pass |
+| Hold at fast and slow, func and shift | slack at least 0 | +0.021 ns (fast) | pass |
 | Slew, capacitance and fanout | Liberty's limits, the SDC's 0.70 ns, fanout 8 | none over | pass |
-| Clock slew at typical on register clock pins | at most 150 ps | 74.4 ps at worst | pass |
-| Port register arrival | within 0.5 ns of the mean | 0.270 ns | pass |
-| Clock-tree pins, every corner and mode (specification) | at most 150 ps | 0.148 ns at worst (slow) | pass (project clock report) |
-| Clock register spread (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.780 and 0.578 ns at slow, core_clk 0.509 ns at typical | open (project clock report) |
-| Clock insertion at slow (specification) | at most 3.0 ns | 2.664 ns (core_clk) | pass (project clock report) |
+| Clock slew at typical on register clock pins | at most 150 ps | 74.8 ps at worst | pass |
+| Port register arrival | within 0.5 ns of the mean | 0.317 ns (pkt_clk) | pass |
+| Clock-tree pins, every corner and mode (specification) | at most 150 ps | 0.243 ns at worst (slow), 43 pins over at slow and 3 at typical | open (project clock report) |
+| Clock register spread (specification) | core_clk 0.36 ns, pkt_clk 0.40 ns | 0.896 and 0.630 ns at slow, core_clk 0.524 ns at typical | open (project clock report) |
+| Clock insertion at slow (specification) | at most 3.0 ns | 2.616 ns (core_clk) | pass (project clock report) |
 | Die area | 4,690,000 to 4,760,000 um2 | 4,722,601 um2 (1,161.6 x 4,065.6 um) | pass |
 | Die aspect (height / width) | 3.49 to 3.51 | 3.5000 | pass |
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
-| Synthesized cells | under the size bar | 48,229 | pass |
-| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.87%, spares 0.24 points of it | pass (project script) |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.94 mV | pass |
-| Power at the workload | none | 94.33 mW at slow, clock network 22.92 mW | recorded |
+| Synthesized cells | under the size bar | 48,553 | pass |
+| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.98% | pass (project script) |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.39 mV | pass |
+| Power at the workload | none | 94.69 mW at slow | recorded |
 | DRC and LVS | clean | clean (macro interiors and metal density not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
 | Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | as required, the 60 spare flops outside the compare (scan_en = 0) | pass |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.2% branches | pass |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.5% branches | pass |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (survivors 92, 93 and 101 in the release handshake) | pass |
-| Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error (run 39) | pass (project script) |
+| Eight carriers, testbench on the RTL | composite of all eight | as the model gives | pass (`make eight_carriers`) |
+| Scan shift through all eight chains, final netlist | 128 bits | 128 bits, no error | pass (project script) |
 | Four-state simulation | no unknown control output after reset | none | pass (project script) |
-
-### Revision 1 (release 1.3)
-
-Every locked limit holds as on release 1.2, with the same figures (run 45, runs/release_1.3.rst); revision 1's own
-goals and checks:
-
-| Target | Limit | Measured | State |
-| --- | --- | --- | --- |
-| Sign-off, `signoff/lavenham_mcc_rev1.toml` | SIGNOFF PASS | SIGNOFF PASS, 32 passed, record judged (run 46, clean clone) | pass |
-| Cells added, removed, moved or resized | none | 0 | pass |
-| Nets rerouted | at most 60 | 11 | pass |
-| Layers above Metal3, cells, fill, placement, pins, pin order, outline, ports, clock tree | unchanged | 0 changes | pass (frozen) |
-| Setup at slow | at least +0.084 ns (release 1.2's less 20 ps) | +0.104 ns | pass |
-| Equivalence with the synthesis of revision 1's RTL | proved | 10,591 registers, 76 outputs | pass |
-| Revision 1's bench on its RTL and netlists; each revision's bench on the other's RTL | pass; fail | pass; fail (runs 43 and 44) | pass |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | pass |
-| Antennas with no diode added | clean | clean | pass |
 
 ## Tools
 
@@ -136,16 +118,14 @@ The project needs the tools installed on the build machine and nothing else:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the proof on mutant 93 and its bad inputs, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database; then `make rev1_rtl`, revision 1's lock, design and bench checks, and `signoff run --early` on its synthesized netlist |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the testbench at eight carriers, the proof on mutant 93 and its bad inputs, the four-state check and its bad input, the flow through placement, the floorplan check, its bad-input checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/lavenham_mcc/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, up to the filled database, the GDS and the routed picture |
+| `make eight_carriers` | the testbench on the RTL at N_CARRIERS = 8 (`tb/eight_carriers.sh`) |
 | `make pictures` | layout, density and clock-tree pictures of a database (`PICTURE_DB`) |
 | `make unit_map` | the placement coloured by unit, with a table of each unit's regions (`PICTURE_DB`) |
 | `make views`, `make handoff` | the hand-off views, and their copy into `views/` |
-| `make rev1_rtl` | revision 1's patched RTL, bench and model under `build/lavenham_mcc_rev1/`, and their synthesis by release 1.2's script |
-| `make rev1`, `make rev1_handoff` | revision 1's ECO on release 1.2's final database, its finishing stage and views, and their copy into `views/rev1/` |
-| `make rev1_slack` | slack of the changed paths on release 1.2 and revision 1 |
-| `make signoff` | rebuilds both levels to GDS and runs the whole sign-off of each and the project's own checks (`SIGNOFF_CHECKS`, revision 1's sign-off and checks among them); the record check judges runs/signoff.csv, and `RECORD=1` writes it instead |
+| `make signoff` | rebuilds every stage to GDS and runs the whole sign-off and the project's own checks (`SIGNOFF_CHECKS`); the record check judges runs/signoff.csv, and `RECORD=1` writes it instead |
 | `make clock_cost` | each clock's network cells, area and power at the workload's activity, on the final database |
 | `make script_failures` | shows each project check failing on its bad input |
 | `make proof_mutant93` | the SymbiYosys proof that mutant 93 of the sign-off draw changes no output in function (`tests/formal/`) |
@@ -165,8 +145,8 @@ The project needs the tools installed on the build machine and nothing else:
 | `constraints/` | the SDC of each mode |
 | `flow/` | the Tcl flow: stage scripts in `flow/lib/`, the block's own files in `flow/lavenham_mcc/` |
 | `scripts/` | the project's own checks |
-| `eco/rev1/` | revision 1: the patches, the ECO scripts, its design file and its make rules |
-| `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
-| `views/` | release 1.2's abstract, timing models and SDC (`make handoff`); revision 1's in `views/rev1/` (`make rev1_handoff`) |
+| `eco/rev1/` | revision 1's patches, ECO scripts, design file and make rules, outside the build; they run at commit 2cf75df |
+| `signoff/` | the sign-off configuration, the locked limits (revision 1's among them) and the open items |
+| `views/` | revision 2's abstract, timing models, SDCs and pin order (`make handoff`) |
 | `doc/` | specification, interface, review table, flow, verification and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
