@@ -225,6 +225,8 @@ models equal to run 50's. The record check wrote the figures to runs/signoff.csv
 Project checks
 --------------
 
+The clock and grid reports are in runs/clock_report_run50.txt and runs/grid_report_run50.txt.
+
 - scan shift on the final netlist: 10,610 scan flops in 8 chains, 128 bits shifted in 1,583 cycles, pass
 - four-state simulation on the RTL: 10,136 output samples known, pass
 - utilization: 53.98% (52 to 54%), spares 0.24 points of it, local density at most 65%, pass
