@@ -1507,9 +1507,10 @@ revision 2.
      - 1.4
      - laid out from rtl/ by the flow
 
-Revision 2 is built by the normal flow from rtl/, with release 1.2's floorplan, flow and spare cell
-groups. It has revision 1's registers, and BUILD reads 0x26. The Lavenham-MCC interface, section
-Register map, lists the behaviours in which the earlier revisions differ. None of the 60 spare groups
+Revision 2 is built by the normal flow from rtl/, with release 1.2's floorplan and spare cell groups,
+and release 1.2's flow with a slew round after the ECO (Lavenham-MCC flow, section ECO). It has
+revision 1's registers, and BUILD reads 0x26. The Lavenham-MCC interface, section Register map, lists
+the behaviours in which the earlier revisions differ. None of the 60 spare groups
 (section Spare cells) is in use.
 
 Revision 1 adds BUILD.REVISION and resets WINDOW to 0xC0 with three of release 1.2's spare gates and
