@@ -20,7 +20,7 @@ after `make views`.
 
 ## Status
 
-Release 1.4 is revision 2, laid out again from `rtl/` by the flow (runs/release_1.4.rst; specification, section
+Release 1.4 is revision 2, laid out again from `rtl/` by the flow (runs record Release 1.4; specification, section
 Revisions). It repairs six functional faults of revision 1 and keeps its registers:
 
 | Fault of revision 1 | Repair | Test (fails on revision 1's RTL) |
@@ -32,7 +32,7 @@ Revisions). It repairs six functional faults of revision 1 and keeps its registe
 | STATE counted one packet twice at a start | PLAYING and the waiting count are taken in one cycle | `state_read` |
 | A counter read during a packet reset could return a torn count | the control domain reads held copies while the packet domain is announced | `counter_freeze` |
 
-The late discard's loop clear closes F43 of the design review of the repairs (doc/design_review.rst, section
+The late discard's loop clear closes F43 of the design review of the repairs (design review, section
 Revision 2); F44 (a TIME or START write before CORE_READY is lost) stays open and is stated in the interface.
 The flow gains a slew round after the ECO's closing round, which buffers the drivers of nets that the closing
 round's route left over a slew limit and gives a register far from its clock tree buffer a buffer chain (run 49).
@@ -55,7 +55,7 @@ sizes.
 Revision 1 (release 1.3) was a metal-only ECO on release 1.2's final database. Its scripts, patches and sign-off
 configuration stay in `eco/rev1/` and `signoff/lavenham_mcc_rev1.toml`, outside the build and CI, and run at commit
 2cf75df (`make rev1_rtl rev1 rev1_handoff signoff_rev1` there), where its views are also kept. Release 1.2 is commit
-d312377 (runs/release_1.2.rst); run 47 rebuilt it from a clean clone of 2cf75df on this machine, with a final DEF
+d312377 (runs record Release 1.2); run 47 rebuilt it from a clean clone of 2cf75df on this machine, with a final DEF
 equal to run 40's.
 
 ## RTL freeze
@@ -71,7 +71,7 @@ on, and run 50 fills 53.98% of it.
 
 ## Targets and results
 
-Figures from run 50's sign-off run (revision 2, runs/release_1.4.rst, runs/signoff.csv), unless the row says
+Figures from run 50's sign-off run (revision 2, runs record Release 1.4, runs/signoff.csv), unless the row says
 otherwise.
 
 | Target | Limit | Measured | State |
