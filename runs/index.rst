@@ -436,3 +436,11 @@ Release 1.3, Release 1.4).
      - 0
      - 0 (router), clean (sign-off)
      - 2,489,584
+   * - run 51, 0a376ac on run 50's folder and build, signoff run with the record judged
+     - sign-off run: SIGNOFF PASS, 31 passed, record 18 of 18
+     - +0.043 (sign-off)
+     - 0
+     - +0.021 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,489,584

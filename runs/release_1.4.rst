@@ -99,6 +99,10 @@ Runs
        NUM_THREADS=8``; then d557ecc (run 49's views) and ``make signoff RECORD=1 NUM_THREADS=8``
      - ``SIGNOFF PASS lavenham_mcc: 30 passed``; final DEF equal to run 49's; project checks pass but
        the clock report (section Sign-off)
+   * - 51
+     - run 50's folder and build at 0a376ac (run 50's figures committed), ``signoff run
+       signoff/lavenham_mcc.toml``
+     - ``SIGNOFF PASS lavenham_mcc: 31 passed``, record judged (18 of 18)
 
 Run 50's first start, on ed587e4, was stopped by hand in its detailed route to take 816a5a6. The route
 had written ``5_route.odb`` ahead of the extraction, so make took the database for done and ran the ECO
@@ -177,7 +181,11 @@ d557ecc, which adds only run 49's views, and ran ``make signoff RECORD=1 NUM_THR
   SIGNOFF PASS lavenham_mcc: 30 passed; not applicable: frozen, levels, faults, record
 
 The lock check compared the locked limits, and the rebuilt check found the committed abstract and timing
-models equal to run 50's. The record check wrote the figures to runs/signoff.csv.
+models equal to run 50's. The record check wrote the figures to runs/signoff.csv. Run 51 took 0a376ac,
+which commits them, in run 50's folder and build, and ran ``signoff run signoff/lavenham_mcc.toml``;
+its record check judged them (18 of 18 within 2%)::
+
+  SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -43,8 +43,13 @@ empty build folder (`make views NUM_THREADS=8`), and ran `make signoff RECORD=1 
     SIGNOFF PASS lavenham_mcc: 30 passed; not applicable: frozen, levels, faults, record
 
 Its final DEF equals run 49's byte for byte (md5 35cefdb1), and its build of the abstract and the timing models equals
-the committed views, which come from run 49. The record check wrote runs/signoff.csv and judged nothing. Of the
-project's own checks, scan shift, four-state, utilization, grid report, the eight-carrier
+the committed views, which come from run 49. The record check wrote runs/signoff.csv. Run 51 took 0a376ac, which
+commits those figures, in run 50's folder and build, and ran `signoff run signoff/lavenham_mcc.toml`, whose record
+check judged them (18 of 18):
+
+    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+
+Of run 50's project checks, scan shift, four-state, utilization, grid report, the eight-carrier
 testbench, model check and the proof on mutant 93 pass. The clock report fails: core_clk's registers spread over
 0.896 ns at slow and 0.524 ns at typical against 0.36 ns, pkt_clk's over 0.630 ns at slow against 0.40 ns, and 43
 clock-tree pins read over 150 ps at slow (worst 0.243 ns, clock_trim_4/A) and 3 at typical on the sign-off's
