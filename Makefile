@@ -55,9 +55,9 @@ place: $(BUILD)/3_place.odb $(REPORTS)/3_place.png
 
 $(BUILD)/3_place.odb: $(call hashes,$(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl \
     scripts/floorplan_regions.tcl rtl/mcc_buffer_channel.v flow/lib/scan_chains.tcl flow/lib/views.tcl flow/lib/constraints.tcl flow/lib/parasitics.tcl \
-    flow/lavenham_mcc/spares.tcl)
+    flow/lavenham_mcc/spares.tcl flow/lib/ties.tcl)
 	$(call run_stage,3_place,$(OPENROAD) flow/lib/place.tcl)
-	@grep -h "GPL-1001\|GPL-1002\|GPL-1004\|GPL-1014\|^scan chain\|RSZ-00\|DPL-0020\|PSM-0040\|^worst slack\|^tns\|^Design area" \
+	@grep -h "GPL-1001\|GPL-1002\|GPL-1004\|GPL-1014\|^scan chain\|^ties:\|RSZ-00\|DPL-0020\|PSM-0040\|^worst slack\|^tns\|^Design area" \
 	  $(LOGS)/3_place.log > $(REPORTS)/3_place_summary.txt
 	@grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/3_place.log
 

@@ -55,6 +55,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.55
 set place_timing_driven 1
 set cell_padding 1
+# Tie cells are shared after global placement by inputs within the radius (um) of a group's first, at most so many a
+# cell: two under the Liberty fanout limit of 8, for a later change.
+set tie_share_radius 20.0
+set tie_share_loads 6
 
 # SCAN
 # Chains by clock domain, in scan port order. The SDCs time each scan port on its chain's clock.
