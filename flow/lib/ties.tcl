@@ -2,8 +2,10 @@
 # The floorplan gives every tied input a tie cell of its own, so that global placement puts each beside its load.
 # Most of them hold the RESET_B of a register without reset (6,768 of 9,084 tie cells in run 55, 49,000 um2). Once
 # the loads are placed, share_ties gathers the loads of each tie kind into groups of at most max_loads that lie
-# within radius um of the group's first load, keeps one tie cell a group at the group's centroid and removes the
-# rest with their nets. The spares' ties (spare_*) and dont_touch cells keep their own.
+# within radius um of the group's first load, keeps one tie cell a group and removes the rest with their nets. The
+# kept cell is the tie of the load nearest the group's centroid and moves to the centroid: the floorplan names a tie
+# cell after its load, so a tie named after a channel register stays in that register's channel, where the
+# floorplan check and the channel step look for it. The spares' ties (spare_*) and dont_touch cells keep their own.
 
 proc tie_load_groups {loads radius max_loads} {
   # loads: list of {key x y}; returns a list of groups, each a list of keys, nearest first.
@@ -51,6 +53,7 @@ proc share_ties {cell pin radius max_loads} {
   set ties {}
   set loads {}
   set load_iterms [dict create]
+  set load_ties [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $cell || [string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
       continue
@@ -70,6 +73,7 @@ proc share_ties {cell pin radius max_loads} {
       set key [llength $loads]
       lappend loads [list $key [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       dict set load_iterms $key $iterm
+      dict set load_ties $key $inst
     }
   }
   if {![llength $ties]} {
@@ -79,28 +83,51 @@ proc share_ties {cell pin radius max_loads} {
   if {[llength $groups] > [llength $ties]} {
     error "share_ties: [llength $groups] groups for [llength $ties] $cell cells"
   }
-  set spare_ties [lrange $ties [llength $groups] end]
-  set index 0
+  set kept [dict create]
   foreach group $groups {
-    set tie [lindex $ties $index]
-    incr index
-    set net [[$tie findITerm $pin] getNet]
     set sum_x 0.0
     set sum_y 0.0
+    foreach key $group {
+      lassign [lindex $loads $key] key x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set center_x [expr {$sum_x / [llength $group]}]
+    set center_y [expr {$sum_y / [llength $group]}]
+    set by_distance {}
+    foreach key $group {
+      lassign [lindex $loads $key] key x y
+      lappend by_distance [list $key [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+    }
+    set tie ""
+    foreach candidate [lsort -real -index 1 [lsort -integer -index 0 $by_distance]] {
+      set inst [dict get $load_ties [lindex $candidate 0]]
+      if {![dict exists $kept [$inst getName]]} {
+        set tie $inst
+        break
+      }
+    }
+    if {$tie eq ""} {
+      error "share_ties: no free $cell cell among the ties of a group of [llength $group] inputs"
+    }
+    dict set kept [$tie getName] 1
+    set net [[$tie findITerm $pin] getNet]
     foreach key $group {
       set iterm [dict get $load_iterms $key]
       if {[$iterm getNet] ne $net} {
         $iterm disconnect
         $iterm connect $net
       }
-      lassign [lindex $loads $key] key x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
     set box [$tie getBBox]
-    set x [expr {round($sum_x / [llength $group] * $dbu) - [$box getDX] / 2}]
-    set y [expr {round($sum_y / [llength $group] * $dbu) - [$box getDY] / 2}]
-    $tie setLocation $x $y
+    $tie setLocation [expr {round($center_x * $dbu) - [$box getDX] / 2}] \
+      [expr {round($center_y * $dbu) - [$box getDY] / 2}]
+  }
+  set spare_ties {}
+  foreach tie $ties {
+    if {![dict exists $kept [$tie getName]]} {
+      lappend spare_ties $tie
+    }
   }
   set removed_area 0.0
   foreach tie $spare_ties {
