@@ -7,7 +7,8 @@
 # - an sg13g2_buf_16 keeps its near loads; a single load over the target gets a chain of sg13g2_buf_16 on the way, one
 #   every 450 um or less, and several loads over it get a copy of the driver at their centroid, fed from the driver's
 #   own input, so that they keep their level of the tree; where every load is over, the copy takes the half of the
-#   loads along the net's longer extent that lies farther from the driver;
+#   loads along the net's longer extent that lies farther from the driver; a copy more than 450 um from the driver
+#   of its input is fed through a chain as a single load is;
 # - any other driver, such as a clock gate (sg13g2_slgcp_1, one size only), gets an sg13g2_buf_8 beside its output,
 #   which then drives the net. The gate's output slew follows its load: 0.163 ns at 0.0234 pF at slow, which an
 #   sg13g2_buf_16 head 40 um away makes. A gate whose head gets a copy is buffered so too.
@@ -144,6 +145,7 @@ proc clock_tree_drive {prefix net} {
 # matched, and nets driven by a port are left alone. Returns the number of nets changed.
 proc repair_clock_tree {prefix target} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
     sg13g2_buf_8 sg13g2_buf_16}
   set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -215,6 +217,20 @@ proc repair_clock_tree {prefix target} {
         $copy setPlacementStatus PLACED
         puts [format "clock tree: %s %.3f ns, %d of %d loads on a copy of %s, %s" [$net getName] $worst \
           [llength $over] [llength $all] [$inst getName] [$copy getName]]
+        # A copy more than 450 um from the driver of its input would put the long wire on that net (run 59: two
+        # south-band registers of a north leaf took a copy 1,500 um from it, and the net above read 0.367 ns), so it
+        # takes the chain that a single far load takes.
+        set above [$input getFirstOutput]
+        if {$above ne "NULL"} {
+          lassign [$above getAvgXY] found above_x above_y
+          lassign [[$copy findITerm A] getAvgXY] found copy_x copy_y
+          set reach [expr {(abs($copy_x - $above_x) + abs($copy_y - $above_y)) / double($dbu)}]
+          if {$reach > 450.0} {
+            set count [clock_tree_chain $prefix $input [list [$copy findITerm A]] $above_x $above_y]
+            puts [format "clock tree: %s lies %.0f um from the driver of %s, a chain of %d" [$copy getName] $reach \
+              [$input getName] $count]
+          }
+        }
         # A gate that now drives two heads gets its own buffer.
         set above [$input getFirstOutput]
         if {$above ne "NULL" && [[[$above getInst] getMaster] getName] ni $buffers} {

@@ -92,9 +92,6 @@ if {[dict size $nets] == 0 && ![llength $far_loads] && !$tree_misses} {
 
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
-if {$tree_misses} {
-  repair_clock_tree eco_slew_clock $clock_slew_guard
-}
 
 # BUFFERS AT THE DRIVERS
 set index 0
@@ -109,6 +106,12 @@ dict for {name db_net} $nets {
   incr index
 }
 puts "eco: slew round, $index buffers at the drivers of nets over a limit"
+
+# The tree's repair edits the database, which the resizer cannot follow (EST-0104), so it comes after the buffers
+# (run 59 stopped there with both kinds of miss).
+if {$tree_misses} {
+  repair_clock_tree eco_slew_clock $clock_slew_guard
+}
 
 # A chain of sg13g2_buf_8 runs from the driver to each far register, one every 450 um or less, and the last one
 # drives the register alone.
