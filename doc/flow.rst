@@ -112,6 +112,14 @@ a channel or gap draw wires round the macros that no estimate sees. Moving them 
 (runs 17 to 20) crowded the mouths until global routing overflowed, so the flow leaves the rest where the placer
 puts them, and mouth repeaters drive their nets into the channels (section Routing).
 
+Every register without a reset holds its RESET_B high through a tie cell, and the floorplan stage gives each tied
+input a tie cell of its own (``repair_tie_fanout``), named after its load, so that global placement puts it beside
+the load. Once the port registers are in front of their pins, ``flow/lib/ties.tcl`` shares them: the inputs of each
+tie kind are grouped, from west to east, each with the nearest free inputs within 20 um of it, at most six to a
+group, two under the Liberty fanout limit of 8 so that a later change can use a tie nearby. Each group keeps the
+tie of the input nearest its centroid, moved to the centroid, so that a tie named after a channel register stays in
+that register's channel; the others go with their nets. The spares' ties and dont_touch cells are left alone.
+
 After the port registers are in front of their pins and before the chains are stitched, ``spares.tcl`` places the
 77 spare groups of the specification's Spare cells section, ties their inputs and marks the gates dont_touch. The
 spare flops stay free, because a dont_touch flop stops the tree builder, and each takes the clock of its nearest
@@ -272,15 +280,15 @@ slew at every clock net over 0.13 ns), and mends every clock net whose worst inp
 slow (``flow/lib/clock_tree.tcl``): a buffer below sg13g2_buf_16 takes the next size; an sg13g2_buf_16 keeps its near loads and gives a single load
 over the target a chain of sg13g2_buf_16, one every 450 um or less, and several a copy of itself at their
 centroid, fed from its own input, so that they keep their level of the tree (where every load is over, the copy
-takes the farther half); a clock gate, of which the kit has one size, gets an sg13g2_buf_8 beside its output that
+takes the farther half; a copy more than 450 um from the driver of its input is fed through such a chain, since the
+tree builder can hang registers on a leaf 1,500 um away and the copy's input wire would then be as long); a clock gate, of which the kit has one size, gets an sg13g2_buf_8 beside its output that
 drives the gate's net, since an sg13g2_buf_16 head 40 um away loads the gate to 0.163 ns, and so does a gate whose
 head gets a copy. Round 2 reads round 1's extraction, gives each branch head whose registers arrive more than
 0.2 ns before their clock's mean at slow a chain of sg13g2_buf_4 at its clock input, about 0.105 ns each
 (``trim_clock_branches``), gives the registers outside such a branch that arrive more than 0.2 ns early, which the
 tree builder hung a level short, a chain of their own (``trim_early_registers``), and mends what is still over the
 target. Only new and resized cells are legalized. The target leaves 15 ps for the later rounds' routes; the slew
-round mends any tree net that they leave over 0.145 ns. In run 55 the rounds added 111 buffers (2,255 um2), which
-took utilization from release 1.4's 53.98% to 54.04%, over the check's range.
+round mends any tree net that they leave over 0.145 ns.
 
 ECO
 ---
@@ -323,7 +331,8 @@ pins of one net at 0.72 ns after its route. The closing round judges slews befor
 (``flow/lib/eco_slew.tcl``, routed as round 7) reads its routed extraction and puts an sg13g2_buf_4 at the driver
 of each net still over a slew or capacitance limit; run 49's closing round left two such nets at 0.97 and 0.86 ns.
 It also chains each register clock pin that lies more than 450 um from its tree buffer, and mends each clock-tree
-net over 0.145 ns as the clock tree rounds do.
+net over 0.145 ns as the clock tree rounds do, after the buffers, since the resizer's insert_buffer cannot follow the
+tree repair's database edits (EST-0104).
 The slew round writes ``5_4_eco.odb``, which the finishing stage reads, and passes an input within the limits
 through.
 

@@ -1180,6 +1180,11 @@ The outline is a 3.5:1 rectangle with its long side north-south. Utilization is 
 (fill and decap aside) plus macro area, over core area, measured on the routed database by our own
 script. It must lie within a point of 53%.
 
+Tie cells count as standard cells. Every register without a reset holds its RESET_B high through a
+tie cell, and one tie cell an input would take about 0.9 points of the core. Outside the spare groups a
+tie cell therefore serves up to six inputs within 20 um of each other, two under the Liberty fanout
+limit of 8, so that a later change can use one nearby.
+
 The plan estimated about 0.95 mm2 of routed cells and a die of about 1,060 x 3,720 um. The first
 synthesis gave 48,000 cells instead of 38,000 (section Size), so we sized the trial die of 1,168.8 x
 4,090.8 um from the placed design. At RTL freeze the die was fixed at 1,183.2 x 4,141.2 um from the
@@ -1511,12 +1516,14 @@ revision 2.
      - 1.3
      - metal-only ECO on release 1.2's final database
    * - 2
-     - 1.4, 1.5
+     - 1.4, 1.5, 1.6
      - laid out from rtl/ by the flow
 
 Revision 2 is built by the normal flow from rtl/, with release 1.2's floorplan and spare cell groups.
-Release 1.5 is its layout with the clock tree rounds after the detailed route and the slew round after
-the ECO (Lavenham-MCC flow, sections Clock tree rounds and ECO); release 1.4 had the slew round alone. It has
+Release 1.6 is its layout with shared tie cells (section Floorplan), the clock tree rounds after the
+detailed route and the slew round after the ECO (Lavenham-MCC flow, sections Floorplan, Clock tree rounds
+and ECO). Releases 1.4 and 1.5 gave every tied input a tie cell of its own, and release 1.4 had no clock
+tree rounds. It has
 revision 1's registers, and BUILD reads 0x26. The Lavenham-MCC interface, section Register map, lists
 the behaviours in which the earlier revisions differ. None of the 60 spare groups
 (section Spare cells) is in use.
