@@ -115,7 +115,7 @@ puts them, and mouth repeaters drive their nets into the channels (section Routi
 Every register without a reset holds its RESET_B high through a tie cell, and the floorplan stage gives each tied
 input a tie cell of its own (``repair_tie_fanout``), named after its load, so that global placement puts it beside
 the load. Once the port registers are in front of their pins, ``flow/lib/ties.tcl`` shares them: the inputs of each
-tie kind are grouped, from west to east, each with the nearest free inputs within 20 um of it, at most six to a
+tie kind are grouped, from west to east, each with the nearest free inputs within 10 um of it, at most six to a
 group, two under the Liberty fanout limit of 8 so that a later change can use a tie nearby. Each group keeps the
 tie of the input nearest its centroid, moved to the centroid, so that a tie named after a channel register stays in
 that register's channel; the others go with their nets. The spares' ties and dont_touch cells are left alone.

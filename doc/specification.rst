@@ -1182,7 +1182,7 @@ script. It must lie within a point of 53%.
 
 Tie cells count as standard cells. Every register without a reset holds its RESET_B high through a
 tie cell, and one tie cell an input would take about 0.9 points of the core. Outside the spare groups a
-tie cell therefore serves up to six inputs within 20 um of each other, two under the Liberty fanout
+tie cell therefore serves up to six inputs within 10 um of each other, two under the Liberty fanout
 limit of 8, so that a later change can use one nearby.
 
 The plan estimated about 0.95 mm2 of routed cells and a die of about 1,060 x 3,720 um. The first

@@ -254,14 +254,7 @@ proc repair_clock_tree {prefix target} {
 # trim does not take, moves with the others of its net onto a chain of sg13g2_buf_4 at their centroid, one buffer for
 # every 0.105 ns of their mean offset as the branch trim counts. The arrivals are read before any edit, so this runs
 # ahead of the branch trim. Returns the number of buffers.
-# A clock of budgets (clock and spread budget in ns) whose registers spread over its budget, and whose latest register
-# lies less than the budget less 0.04 ns after its mean, also has every register that arrives more than that before
-# its latest one trimmed so, with buffers enough to reach that point. Such a clock's late end is a few branches, and
-# its early end registers of its own level: run 59 had axil_clk's ungated registers at 2.63 to 2.72 ns and the
-# registers behind its six gates at 2.87 to 3.04 ns at slow (0.408 ns against 0.36 ns). A clock whose latest
-# register lies further out, as core_clk's integrator gates do, would trim half its registers, and is left to the
-# threshold. A register that the threshold takes gets the larger count of the two.
-proc trim_early_registers {prefix threshold {budgets {}}} {
+proc trim_early_registers {prefix threshold} {
   set block [ord::get_db_block]
   set made 0
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -275,18 +268,6 @@ proc trim_early_registers {prefix threshold {budgets {}}} {
     }
     if {![llength $all]} continue
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    # The offset from the mean, in ns, before which registers are trimmed.
-    set limit [expr {-$threshold}]
-    if {[dict exists $budgets $clock]} {
-      set latest [expr {[tcl::mathfunc::max {*}$all] * 1e9}]
-      set earliest [expr {[tcl::mathfunc::min {*}$all] * 1e9}]
-      set cut [expr {$latest - [dict get $budgets $clock] + 0.04 - $mean * 1e9}]
-      if {$latest - $earliest > [dict get $budgets $clock] && $cut < 0 && $cut > $limit} {
-        puts [format "clock register trim: %s spreads %.3f ns against %.3f ns, registers more than %.3f ns before the\
-          mean are trimmed" $clock [expr {$latest - $earliest}] [dict get $budgets $clock] [expr {-$cut}]]
-        set limit $cut
-      }
-    }
     # Heads that the branch trim takes: cells whose registers are early on average.
     set trimmed {}
     dict for {head arrivals} $heads {
@@ -299,17 +280,14 @@ proc trim_early_registers {prefix threshold {budgets {}}} {
     dict for {pin corners} $pins {
       if {![dict exists $corners slow]} continue
       set offset [expr {([dict get $corners slow] - $mean) * 1e9}]
-      if {$offset >= $limit || [branch_head $pin] in $trimmed} continue
+      if {$offset >= -$threshold || [branch_head $pin] in $trimmed} continue
       set iterm [sta::sta_to_db_pin $pin]
       dict lappend groups [[$iterm getNet] getName] [list $iterm $offset]
     }
     dict for {name members} $groups {
       set net [$block findNet $name]
       set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      set count [expr {int(($limit - $offset) / 0.105) + 1}]
-      if {$offset < -$threshold} {
-        set count [expr {max($count, int((-$offset - 0.05) / 0.105) + 1)}]
-      }
+      set count [expr {int((-$offset - 0.05) / 0.105) + 1}]
       set sum_x 0
       set sum_y 0
       foreach member $members {

@@ -43,11 +43,7 @@ report_clock_tree_misses "round $round start" $clock_slew_target
 set cells_before [eco_cells $block]
 set pins_before [eco_pins $block]
 if {$round == 2} {
-  # axil_clk meets its spread budget and is trimmed to it as well. The budgets of core_clk and pkt_clk are open; at
-  # round 2 of run 59 their budget trim would have delayed 40% of pkt_clk's registers, so the threshold alone
-  # trims them.
-  trim_early_registers clock_tree_register_trim $clock_trim_threshold \
-    [dict filter $clock_skew_budget key axil_clk]
+  trim_early_registers clock_tree_register_trim $clock_trim_threshold
   trim_clock_branches clock_tree_trim $clock_trim_threshold
 }
 repair_clock_tree clock_tree_$round $clock_slew_target
