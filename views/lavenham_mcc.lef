@@ -1782,10 +1782,14 @@ MACRO lavenham_mcc
      RECT  806.07 0.0 807.69 1.48 ;
      RECT  808.95 0.0 1161.6 1.48 ;
      RECT  0.0 1.48 1161.6 4065.6 ;
-     RECT  701.13 0.74 701.38 0.94 ;
-     RECT  701.18 0.74 701.38 1.48 ;
+     RECT  614.73 0.74 614.98 0.94 ;
+     RECT  614.78 0.74 614.98 1.48 ;
+     RECT  594.57 0.74 594.82 0.94 ;
+     RECT  594.62 0.74 594.82 1.48 ;
      RECT  704.01 0.74 704.26 0.94 ;
      RECT  704.06 0.74 704.26 1.48 ;
+     RECT  701.13 0.74 701.38 0.94 ;
+     RECT  701.18 0.74 701.38 1.48 ;
     LAYER Metal3 ;
      RECT  0.0 0.0 1161.6 2036.01 ;
      RECT  1.42 2036.01 1161.6 2037.15 ;
@@ -1862,8 +1866,6 @@ MACRO lavenham_mcc
      RECT  0.0 2125.35 1161.6 2126.73 ;
      RECT  1.42 2126.73 1161.6 2127.87 ;
      RECT  0.0 2127.87 1161.6 4065.6 ;
-     RECT  1160.18 2109.98 1160.26 2110.18 ;
-     RECT  1160.18 2109.935 1160.305 2110.225 ;
     LAYER Metal4 ;
      RECT  0.0 0.0 1161.6 4065.6 ;
     LAYER Metal5 ;

@@ -1,6 +1,6 @@
 ###############################################################################
 # Created by write_sdc
-# Sun Dec 27 00:44:45 2026
+# Sun Dec 27 05:47:44 2026
 ###############################################################################
 current_design lavenham_mcc
 ###############################################################################
@@ -20,393 +20,393 @@ set_clock_uncertainty -hold 0.0500 pkt_clk
 set_propagated_clock [get_clocks {pkt_clk}]
 set_clock_latency -source -early 0.0000 [get_clocks {axil_clk}]
 set_clock_latency -source -late 0.6000 [get_clocks {axil_clk}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {axil_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {pkt_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[0]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[10]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[11]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[1]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[2]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[3]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[4]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[5]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[6]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[7]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[8]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[9]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_araddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_arvalid}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_arvalid}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[0]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[10]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[11]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[1]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[2]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[3]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[4]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[5]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[6]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[7]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[8]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[9]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awaddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awvalid}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awvalid}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bready}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bready}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rready}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rready}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[0]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[10]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[11]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[12]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[13]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[14]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[15]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[16]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[17]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[18]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[19]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[1]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[20]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[21]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[22]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[23]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[24]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[25]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[26]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[27]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[28]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[29]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[2]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[30]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[31]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[3]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[4]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[5]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[6]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[7]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[8]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[9]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[0]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[1]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[2]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[3]}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wstrb[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wvalid}]
-set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wvalid}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.0000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3.6360 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {test_mode}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[0]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[10]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[11]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[12]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[13]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[14]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[15]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[16]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[17]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[18]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[19]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[1]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[20]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[21]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[22]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[23]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[24]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[25]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[26]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[27]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[28]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[29]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[2]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[30]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[31]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[3]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[4]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[5]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[6]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[7]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[8]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[9]}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_valid}]
-set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {duc_valid}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {irq}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {irq}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_arready}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_arready}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awready}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_awready}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bresp[0]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bresp[0]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bresp[1]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bresp[1]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bvalid}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_bvalid}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[0]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[10]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[11]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[12]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[13]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[14]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[15]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[16]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[17]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[18]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[19]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[1]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[20]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[21]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[22]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[23]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[24]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[25]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[26]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[27]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[28]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[29]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[2]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[30]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[31]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[3]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[4]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[5]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[6]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[7]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[8]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[9]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rresp[0]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rresp[0]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rresp[1]}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rresp[1]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rvalid}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_rvalid}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wready}]
-set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {s_axil_wready}]
-set_output_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_slot_queue.release_send_q[8]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.0000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[3].u_channel.u_sram0.a_addr[3]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3.6360 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {bus_write_data[23]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {axil_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {pkt_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[0]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[10]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[11]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[1]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[2]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[3]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[4]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[5]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[6]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[7]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[8]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[9]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_arvalid}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_arvalid}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[0]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[10]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[11]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[1]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[2]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[3]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[4]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[5]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[6]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[7]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[8]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[9]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awvalid}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awvalid}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bready}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bready}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rready}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rready}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[0]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[10]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[11]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[12]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[13]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[14]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[15]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[16]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[17]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[18]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[19]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[1]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[20]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[21]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[22]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[23]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[24]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[25]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[26]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[27]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[28]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[29]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[2]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[30]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[31]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[3]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[4]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[5]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[6]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[7]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[8]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[9]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[0]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[1]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[2]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[3]}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wvalid}]
+set_input_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wvalid}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.0000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3.6360 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[0]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[10]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[11]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[12]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[13]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[14]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[15]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[16]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[17]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[18]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[19]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[1]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[20]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[21]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[22]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[23]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[24]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[25]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[26]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[27]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[28]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[29]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[2]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[30]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[31]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[3]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[4]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[5]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[6]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[7]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[8]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[9]}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_valid}]
+set_output_delay 2.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {duc_valid}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_arready}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_arready}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awready}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_awready}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[0]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[0]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[1]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[1]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bvalid}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_bvalid}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[0]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[10]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[11]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[12]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[13]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[14]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[15]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[16]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[17]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[18]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[19]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[1]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[20]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[21]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[22]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[23]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[24]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[25]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[26]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[27]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[28]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[29]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[2]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[30]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[31]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[3]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[4]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[5]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[6]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[7]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[8]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[9]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[0]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[0]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[1]}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[1]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rvalid}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_rvalid}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wready}]
+set_output_delay 7.3000 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {s_axil_wready}]
+set_output_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 3.6000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 1.8180 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_farrow.g_rail[0].u_mult_s2.g_split.high_sum_row[11]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pkt_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.0000 -clock [get_clocks {pkt_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[1].u_channel.u_sram0.a_din[21]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_clk}] -min -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3.6360 -clock [get_clocks {axil_clk}] -max -add_delay -reference_pin [get_pins {cfg_gain[11]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {g_carrier[0].u_slot_queue.release_send_q[0]$_DFFE_PN0P_}]\
            [get_cells {g_carrier[0].u_slot_queue.release_send_q[1]$_DFFE_PN0P_}]\
@@ -473,23 +473,17 @@ set_max_delay -ignore_clock_latency\
     -from [list [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[0]$_DFF_P__1676}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[1]$_DFF_P__1677}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[2]$_DFF_P__1678}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[3]$_DFF_P__1679}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[4]$_DFF_P__1680}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[5]$_DFF_P__1681}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[6]$_DFF_P__1682}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[7]$_DFF_P__1683}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[8]$_DFF_P__1684}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[0]$_DFF_P__1685}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[1]$_DFF_P__1686}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
@@ -501,51 +495,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[5]$_DFF_P__1690}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[6]$_DFF_P__1691}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[7]$_DFF_P__1692}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[8]$_DFF_P__1693}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__1694}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__1695}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__1696}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__1697}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__1698}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__1699}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__1700}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__1701}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__1702}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__1703}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__1704}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__1705}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__1706}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__1707}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__1708}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__1709}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__1710}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__1711}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__1712}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__1713}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__1714}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
@@ -555,15 +537,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__1717}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__1718}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__1719}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__1720}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__1721}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__1722}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__1723}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
@@ -571,15 +549,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__1725}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[0]$_DFF_P__1726}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[1]$_DFF_P__1727}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[2]$_DFF_P__1728}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[3]$_DFF_P__1729}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[4]$_DFF_P__1730}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[5]$_DFF_P__1731}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
@@ -587,43 +562,30 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[7]$_DFF_P__1733}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[8]$_DFF_P__1734}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[0]$_DFF_P__1735}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[1]$_DFF_P__1736}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[2]$_DFF_P__1737}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[3]$_DFF_P__1738}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[4]$_DFF_P__1739}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[5]$_DFF_P__1740}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[6]$_DFF_P__1741}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[7]$_DFF_P__1742}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[8]$_DFF_P__1743}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__1744}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__1745}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__1746}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__1747}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__1748}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__1749}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__1750}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__1751}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__1752}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__1753}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
@@ -633,51 +595,34 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__1756}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__1757}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__1758}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__1759}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__1760}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__1761}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__1762}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__1763}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__1764}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__1765}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__1766}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__1767}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__1768}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__1769}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__1770}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__1771}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__1772}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__1773}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__1774}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__1775}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[0]$_DFF_P__2209}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[1]$_DFF_P__2210}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[2]$_DFF_P__2211}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[3]$_DFF_P__2212}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[4]$_DFF_P__2213}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
@@ -685,15 +630,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[6]$_DFF_P__2215}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[7]$_DFF_P__2216}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[8]$_DFF_P__2217}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[0]$_DFF_P__2218}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[1]$_DFF_P__2219}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[2]$_DFF_P__2220}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[3]$_DFF_P__2221}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
@@ -703,7 +644,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[6]$_DFF_P__2224}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[7]$_DFF_P__2225}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[8]$_DFF_P__2226}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
@@ -711,11 +651,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__2228}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__2229}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__2230}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__2231}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__2232}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
@@ -725,23 +662,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__2235}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__2236}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__2237}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__2238}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__2239}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__2240}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__2241}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__2242}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__2243}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__2244}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__2245}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
@@ -755,39 +687,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__2250}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__2251}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__2252}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__2253}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__2254}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__2255}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__2256}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__2257}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__2258}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[0]$_DFF_P__2259}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[1]$_DFF_P__2260}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[2]$_DFF_P__2261}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[3]$_DFF_P__2262}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[4]$_DFF_P__2263}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[5]$_DFF_P__2264}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[6]$_DFF_P__2265}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[7]$_DFF_P__2266}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[8]$_DFF_P__2267}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[0]$_DFF_P__2268}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
@@ -795,89 +716,56 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[2]$_DFF_P__2270}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[3]$_DFF_P__2271}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[4]$_DFF_P__2272}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[5]$_DFF_P__2273}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[6]$_DFF_P__2274}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[7]$_DFF_P__2275}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[8]$_DFF_P__2276}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__2277}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__2278}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__2279}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__2280}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__2281}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__2282}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__2283}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__2284}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__2285}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__2286}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__2287}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__2288}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__2289}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__2290}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__2291}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__2292}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__2293}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__2294}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__2295}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__2296}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__2297}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__2298}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__2299}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__2300}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__2301}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__2302}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__2303}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__2304}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__2305}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__2306}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__2307}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__2308}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[0]$_DFF_P__2742}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[1]$_DFF_P__2743}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[2]$_DFF_P__2744}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[3]$_DFF_P__2745}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[4]$_DFF_P__2746}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
@@ -887,7 +775,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[7]$_DFF_P__2749}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[8]$_DFF_P__2750}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[0]$_DFF_P__2751}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
@@ -895,7 +782,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[2]$_DFF_P__2753}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[3]$_DFF_P__2754}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[4]$_DFF_P__2755}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
@@ -913,13 +799,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__2762}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__2763}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__2764}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__2765}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__2766}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__2767}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
@@ -929,7 +811,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__2770}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__2771}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__2772}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
@@ -937,13 +818,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__2774}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__2775}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__2776}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__2777}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__2778}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__2779}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
@@ -951,7 +830,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__2781}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__2782}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__2783}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
@@ -959,155 +837,102 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__2785}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__2786}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__2787}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__2788}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__2789}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__2790}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__2791}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[0]$_DFF_P__2792}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[1]$_DFF_P__2793}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[2]$_DFF_P__2794}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[3]$_DFF_P__2795}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[4]$_DFF_P__2796}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[5]$_DFF_P__2797}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[6]$_DFF_P__2798}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[7]$_DFF_P__2799}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[8]$_DFF_P__2800}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[0]$_DFF_P__2801}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[1]$_DFF_P__2802}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[2]$_DFF_P__2803}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[3]$_DFF_P__2804}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[4]$_DFF_P__2805}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[5]$_DFF_P__2806}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[6]$_DFF_P__2807}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[7]$_DFF_P__2808}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[8]$_DFF_P__2809}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__2810}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__2811}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__2812}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__2813}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__2814}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__2815}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__2816}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__2817}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__2818}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__2819}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__2820}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__2821}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__2822}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__2823}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__2824}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__2825}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__2826}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__2827}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__2828}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__2829}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__2830}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__2831}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__2832}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__2833}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__2834}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__2835}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__2836}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__2837}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__2838}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__2839}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__2840}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__2841}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[0]$_DFF_P__3275}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[1]$_DFF_P__3276}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[2]$_DFF_P__3277}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[3]$_DFF_P__3278}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[4]$_DFF_P__3279}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[5]$_DFF_P__3280}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[6]$_DFF_P__3281}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[7]$_DFF_P__3282}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[8]$_DFF_P__3283}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[0]$_DFF_P__3284}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[1]$_DFF_P__3285}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[2]$_DFF_P__3286}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[3]$_DFF_P__3287}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[4]$_DFF_P__3288}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[5]$_DFF_P__3289}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[6]$_DFF_P__3290}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[7]$_DFF_P__3291}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[8]$_DFF_P__3292}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__3293}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__3294}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
@@ -1115,7 +940,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__3296}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__3297}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__3298}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
@@ -1123,25 +947,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__3300}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__3301}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__3302}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__3303}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__3304}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__3305}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__3306}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__3307}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__3308}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__3309}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__3310}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__3311}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
@@ -1149,175 +968,120 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__3313}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__3314}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__3315}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__3316}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__3317}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__3318}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__3319}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__3320}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__3321}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__3322}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__3323}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__3324}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[0]$_DFF_P__3325}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[1]$_DFF_P__3326}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[2]$_DFF_P__3327}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[3]$_DFF_P__3328}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[4]$_DFF_P__3329}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[5]$_DFF_P__3330}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[6]$_DFF_P__3331}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[7]$_DFF_P__3332}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[8]$_DFF_P__3333}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[0]$_DFF_P__3334}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[1]$_DFF_P__3335}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[2]$_DFF_P__3336}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[3]$_DFF_P__3337}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[4]$_DFF_P__3338}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[5]$_DFF_P__3339}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[6]$_DFF_P__3340}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[7]$_DFF_P__3341}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[8]$_DFF_P__3342}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__3343}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__3344}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__3345}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__3346}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__3347}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__3348}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__3349}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__3350}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__3351}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__3352}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__3353}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__3354}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__3355}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__3356}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__3357}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__3358}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__3359}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__3360}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__3361}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__3362}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__3363}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__3364}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__3365}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__3366}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__3367}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__3368}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__3369}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__3370}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__3371}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__3372}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__3373}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__3374}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[0]$_DFF_P__3808}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[1]$_DFF_P__3809}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[2]$_DFF_P__3810}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[3]$_DFF_P__3811}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[4]$_DFF_P__3812}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[5]$_DFF_P__3813}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[6]$_DFF_P__3814}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[7]$_DFF_P__3815}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[8]$_DFF_P__3816}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[0]$_DFF_P__3817}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[1]$_DFF_P__3818}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[2]$_DFF_P__3819}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[3]$_DFF_P__3820}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[4]$_DFF_P__3821}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[5]$_DFF_P__3822}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[6]$_DFF_P__3823}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[7]$_DFF_P__3824}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[8]$_DFF_P__3825}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__3826}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__3827}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__3828}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__3829}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__3830}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__3831}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__3832}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
@@ -1325,63 +1089,47 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__3834}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__3835}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__3836}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__3837}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__3838}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__3839}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__3840}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__3841}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__3842}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__3843}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__3844}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__3845}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__3846}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__3847}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__3848}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__3849}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__3850}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__3851}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__3852}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__3853}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__3854}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__3855}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__3856}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__3857}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[0]$_DFF_P__3858}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[1]$_DFF_P__3859}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[2]$_DFF_P__3860}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[3]$_DFF_P__3861}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[4]$_DFF_P__3862}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[5]$_DFF_P__3863}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[6]$_DFF_P__3864}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
@@ -1393,19 +1141,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[1]$_DFF_P__3868}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[2]$_DFF_P__3869}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[3]$_DFF_P__3870}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[4]$_DFF_P__3871}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[5]$_DFF_P__3872}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[6]$_DFF_P__3873}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[7]$_DFF_P__3874}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[8]$_DFF_P__3875}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__3876}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
@@ -1415,85 +1158,60 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__3879}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__3880}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__3881}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__3882}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__3883}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__3884}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__3885}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__3886}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__3887}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__3888}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__3889}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__3890}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__3891}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__3892}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__3893}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__3894}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__3895}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__3896}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__3897}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__3898}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__3899}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__3900}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__3901}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__3902}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__3903}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__3904}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__3905}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__3906}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__3907}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[0]$_DFF_P__4341}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[1]$_DFF_P__4342}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[2]$_DFF_P__4343}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[3]$_DFF_P__4344}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[4]$_DFF_P__4345}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[5]$_DFF_P__4346}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[6]$_DFF_P__4347}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[7]$_DFF_P__4348}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[8]$_DFF_P__4349}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[0]$_DFF_P__4350}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[1]$_DFF_P__4351}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[2]$_DFF_P__4352}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[3]$_DFF_P__4353}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
@@ -1507,35 +1225,27 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[8]$_DFF_P__4358}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__4359}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__4360}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__4361}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__4362}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__4363}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__4364}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__4365}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__4366}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__4367}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__4368}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__4369}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__4370}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__4371}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__4372}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__4373}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__4374}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
@@ -1545,25 +1255,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__4377}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__4378}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__4379}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__4380}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__4381}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__4382}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__4383}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__4384}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__4385}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__4386}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__4387}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__4388}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
@@ -1571,7 +1276,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__4390}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[0]$_DFF_P__4391}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[1]$_DFF_P__4392}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
@@ -1579,55 +1283,38 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[3]$_DFF_P__4394}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[4]$_DFF_P__4395}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[5]$_DFF_P__4396}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[6]$_DFF_P__4397}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[7]$_DFF_P__4398}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[8]$_DFF_P__4399}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[0]$_DFF_P__4400}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[1]$_DFF_P__4401}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[2]$_DFF_P__4402}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[3]$_DFF_P__4403}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[4]$_DFF_P__4404}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[5]$_DFF_P__4405}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[6]$_DFF_P__4406}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[7]$_DFF_P__4407}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[8]$_DFF_P__4408}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__4409}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__4410}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__4411}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__4412}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__4413}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__4414}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__4415}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__4416}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__4417}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__4418}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__4419}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__4420}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
@@ -1637,39 +1324,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__4423}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__4424}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__4425}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__4426}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__4427}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__4428}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__4429}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__4430}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__4431}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__4432}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__4433}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__4434}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__4435}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__4436}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__4437}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__4438}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__4439}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__4440}]]\
+           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]]\
     -to [get_clocks {core_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {axil_rst_n}]\
@@ -1838,23 +1510,17 @@ set_false_path -hold\
     -from [list [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[0]$_DFF_P__1676}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[1]$_DFF_P__1677}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[2]$_DFF_P__1678}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[3]$_DFF_P__1679}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[4]$_DFF_P__1680}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[5]$_DFF_P__1681}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[6]$_DFF_P__1682}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[7]$_DFF_P__1683}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_length_q[8]$_DFF_P__1684}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[0]$_DFF_P__1685}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[1]$_DFF_P__1686}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
@@ -1866,51 +1532,39 @@ set_false_path -hold\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[5]$_DFF_P__1690}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[6]$_DFF_P__1691}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[7]$_DFF_P__1692}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_start_q[8]$_DFF_P__1693}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__1694}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__1695}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__1696}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__1697}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__1698}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__1699}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__1700}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__1701}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__1702}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__1703}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__1704}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__1705}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__1706}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__1707}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__1708}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__1709}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__1710}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__1711}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__1712}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__1713}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__1714}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
@@ -1920,15 +1574,11 @@ set_false_path -hold\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__1717}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__1718}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__1719}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__1720}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__1721}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__1722}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__1723}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
@@ -1936,15 +1586,12 @@ set_false_path -hold\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__1725}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[0]$_DFF_P__1726}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[1]$_DFF_P__1727}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[2]$_DFF_P__1728}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[3]$_DFF_P__1729}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[4]$_DFF_P__1730}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[5]$_DFF_P__1731}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
@@ -1952,43 +1599,30 @@ set_false_path -hold\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[7]$_DFF_P__1733}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_length_q[8]$_DFF_P__1734}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[0]$_DFF_P__1735}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[1]$_DFF_P__1736}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[2]$_DFF_P__1737}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[3]$_DFF_P__1738}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[4]$_DFF_P__1739}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[5]$_DFF_P__1740}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[6]$_DFF_P__1741}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[7]$_DFF_P__1742}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_start_q[8]$_DFF_P__1743}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__1744}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__1745}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__1746}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__1747}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__1748}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__1749}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__1750}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__1751}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__1752}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__1753}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
@@ -1998,51 +1632,34 @@ set_false_path -hold\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__1756}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__1757}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__1758}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__1759}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__1760}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__1761}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__1762}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__1763}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__1764}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__1765}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__1766}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__1767}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__1768}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__1769}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__1770}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__1771}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__1772}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__1773}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__1774}]\
            [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[0].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__1775}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[0]$_DFF_P__2209}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[1]$_DFF_P__2210}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[2]$_DFF_P__2211}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[3]$_DFF_P__2212}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[4]$_DFF_P__2213}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
@@ -2050,15 +1667,11 @@ set_false_path -hold\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[6]$_DFF_P__2215}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[7]$_DFF_P__2216}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_length_q[8]$_DFF_P__2217}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[0]$_DFF_P__2218}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[1]$_DFF_P__2219}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[2]$_DFF_P__2220}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[3]$_DFF_P__2221}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
@@ -2068,7 +1681,6 @@ set_false_path -hold\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[6]$_DFF_P__2224}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[7]$_DFF_P__2225}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_start_q[8]$_DFF_P__2226}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
@@ -2076,11 +1688,8 @@ set_false_path -hold\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__2228}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__2229}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__2230}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__2231}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__2232}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
@@ -2090,23 +1699,18 @@ set_false_path -hold\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__2235}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__2236}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__2237}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__2238}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__2239}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__2240}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__2241}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__2242}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__2243}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__2244}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__2245}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
@@ -2120,39 +1724,28 @@ set_false_path -hold\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__2250}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__2251}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__2252}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__2253}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__2254}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__2255}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__2256}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__2257}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__2258}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[0]$_DFF_P__2259}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[1]$_DFF_P__2260}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[2]$_DFF_P__2261}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[3]$_DFF_P__2262}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[4]$_DFF_P__2263}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[5]$_DFF_P__2264}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[6]$_DFF_P__2265}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[7]$_DFF_P__2266}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_length_q[8]$_DFF_P__2267}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[0]$_DFF_P__2268}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
@@ -2160,89 +1753,56 @@ set_false_path -hold\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[2]$_DFF_P__2270}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[3]$_DFF_P__2271}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[4]$_DFF_P__2272}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[5]$_DFF_P__2273}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[6]$_DFF_P__2274}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[7]$_DFF_P__2275}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_start_q[8]$_DFF_P__2276}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__2277}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__2278}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__2279}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__2280}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__2281}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__2282}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__2283}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__2284}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__2285}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__2286}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__2287}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__2288}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__2289}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__2290}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__2291}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__2292}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__2293}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__2294}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__2295}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__2296}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__2297}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__2298}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__2299}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__2300}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__2301}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__2302}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__2303}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__2304}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__2305}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__2306}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__2307}]\
            [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[1].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__2308}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[0]$_DFF_P__2742}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[1]$_DFF_P__2743}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[2]$_DFF_P__2744}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[3]$_DFF_P__2745}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[4]$_DFF_P__2746}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
@@ -2252,7 +1812,6 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[7]$_DFF_P__2749}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_length_q[8]$_DFF_P__2750}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[0]$_DFF_P__2751}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
@@ -2260,7 +1819,6 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[2]$_DFF_P__2753}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[3]$_DFF_P__2754}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[4]$_DFF_P__2755}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
@@ -2278,13 +1836,9 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__2762}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__2763}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__2764}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__2765}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__2766}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__2767}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
@@ -2294,7 +1848,6 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__2770}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__2771}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__2772}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
@@ -2302,13 +1855,11 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__2774}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__2775}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__2776}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__2777}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__2778}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__2779}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
@@ -2316,7 +1867,6 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__2781}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__2782}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__2783}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
@@ -2324,155 +1874,102 @@ set_false_path -hold\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__2785}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__2786}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__2787}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__2788}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__2789}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__2790}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__2791}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[0]$_DFF_P__2792}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[1]$_DFF_P__2793}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[2]$_DFF_P__2794}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[3]$_DFF_P__2795}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[4]$_DFF_P__2796}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[5]$_DFF_P__2797}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[6]$_DFF_P__2798}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[7]$_DFF_P__2799}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_length_q[8]$_DFF_P__2800}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[0]$_DFF_P__2801}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[1]$_DFF_P__2802}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[2]$_DFF_P__2803}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[3]$_DFF_P__2804}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[4]$_DFF_P__2805}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[5]$_DFF_P__2806}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[6]$_DFF_P__2807}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[7]$_DFF_P__2808}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_start_q[8]$_DFF_P__2809}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__2810}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__2811}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__2812}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__2813}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__2814}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__2815}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__2816}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__2817}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__2818}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__2819}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__2820}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__2821}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__2822}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__2823}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__2824}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__2825}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__2826}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__2827}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__2828}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__2829}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__2830}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__2831}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__2832}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__2833}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__2834}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__2835}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__2836}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__2837}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__2838}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__2839}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__2840}]\
            [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[2].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__2841}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[0]$_DFF_P__3275}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[1]$_DFF_P__3276}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[2]$_DFF_P__3277}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[3]$_DFF_P__3278}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[4]$_DFF_P__3279}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[5]$_DFF_P__3280}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[6]$_DFF_P__3281}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[7]$_DFF_P__3282}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_length_q[8]$_DFF_P__3283}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[0]$_DFF_P__3284}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[1]$_DFF_P__3285}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[2]$_DFF_P__3286}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[3]$_DFF_P__3287}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[4]$_DFF_P__3288}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[5]$_DFF_P__3289}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[6]$_DFF_P__3290}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[7]$_DFF_P__3291}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_start_q[8]$_DFF_P__3292}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__3293}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__3294}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
@@ -2480,7 +1977,6 @@ set_false_path -hold\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__3296}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__3297}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__3298}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
@@ -2488,25 +1984,20 @@ set_false_path -hold\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__3300}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__3301}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__3302}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__3303}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__3304}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__3305}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__3306}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__3307}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__3308}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__3309}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__3310}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__3311}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
@@ -2514,175 +2005,120 @@ set_false_path -hold\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__3313}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__3314}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__3315}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__3316}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__3317}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__3318}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__3319}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__3320}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__3321}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__3322}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__3323}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__3324}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[0]$_DFF_P__3325}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[1]$_DFF_P__3326}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[2]$_DFF_P__3327}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[3]$_DFF_P__3328}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[4]$_DFF_P__3329}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[5]$_DFF_P__3330}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[6]$_DFF_P__3331}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[7]$_DFF_P__3332}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_length_q[8]$_DFF_P__3333}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[0]$_DFF_P__3334}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[1]$_DFF_P__3335}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[2]$_DFF_P__3336}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[3]$_DFF_P__3337}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[4]$_DFF_P__3338}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[5]$_DFF_P__3339}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[6]$_DFF_P__3340}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[7]$_DFF_P__3341}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_start_q[8]$_DFF_P__3342}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__3343}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__3344}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__3345}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__3346}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__3347}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__3348}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__3349}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__3350}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__3351}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__3352}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__3353}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__3354}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__3355}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__3356}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__3357}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__3358}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__3359}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__3360}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__3361}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__3362}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__3363}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__3364}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__3365}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__3366}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__3367}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__3368}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__3369}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__3370}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__3371}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__3372}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__3373}]\
            [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[3].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__3374}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[0]$_DFF_P__3808}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[1]$_DFF_P__3809}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[2]$_DFF_P__3810}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[3]$_DFF_P__3811}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[4]$_DFF_P__3812}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[5]$_DFF_P__3813}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[6]$_DFF_P__3814}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[7]$_DFF_P__3815}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_length_q[8]$_DFF_P__3816}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[0]$_DFF_P__3817}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[1]$_DFF_P__3818}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[2]$_DFF_P__3819}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[3]$_DFF_P__3820}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[4]$_DFF_P__3821}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[5]$_DFF_P__3822}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[6]$_DFF_P__3823}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[7]$_DFF_P__3824}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_start_q[8]$_DFF_P__3825}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__3826}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__3827}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__3828}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__3829}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__3830}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__3831}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__3832}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
@@ -2690,63 +2126,47 @@ set_false_path -hold\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__3834}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__3835}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__3836}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__3837}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__3838}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__3839}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__3840}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__3841}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[24]$_DFF_P__3842}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[25]$_DFF_P__3843}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__3844}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__3845}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__3846}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__3847}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__3848}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__3849}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__3850}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__3851}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__3852}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__3853}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__3854}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__3855}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[8]$_DFF_P__3856}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__3857}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[0]$_DFF_P__3858}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[1]$_DFF_P__3859}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[2]$_DFF_P__3860}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[3]$_DFF_P__3861}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[4]$_DFF_P__3862}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[5]$_DFF_P__3863}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[6]$_DFF_P__3864}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
@@ -2758,19 +2178,14 @@ set_false_path -hold\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[1]$_DFF_P__3868}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[2]$_DFF_P__3869}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[3]$_DFF_P__3870}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[4]$_DFF_P__3871}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[5]$_DFF_P__3872}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[6]$_DFF_P__3873}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[7]$_DFF_P__3874}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_start_q[8]$_DFF_P__3875}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__3876}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
@@ -2780,85 +2195,60 @@ set_false_path -hold\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__3879}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__3880}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__3881}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__3882}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__3883}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__3884}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__3885}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__3886}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__3887}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[20]$_DFF_P__3888}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[21]$_DFF_P__3889}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__3890}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__3891}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__3892}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__3893}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__3894}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__3895}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__3896}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__3897}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__3898}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__3899}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__3900}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__3901}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__3902}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__3903}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__3904}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__3905}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__3906}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[4].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__3907}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[0]$_DFF_P__4341}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[1]$_DFF_P__4342}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[2]$_DFF_P__4343}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[3]$_DFF_P__4344}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[4]$_DFF_P__4345}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[5]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[5]$_DFF_P__4346}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[6]$_DFF_P__4347}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[7]$_DFF_P__4348}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_length_q[8]$_DFF_P__4349}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[0]$_DFF_P__4350}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[1]$_DFF_P__4351}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[2]$_DFF_P__4352}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[3]$_DFF_P__4353}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[4]$_DFF_P_}]\
@@ -2872,35 +2262,27 @@ set_false_path -hold\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_start_q[8]$_DFF_P__4358}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[0]$_DFF_P__4359}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[10]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[10]$_DFF_P__4360}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[11]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[11]$_DFF_P__4361}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[12]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[12]$_DFF_P__4362}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[13]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[13]$_DFF_P__4363}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[14]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[14]$_DFF_P__4364}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[15]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[15]$_DFF_P__4365}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[16]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[16]$_DFF_P__4366}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[17]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[17]$_DFF_P__4367}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[18]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[18]$_DFF_P__4368}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[19]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[19]$_DFF_P__4369}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[1]$_DFF_P__4370}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[20]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[20]$_DFF_P__4371}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[21]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[21]$_DFF_P__4372}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[22]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[22]$_DFF_P__4373}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[23]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[23]$_DFF_P__4374}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[24]$_DFF_P_}]\
@@ -2910,25 +2292,20 @@ set_false_path -hold\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[26]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[26]$_DFF_P__4377}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[27]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[27]$_DFF_P__4378}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[28]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[28]$_DFF_P__4379}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[29]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[29]$_DFF_P__4380}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[2]$_DFF_P__4381}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[30]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[30]$_DFF_P__4382}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[31]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[31]$_DFF_P__4383}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[3]$_DFF_P__4384}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[4]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[4]$_DFF_P__4385}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[5]$_DFF_P__4386}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[6]$_DFF_P__4387}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[7]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[7]$_DFF_P__4388}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[8]$_DFF_P_}]\
@@ -2936,7 +2313,6 @@ set_false_path -hold\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[9]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot0_timestamp_q[9]$_DFF_P__4390}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[0]$_DFF_P__4391}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[1]$_DFF_P__4392}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[2]$_DFF_P_}]\
@@ -2944,55 +2320,38 @@ set_false_path -hold\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[3]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[3]$_DFF_P__4394}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[4]$_DFF_P__4395}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[5]$_DFF_P__4396}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[6]$_DFF_P__4397}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[7]$_DFF_P__4398}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[8]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_length_q[8]$_DFF_P__4399}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[0]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[0]$_DFF_P__4400}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[1]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[1]$_DFF_P__4401}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[2]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[2]$_DFF_P__4402}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[3]$_DFF_P__4403}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[4]$_DFF_P__4404}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[5]$_DFF_P__4405}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[6]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[6]$_DFF_P__4406}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[7]$_DFF_P__4407}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_start_q[8]$_DFF_P__4408}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[0]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[0]$_DFF_P__4409}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[10]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[10]$_DFF_P__4410}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[11]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[11]$_DFF_P__4411}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[12]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[12]$_DFF_P__4412}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[13]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[13]$_DFF_P__4413}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[14]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[14]$_DFF_P__4414}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[15]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[15]$_DFF_P__4415}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[16]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[16]$_DFF_P__4416}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[17]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[17]$_DFF_P__4417}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[18]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[18]$_DFF_P__4418}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[19]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[19]$_DFF_P__4419}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[1]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[1]$_DFF_P__4420}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[20]$_DFF_P_}]\
@@ -3002,39 +2361,24 @@ set_false_path -hold\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[22]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[22]$_DFF_P__4423}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[23]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[23]$_DFF_P__4424}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[24]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[24]$_DFF_P__4425}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[25]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[25]$_DFF_P__4426}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[26]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[26]$_DFF_P__4427}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[27]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[27]$_DFF_P__4428}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[28]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[28]$_DFF_P__4429}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[29]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[29]$_DFF_P__4430}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[2]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[2]$_DFF_P__4431}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[30]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[30]$_DFF_P__4432}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[31]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[31]$_DFF_P__4433}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[3]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[3]$_DFF_P__4434}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[4]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[4]$_DFF_P__4435}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[5]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[5]$_DFF_P__4436}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[6]$_DFF_P_}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[6]$_DFF_P__4437}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[7]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[7]$_DFF_P__4438}]\
            [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[8]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[8]$_DFF_P__4439}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]\
-           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[9]$_DFF_P__4440}]]\
+           [get_cells {g_carrier[5].u_slot_queue.slot1_timestamp_q[9]$_DFF_P_}]]\
     -to [get_clocks {core_clk}]
 set_false_path -hold\
     -from [list [get_ports {axil_rst_n}]\
