@@ -5,21 +5,21 @@ Lavenham-MCC is hardened as one flat block on IHP SG13G2 and placed between the 
 west side and the DUC on its east side. The chip feeds it at ten TopMetal2 taps on its center line,
 drives its three clocks and three resets, and reaches its registers over AXI4-Lite from the south.
 
-The hand-off is release 1.5, which is revision 2 of the block (Lavenham-MCC specification, section
+The hand-off is release 1.6, which is revision 2 of the block (Lavenham-MCC specification, section
 Revisions). Its views are in ``views/`` and ``build/lavenham_mcc/views/``. In the chip, BUILD.REVISION
 reads 2 (BUILD 0x26). The Lavenham-MCC interface, section Register map, lists the behaviours in which
 the earlier revisions differ from it.
 
-Every figure below comes from release 1.5 (runs, Release 1.5), apart from the outline of run 21, which
-it keeps. Run 55 is ``make signoff RECORD=1`` from a clean clone with an empty build folder, and its
+Every figure below comes from release 1.6 (runs, Release 1.6), apart from the outline of run 21, which
+it keeps. Run 60 is ``make signoff RECORD=1`` from a clean clone with an empty build folder, and its
 record check wrote the sign-off figures; its views are those in ``views/``. The sign-off figures, the
 clock report and our other checks come from its sign-off run, and the port report from its database
 with the flow's extraction. Each figure sits in a table column or sentence that names its run.
 
-The block passes the sign-off command (run 55) but is not signed off by the specification's definition,
+The block passes the sign-off command (run 60) but is not signed off by the specification's definition,
 because our clock report fails on the specification's register spread budgets of core_clk and pkt_clk
-(section Clocks) and our utilization check fails at 54.04% against 52 to 54%. Every clock-tree pin meets
-150 ps, and our other checks pass.
+(section Clocks). Utilization is 53.48%, within 52 to 54%, every clock-tree pin meets 150 ps, and our
+other checks pass.
 
 Outline
 -------
@@ -47,7 +47,7 @@ Pins
 ----
 
 Signal pins are 1.0 um deep and 0.3 um wide, on Metal3 on the west and east edges and on Metal2 on the
-south edge. The north edge has no pins. The exact position of every pin is in run 55's pin-order view,
+south edge. The north edge has no pins. The exact position of every pin is in run 60's pin-order view,
 which ``make views`` writes to ``build/lavenham_mcc/views/lavenham_mcc_pins.csv`` and ``views/`` holds.
 
 .. list-table::
@@ -56,7 +56,7 @@ which ``make views`` writes to ``build/lavenham_mcc/views/lavenham_mcc_pins.csv`
    * - Edge
      - Ports
      - Layer
-     - Span in run 55
+     - Span in run 60
    * - west
      - s_axis_tdata[31:0], s_axis_tvalid, s_axis_tlast, s_axis_tready, pkt_clk, pkt_rst_n
      - Metal3
@@ -89,47 +89,47 @@ must connect every one of them.
    :header-rows: 1
 
    * - Tap
-     - VDD pin center, run 55 (um)
-     - VSS pin center, run 55 (um)
-     - VDD current, run 55 (mA)
-     - VSS current, run 55 (mA)
+     - VDD pin center, run 60 (um)
+     - VSS pin center, run 60 (um)
+     - VDD current, run 60 (mA)
+     - VSS current, run 60 (mA)
    * - 10%
      - (580.8, 421.56)
      - (580.8, 391.56)
-     - 6.15
-     - 5.93
+     - 6.12
+     - 5.89
    * - 30%
      - (580.8, 1,234.68)
      - (580.8, 1,204.68)
-     - 15.14
+     - 15.15
      - 14.65
    * - 50%
      - (580.8, 2,047.80)
      - (580.8, 2,017.80)
-     - 33.79
-     - 33.55
+     - 33.89
+     - 33.64
    * - 70%
      - (580.8, 2,860.92)
      - (580.8, 2,830.92)
-     - 34.58
-     - 34.26
+     - 34.47
+     - 34.17
    * - 90%
      - (580.8, 3,674.04)
      - (580.8, 3,644.04)
-     - 20.50
-     - 21.77
+     - 20.40
+     - 21.68
    * - all
      -
      -
-     - 110.16
-     - 110.16
+     - 110.03
+     - 110.03
 
-The currents are at 1.25 times the peak workload's power at slow, from the grid report on run 55
-and the drop analysis of its sign-off (runs/grid_report_run55.txt). A TopMetal2 feed 4 um wide carries the
+The currents are at 1.25 times the peak workload's power at slow, from the grid report on run 60
+and the drop analysis of its sign-off (runs/grid_report_run60.txt). A TopMetal2 feed 4 um wide carries the
 busiest tap within 70% of the LEF's DC limit, so every pin can be fed across its full 20 um with a
 wide margin.
 
-The block's static drop at 1.25 times peak power is 8.16 mV on VDD and 8.39 mV on VSS (run 55),
+The block's static drop at 1.25 times peak power is 8.07 mV on VDD and 8.31 mV on VSS (run 60),
 against 21.6 mV. The limit is the block's own, measured from these pins. The chip's drop from its
 supply to the taps adds to it, so the chip must share its own budget out accordingly.
 
@@ -137,7 +137,7 @@ Layers over the block
 ---------------------
 
 The chip may route nothing over the block, on any layer. The LEF abstract obstructs Metal1 to
-TopMetal2 over the whole outline. In run 55 the block's signals use Metal2 to TopMetal1, and TopMetal2
+TopMetal2 over the whole outline. In run 60 the block's signals use Metal2 to TopMetal1, and TopMetal2
 carries the ten tap straps across the full width. No run has shown a layer that could be
 given up.
 
@@ -171,7 +171,7 @@ are closed inside the block across it. The Liberty models carry no source latenc
 timing must bring the window in.
 
 The insertion delay below runs from each clock pin to the clock pins of the block's registers and
-macros. It comes from the clock report on run 55 (``make clock_report``, mode func), which reads the
+macros. It comes from the clock report on run 60 (``make clock_report``, mode func), which reads the
 routed database with the sign-off parasitics and the block's SDC. Each arrival lies midway between its
 early and late value, as the sign-off measures it for the port budgets, and axil_clk's include 0.3 ns,
 the middle of its window.
@@ -181,46 +181,46 @@ the middle of its window.
 
    * - Clock
      - Sinks
-     - Slow, min / mean / max (ns), run 55
-     - Fast, min / mean / max (ns), run 55
+     - Slow, min / mean / max (ns), run 60
+     - Fast, min / mean / max (ns), run 60
    * - core_clk
      - 8,210 registers
-     - 2.415 / 2.625 / 3.016
-     - 1.006 / 1.099 / 1.284
+     - 2.399 / 2.615 / 2.960
+     - 0.994 / 1.094 / 1.262
    * - core_clk
      - 36 macro clock pins
-     - 2.502 / 2.667 / 2.783
-     - 1.080 / 1.167 / 1.213
+     - 2.473 / 2.659 / 2.836
+     - 1.074 / 1.158 / 1.237
    * - axil_clk
      - 945 registers
-     - 2.610 / 2.835 / 2.962
-     - 1.289 / 1.385 / 1.438
+     - 2.651 / 2.778 / 2.948
+     - 1.312 / 1.367 / 1.437
    * - pkt_clk
      - 1,455 registers
-     - 2.239 / 2.464 / 2.746
-     - 0.940 / 1.041 / 1.142
+     - 2.287 / 2.465 / 2.732
+     - 0.980 / 1.045 / 1.139
    * - pkt_clk
      - 12 macro clock pins
-     - 2.446 / 2.492 / 2.544
-     - 1.046 / 1.074 / 1.086
+     - 2.470 / 2.514 / 2.567
+     - 1.059 / 1.083 / 1.105
 
-The register counts include the 60 spare flops. core_clk's registers spread over 0.601 ns at slow and
-0.393 ns at typical in run 55, against the clock report's budget of 0.360 ns, mostly because the rate
-loop's integrator gates of carriers 0, 2, 4 and 5 arrive 0.31 to 0.38 ns after the mean. pkt_clk
-spreads over 0.507 ns at slow against 0.400 ns, carrier 1's slot gates arriving 0.25 ns after its mean.
-axil_clk spreads over 0.352 ns at slow, within 0.360 ns. At fast every spread is within its budget.
-The spreads stay open with these figures (signoff/pending). Every clock-tree pin, buffers, gates and
-clock pins, is within 150 ps in both modes: at worst 0.134 ns at slow, 0.091 ns at typical and 0.075 ns
-at fast (runs/clock_report_run55.txt). Insertion is 2.625 ns for core_clk, 2.535 ns for axil_clk after
-its window and 2.464 ns for pkt_clk at slow, within 3.0 ns.
+The register counts include the 60 spare flops. core_clk's registers spread over 0.561 ns at slow and
+0.372 ns at typical in run 60, against the clock report's budget of 0.360 ns, mostly because the rate
+loop's integrator gates of carriers 0, 2, 4 and 5 arrive 0.28 to 0.34 ns after the mean. pkt_clk
+spreads over 0.445 ns at slow against 0.400 ns, carrier 1's slot gates arriving 0.18 and 0.25 ns after
+its mean. axil_clk spreads over 0.297 ns at slow, within 0.360 ns. At fast every spread is within its
+budget. The spreads stay open with these figures (signoff/pending). Every clock-tree pin, buffers, gates
+and clock pins, is within 150 ps in both modes: at worst 0.134 ns at slow, 0.095 ns at typical and
+0.075 ns at fast (runs/clock_report_run60.txt). Insertion is 2.615 ns for core_clk, 2.478 ns for
+axil_clk after its window and 2.465 ns for pkt_clk at slow, within 3.0 ns.
 
 Port budgets
 ------------
 
 The chip must deliver and take the signals with the external delays below. Each budget counts from
 the mean arrival of its clock at the block's registers, as the block's SDC states with a reference pin
-on each interface. In run 55 that mean is 2.625 ns for core_clk, 2.464 ns for pkt_clk and
-2.835 ns for axil_clk (window included) at slow. Every input is timed with an sg13g2_buf_4 driver and
+on each interface. In run 60 that mean is 2.615 ns for core_clk, 2.465 ns for pkt_clk and
+2.778 ns for axil_clk (window included) at slow. Every input is timed with an sg13g2_buf_4 driver and
 every output with a 20 fF load. Every data input goes straight to a register near its pin, and every
 output is driven by a register.
 
@@ -230,52 +230,52 @@ output is driven by a register.
    * - Ports
      - Clock
      - External delay
-     - Setup slack at slow, run 55
-     - Hold slack at fast, run 55
+     - Setup slack at slow, run 60
+     - Hold slack at fast, run 60
    * - s_axis_tdata, tvalid, tlast (in)
      - pkt_clk
      - 3.6 ns
-     - 2.551 ns (s_axis_tdata[15])
-     - 0.233 ns (s_axis_tdata[2])
+     - 2.513 ns (s_axis_tdata[18])
+     - 0.240 ns (s_axis_tdata[0])
    * - s_axis_tready (out)
      - pkt_clk
      - 3.6 ns
-     - 3.500 ns
-     - 0.175 ns
+     - 3.573 ns
+     - 0.153 ns
    * - duc_data, duc_valid (out)
      - core_clk
      - 2.9 ns
-     - 2.812 ns (duc_data[1])
-     - 0.170 ns (duc_valid)
+     - 2.793 ns (duc_data[3])
+     - 0.167 ns (duc_valid)
    * - s_axil_* (in)
      - axil_clk
      - 7.3 ns
-     - 1.350 ns (s_axil_wvalid)
-     - 0.038 ns (s_axil_wdata[10])
+     - 1.277 ns (s_axil_wvalid)
+     - 0.053 ns (s_axil_wdata[9])
    * - s_axil_*, irq (out)
      - axil_clk
      - 7.3 ns
-     - 3.610 ns (s_axil_arready)
-     - 0.069 ns (irq)
+     - 3.655 ns (s_axil_arready)
+     - 0.082 ns (irq)
    * - scan_in, scan_out in function
      - chain clock
      - a quarter of its period
-     - 3.053 ns in, 2.224 ns out
-     - 0.235 ns in, 0.291 ns out
+     - 2.921 ns in, 2.134 ns out
+     - 0.099 ns in, 0.128 ns out
    * - scan_in, scan_out in shift
      - chain clock at 40 ns
      - 10 ns
-     - 25.01 ns in, 25.74 ns out
-     - 0.235 ns in, 0.291 ns out
+     - 25.12 ns in, 25.66 ns out
+     - 0.099 ns in, 0.128 ns out
 
 We read these slacks by port group in one OpenROAD session per mode and corner (``make port_report``),
-on run 55's database and the flow's own extraction of it with the block's SDC. Where the sign-off of
-run 55 names a port path (output setup at slow, output hold at fast) the two agree.
+on run 60's database and the flow's own extraction of it with the block's SDC. Where the sign-off of
+run 60 names a port path (output setup at slow, output hold at fast) the two agree.
 
-Every port path meets its budget in run 55, in both modes and with 5% OCV. The port registers' clocks
-arrive within 0.075 ns (core_clk), 0.091 ns (axil_clk) and 0.116 ns (pkt_clk) of their mean at slow in run 55,
-against the specification's 0.5 ns. Timing inside the block closes as well (setup +0.098 ns at slow and
-hold +0.029 ns at fast, run 55). Its Liberty models in ``views/`` are run 55's.
+Every port path meets its budget in run 60, in both modes and with 5% OCV. The port registers' clocks
+arrive within 0.070 ns (core_clk), 0.122 ns (axil_clk) and 0.178 ns (pkt_clk) of their mean at slow in run 60,
+against the specification's 0.5 ns. Timing inside the block closes as well (setup +0.116 ns at slow and
+hold +0.014 ns at fast, run 60). Its Liberty models in ``views/`` are run 60's.
 
 Resets
 ------
@@ -332,7 +332,7 @@ test_mode at 1 and all three resets held high. No chain crosses a clock domain.
 
    * - Chains
      - Clock
-     - Length in run 55 (flops)
+     - Length in run 60 (flops)
    * - 0 to 4 (scan_in[4:0], scan_out[4:0])
      - core_clk
      - 1,369 each
@@ -347,7 +347,7 @@ test_mode at 1 and all three resets held high. No chain crosses a clock domain.
      - 945
 
 The longest chain takes 1,455 shift cycles, 58.2 us at 25 MHz. The chains include the 60 spare flops. The
-chain lengths are those of run 55's netlist, and a scan shift simulation of that netlist passed 128 bits
+chain lengths are those of run 60's netlist, and a scan shift simulation of that netlist passed 128 bits
 through every chain. In function
 test_mode and scan_en must be 0.
 
@@ -370,12 +370,12 @@ The memory test runs March C- on all twelve macros from software:
 Power
 -----
 
-The peak workload draws 95.17 mW at slow in func (run 55's sign-off power check, on the run
-test=workload), of which the clock network takes 23.02 mW. The split by kind and by part is not
+The peak workload draws 95.06 mW at slow in func (run 60's sign-off power check, on the run
+test=workload), of which the clock network takes 22.97 mW. The split by kind and by part is not
 repeated here.
 
 The peak workload is all six carriers at full rate with full-scale random samples and 100 M samples/s
-of ingress. At 1.25 times, as the grid is judged, that is 118.97 mW and 110.2 mA per rail.
+of ingress. At 1.25 times, as the grid is judged, that is 118.83 mW and 110.0 mA per rail.
 
 Hand-off views
 --------------
@@ -398,22 +398,22 @@ Hand-off views
    * - pin order
      - ``views/lavenham_mcc_pins.csv``
    * - grid report
-     - ``make grid_report`` after a sign-off run; run 55's in runs/grid_report_run55.txt
+     - ``make grid_report`` after a sign-off run; run 60's in runs/grid_report_run60.txt
 
 Revision 1's views are at commit 2cf75df.
 
 Not checked
 -----------
 
-- DRC did not check the macro interiors or metal density (run 55 sign-off). LVS took the macros as
+- DRC did not check the macro interiors or metal density (run 60 sign-off). LVS took the macros as
   black boxes.
-- The drop at a macro is taken at the supply bars of its LEF abstract (2.46 mV on VDD, 2.65 mV on VSS
-  at 1.25 times, run 55), so it is an estimate. The macro's own grid inside is not modelled.
+- The drop at a macro is taken at the supply bars of its LEF abstract (2.44 mV on VDD, 2.65 mV on VSS
+  at 1.25 times, run 60), so it is an estimate. The macro's own grid inside is not modelled.
 - The split of the drop by part of the grid in the grid report is rebuilt from the solver's currents,
   so it is an estimate. The totals are the solver's.
 - The macros have slow, typical and fast Liberty in the PDK, so no figure here rests on a typical-only
   SRAM model. The fast figures use the macro's fast view at -55 C beside the cells' at -40 C.
 - The insertion delays above are midpoints of early and late arrival, so they show no OCV spread.
-- The port report ran on run 55's database with the flow's extraction, not the sign-off's; where
+- The port report ran on run 60's database with the flow's extraction, not the sign-off's; where
   both name a port path they agree.
-- The views in ``views/`` are run 55's, and run 55's sign-off compared them with those it rebuilt.
+- The views in ``views/`` are run 60's, and run 60's sign-off compared them with those it rebuilt.

@@ -1130,8 +1130,8 @@ Utilization
 ~~~~~~~~~~~
 
 The 60 groups are 780 cells and 11,106 um2, 0.24 points of the 4.612 mm2 core. On the release 1.2
-placement utilization is 51.64%, against 51.39% at release 1.1's placement (run 33), and the routed
-design fills 53.87% (run 39). Our utilization
+placement utilization is 51.64%, against 51.39% at release 1.1's placement (run 33), and release
+1.6's routed design fills 53.48% (run 60). Our utilization
 script counts the spare cells with the rest and prints their share.
 
 Memory test

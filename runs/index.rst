@@ -6,7 +6,7 @@ flops, clock gates, 5% OCV and 3% setup uncertainty. Area is standard cells with
 1.155 mm2 of macros. A dash is a figure that the stage does not give. The records beside this file
 explain the runs that decided something (Trial placement, First pass to GDS, Closure on the frozen outline,
 Closure, second round, Closure, third round, Closure, fourth round, Release 1.1, Release 1.2,
-Release 1.3, Release 1.4, Release 1.5).
+Release 1.3, Release 1.4, Release 1.5, Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -486,3 +486,52 @@ Release 1.3, Release 1.4, Release 1.5).
      - 0
      - 0 (router), clean (sign-off)
      - 2,492,612
+   * - run 57, 49caf53 (tie cells shared within 20 um, first version), clean clone
+     - placement; floorplan check failed on carriers 0 and 1, stopped in the clock tree stage
+     - -1.653
+     - -16.347
+     - -
+     - -
+     - -
+     - 2,348,636
+   * - run 58, as run 57 with ties within 10 um
+     - placement, stopped with run 57
+     - -1.684
+     - -16.661
+     - -
+     - -
+     - -
+     - 2,365,640
+   * - run 59, e404ae1 (ties within 20 um), clean clone
+     - closing round; the slew round stopped on EST-0104
+     - +0.103
+     - 0
+     - +0.017 (fast)
+     - 0
+     - 0 (router)
+     - -
+   * - run 60, a5cfac8 then fdd8db1 (ties within 10 um, release 1.6), clean clone, make views and make
+       signoff RECORD=1 at 6 threads
+     - RUN60_STAGE
+     - RUN60_WNS
+     - 0
+     - RUN60_HOLD
+     - 0
+     - 0 (router), clean (sign-off)
+     - RUN60_AREA
+   * - run 61, run 59's folder with fe15d08 (ties within 20 um), from the clock tree rounds
+     - finish: utilization 53.16%; axil_clk spread 0.408 ns at slow on the flow's extraction
+     - +0.116
+     - 0
+     - +0.019 (fast)
+     - 0
+     - 0 (router)
+     - 2,451,888
+   * - run 62, run 59's folder with 7258e8f (axil_clk budget trim), from the clock tree rounds
+     - ECO round 1, then stopped: run 60 was taken
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

@@ -10,34 +10,40 @@ AXI4-Lite at half the core clock.
 
 The block is implemented flat on IHP SG13G2 with twelve RM_IHPSG13_2P_256x32_c2_bm_bist macros, at the slow
 corner (1.08 V, 125 C) and 137.5 MHz. It is **not signed off** by the specification's definition, SIGNOFF PASS with
-every project script passing: the sign-off command passes and every clock-tree pin meets 150 ps, but the project's
-clock report fails on the register spread budgets of core_clk and pkt_clk (pending row `scripts:clock_report`), and
-the utilization check fails at 54.04% against 52 to 54% (pending row `scripts:utilization`).
+every project script passing: the sign-off command passes, utilization is 53.48% and every clock-tree pin meets
+150 ps, but the project's clock report fails on the register spread budgets of core_clk and pkt_clk (pending row
+`scripts:clock_report`).
 
-The hand-off is **release 1.5, revision 2 of the block** (BUILD reads 0x26): `views/`, and `build/lavenham_mcc/views/`
+The hand-off is **release 1.6, revision 2 of the block** (BUILD reads 0x26): `views/`, and `build/lavenham_mcc/views/`
 after `make views`.
 
-![Routed layout](runs/release_1.5_layout.png)
+![Routed layout](runs/release_1.6_layout.png)
 
 ## Status
 
-Release 1.5 is revision 2, the RTL of release 1.4, laid out again by the flow with clock tree rounds after the
-detailed route (runs record Release 1.5; flow notes, section Clock tree rounds). They mend every clock net whose
-worst pin reads over 0.135 ns at slow and trim the branches and registers that arrive more than 0.2 ns early,
-ahead of the ECO's timing rounds, which leave the tree alone, so the tree stands whichever round is chosen.
+Release 1.6 is revision 2, the RTL of releases 1.4 and 1.5, laid out again by the flow with tie cells shared after
+global placement (runs record Release 1.6; flow notes, section Floorplan). Every register without a reset ties its
+RESET_B high, and a tie cell for each tied input took 1.5 points of the core; a tie cell now serves up to six inputs
+within 10 um, two under the Liberty fanout limit of 8, which takes 0.54 points off. The clock tree rounds after the
+detailed route (flow notes, section Clock tree rounds) mend every clock net over 0.135 ns at slow and trim the
+branches and registers that arrive more than 0.2 ns early, and the ECO's timing rounds leave the tree alone.
 
-| Clock tree, sign-off parasitics | Limit | Release 1.2 (run 39) | Release 1.4 (run 50) | Release 1.5 (run 55) |
+| Figure (clock figures on the sign-off parasitics) | Limit | Release 1.2 (run 39) | Release 1.5 (run 55) | Release 1.6 (run 60) |
 | --- | --- | --- | --- | --- |
-| Tree pins over 150 ps, slow / typical / fast | none | none (worst 0.148 ns) | 43 / 3 / 0 (worst 0.243 ns) | none / none / none (worst 0.134 / 0.091 / 0.075 ns) |
-| core_clk register spread, slow / typical | 0.36 ns | 0.780 / 0.509 ns | 0.896 / 0.524 ns | 0.601 / 0.393 ns |
-| pkt_clk register spread, slow | 0.40 ns | 0.578 ns | 0.630 ns | 0.507 ns |
-| axil_clk register spread, slow | 0.36 ns | 0.247 ns | 0.253 ns | 0.352 ns |
+| Utilization, routed cells and macros | 52 to 54% | 53.87% | 54.04% | 53.48% |
+| Standard-cell area | none | - | 1,337,412 um2 | 1,311,514 um2 |
+| Tie cells (spares' aside) | none | - | 9,084 | 5,631 |
+| Tree pins over 150 ps, slow / typical / fast | none | none (worst 0.148 ns) | none (worst 0.134 / 0.091 / 0.075 ns) | none (worst 0.134 / 0.095 / 0.075 ns) |
+| core_clk register spread, slow / typical | 0.36 ns | 0.780 / 0.509 ns | 0.601 / 0.393 ns | 0.561 / 0.372 ns |
+| pkt_clk register spread, slow | 0.40 ns | 0.578 ns | 0.507 ns | 0.445 ns |
+| axil_clk register spread, slow | 0.36 ns | 0.247 ns | 0.352 ns | 0.297 ns |
 
-`make signoff` fails where a clock-tree pin is over the limit: the project check `clock_slew` judges every pin
-of the tree in both modes at slow, typical and fast and has no pending row. `clock_report` judges the spreads,
-the insertion delay and the tap match; its pending row carries the spread budgets with run 55's figures. A
-failing project check with a `scripts:` row in signoff/pending is open, as in the sign-off command, so make
-signoff ends with `PROJECT CHECKS OPEN` rather than failing; a pending row under a passing check fails it.
+`make signoff` fails where utilization leaves its range or a clock-tree pin is over the limit: the project checks
+`utilization` and `clock_slew` have no pending row. `clock_slew` judges every pin of the tree in both modes at slow,
+typical and fast. `clock_report` judges the spreads, the insertion delay and the tap match; its pending row carries
+the spread budgets of core_clk and pkt_clk with run 60's figures. A failing project check with a `scripts:` row in
+signoff/pending is open, as in the sign-off command, so make signoff ends with `PROJECT CHECKS OPEN` rather than
+failing; a pending row under a passing check fails it.
 
 Revision 2 repairs six functional faults of revision 1 and keeps its registers:
 
@@ -53,32 +59,27 @@ Revision 2 repairs six functional faults of revision 1 and keeps its registers:
 The late discard's loop clear closes F43 of the design review of the repairs (design review, section
 Revision 2); F44 (a TIME or START write before CORE_READY is lost) stays open and is stated in the interface.
 
-Run 55 cloned a77341a into an empty folder beside a copy of the locked limits, built every stage with an
-empty build folder (`make views NUM_THREADS=8`), took c27e38d, which adds only its views, and ran
-`make signoff RECORD=1 NUM_THREADS=8`:
+Run 60 cloned a5cfac8 into an empty folder beside a copy of the locked limits and built it with an empty build
+folder at six threads; it then took fdd8db1, whose flow is release 1.6's, in the same folder, and `make views
+NUM_THREADS=6` rebuilt every stage from the clock tree rounds on (the earlier stages' inputs are the same at both
+commits). It then took 22f6e8b, which adds only its views, and ran `make signoff RECORD=1 NUM_THREADS=6`:
 
     SIGNOFF PASS lavenham_mcc: 30 passed; not applicable: frozen, levels, faults, record
 
-Its final setup slack is +0.098 ns at slow and hold +0.029 ns at fast. The record check wrote runs/signoff.csv,
-and the rebuilt check found the committed abstract and timing models equal to run 55's. Run 56 took 0a648c4, which
-commits those figures, in run 55's folder and build, and ran `signoff run signoff/lavenham_mcc.toml`, whose record
-check judged them (18 of 18):
+Its final setup slack is +0.116 ns at slow and hold +0.014 ns at fast. The record check wrote runs/signoff.csv, and
+the rebuilt check found the committed abstract and timing models equal to run 60's.
 
-    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
+Of run 60's project checks, utilization (53.48%) and clock_slew pass, as do scan shift, four-state, grid report,
+model check, the proof on mutant 93 and the eight-carrier testbench; the clock report fails on the spread budgets
+(open, above). Run 60 read release 1.5's signoff/pending, whose row `scripts:utilization` then stood under a passing
+check, so its checks ended in `PROJECT CHECKS FAIL: utilization`. RUN63
 
-Of run 55's project checks, clock_slew passes in both modes at every corner, and scan shift, four-state, grid report, model check, the proof
-on mutant 93 and the eight-carrier testbench pass. The clock report fails on the spread budgets (open, above). The
-utilization check fails: 54.04% against 52 to 54%, the specification's 53% and a point either way. Release 1.4 used
-53.98%, and the clock tree rounds add 111 buffers (2,255 um2, 0.05 points); the flow recovers no area. The row
-`scripts:utilization` in signoff/pending carries it, added after run 55, whose project checks therefore ended in
-`PROJECT CHECKS FAIL: utilization`; with the row, the same three checks on run 55's build end in
-`PROJECT CHECKS OPEN (signoff/pending): utilization clock_report`.
-
-Release 1.4 (runs record Release 1.4) is commit cbbbdc7. Revision 1 (release 1.3) was a metal-only ECO on release
-1.2's final database. Its scripts, patches and sign-off configuration stay in `eco/rev1/` and
-`signoff/lavenham_mcc_rev1.toml`, outside the build and CI, and run at commit 2cf75df (`make rev1_rtl rev1
-rev1_handoff signoff_rev1` there), where its views are also kept. Release 1.2 is commit d312377 (runs record
-Release 1.2); run 47 rebuilt it from a clean clone of 2cf75df on this machine, with a final DEF equal to run 40's.
+Release 1.5 (runs record Release 1.5) is commit e770cc0 and release 1.4 (runs record Release 1.4) commit cbbbdc7.
+Revision 1 (release 1.3) was a metal-only ECO on release 1.2's final database. Its scripts, patches and sign-off
+configuration stay in `eco/rev1/` and `signoff/lavenham_mcc_rev1.toml`, outside the build and CI, and run at commit
+2cf75df (`make rev1_rtl rev1 rev1_handoff signoff_rev1` there), where its views are also kept. Release 1.2 is commit
+d312377 (runs record Release 1.2); run 47 rebuilt it from a clean clone of 2cf75df on this machine, with a final DEF
+equal to run 40's.
 
 ## RTL freeze
 
@@ -89,31 +90,31 @@ in CI and in every sign-off run.
 The outline is 1,161.6 x 4,065.6 um (2,420 sites by 1,069 rows, aspect 3.5000, core 4.612 mm2). It moved once after
 RTL freeze, because the outline of the freeze had been sized from the first pass's 2,537,743 um2, whose tree and
 hold repair were far larger than the closure design's 2,443,273 um2 (51.03% of that core). It is fixed from here
-on, and run 55 fills 54.04% of it.
+on, and run 60 fills 53.48% of it.
 
 ## Targets and results
 
-Figures from run 55's sign-off run (release 1.5, runs record Release 1.5, runs/signoff.csv), unless the row says
+Figures from run 60's sign-off run (release 1.6, runs record Release 1.6, runs/signoff.csv), unless the row says
 otherwise.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Composite sample every six cycles | at most 6.0 cycles | 6.0 | pass (bench, test=workload) |
-| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.098 ns | pass |
-| Hold at fast and slow, func and shift | slack at least 0 | +0.029 ns (fast) | pass |
+| Setup at slow, 1.08 V, 125 C | slack at least 0 | +0.116 ns | pass |
+| Hold at fast and slow, func and shift | slack at least 0 | +0.014 ns (fast) | pass |
 | Slew, capacitance and fanout | Liberty's limits, the SDC's 0.70 ns, fanout 8 | none over | pass |
-| Clock slew at typical on register clock pins | at most 150 ps | 72.6 ps at worst | pass |
-| Port register arrival | within 0.5 ns of the mean | 0.116 ns (pkt_clk) | pass |
-| Clock-tree pins, every corner and mode (specification) | at most 150 ps | 0.134 ns at slow, 0.091 ns at typical, 0.075 ns at fast at worst | pass (`clock_slew`) |
-| Clock register spread (specification) | core_clk and axil_clk 0.36 ns, pkt_clk 0.40 ns | core_clk 0.601 ns at slow and 0.393 ns at typical, pkt_clk 0.507 ns, axil_clk 0.352 ns at slow | open for core_clk and pkt_clk (`clock_report`) |
-| Clock insertion at slow (specification) | at most 3.0 ns | 2.625 ns (core_clk) | pass (`clock_report`) |
+| Clock slew at typical on register clock pins | at most 150 ps | 71.6 ps at worst | pass |
+| Port register arrival | within 0.5 ns of the mean | 0.178 ns (pkt_clk) | pass |
+| Clock-tree pins, every corner and mode (specification) | at most 150 ps | 0.134 ns at slow, 0.095 ns at typical, 0.075 ns at fast at worst | pass (`clock_slew`) |
+| Clock register spread (specification) | core_clk and axil_clk 0.36 ns, pkt_clk 0.40 ns | core_clk 0.561 ns at slow and 0.372 ns at typical, pkt_clk 0.445 ns, axil_clk 0.297 ns at slow | open for core_clk and pkt_clk (`clock_report`) |
+| Clock insertion at slow (specification) | at most 3.0 ns | 2.615 ns (core_clk) | pass (`clock_report`) |
 | Die area | 4,690,000 to 4,760,000 um2 | 4,722,601 um2 (1,161.6 x 4,065.6 um) | pass |
 | Die aspect (height / width) | 3.49 to 3.51 | 3.5000 | pass |
 | Macro area | at least 1,155,000 um2 | 1,155,200 um2 | pass |
 | Synthesized cells | under the size bar | 48,553 | pass |
-| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 54.04% | open (project script) |
-| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.39 mV | pass |
-| Power at the workload | none | 95.17 mW at slow | recorded |
+| Utilization, routed cells and macros | 53% (52 to 54% in the project check) | 53.48% | pass (project script) |
+| Static IR drop per rail at 1.25 x peak power | at most 21.6 mV | 8.32 mV | pass |
+| Power at the workload | none | 95.06 mW at slow | recorded |
 | DRC and LVS | clean | clean (macro interiors and metal density not checked) | pass |
 | Antennas, routing, placement, grid, macros | clean | clean | pass |
 | Equivalence, RTL match, structure, crossings, gate-level bench of the final netlist | proved, 24 of 24 runs | as required, the 60 spare flops outside the compare (scan_en = 0) | pass |
