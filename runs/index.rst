@@ -512,13 +512,14 @@ Release 1.3, Release 1.4, Release 1.5, Release 1.6).
      - -
    * - run 60, a5cfac8 then fdd8db1 (ties within 10 um, release 1.6), clean clone, make views and make
        signoff RECORD=1 at 6 threads
-     - RUN60_STAGE
-     - RUN60_WNS
+     - sign-off run: SIGNOFF PASS, record written; utilization 53.48%; no clock-tree pin over 150 ps;
+       project checks open on the spreads alone (run 63)
+     - +0.116 (sign-off)
      - 0
-     - RUN60_HOLD
+     - +0.014 (fast, sign-off)
      - 0
      - 0 (router), clean (sign-off)
-     - RUN60_AREA
+     - 2,466,714
    * - run 61, run 59's folder with fe15d08 (ties within 20 um), from the clock tree rounds
      - finish: utilization 53.16%; axil_clk spread 0.408 ns at slow on the flow's extraction
      - +0.116
