@@ -74,6 +74,10 @@ Runs
        tree round 2
      - 90 buffers on 435 axil_clk registers; axil_clk spread 0.287 ns at the start of ECO round 1;
        stopped there when run 60 was taken, and 7258e8f was withdrawn
+   * - 63
+     - run 60's folder and build at 0f08eed (utilization row removed from signoff/pending), ``make
+       signoff_checks SIGNOFF_CHECKS="utilization clock_slew clock_report"``
+     - ``PROJECT CHECKS OPEN (signoff/pending): clock_report``
 
 Run 60's build is the one that a clean clone of fdd8db1 gives at six threads: the stages before the
 clock tree rounds have the same inputs at a5cfac8 and fdd8db1, and make rebuilt every stage whose
@@ -215,7 +219,11 @@ stood under a passing check, so they ended::
   signoff_checks: signoff/pending lists checks that pass: utilization
   PROJECT CHECKS FAIL: utilization
 
-RUN63
+Run 63 took 0f08eed, whose signoff/pending has no utilization row, in run 60's folder and build, and ran
+``make signoff_checks SIGNOFF_CHECKS="utilization clock_slew clock_report"``; the three checks gave the
+same results, and the target ended with exit status 0::
+
+  PROJECT CHECKS OPEN (signoff/pending): clock_report
 
 - utilization: 53.48% (range 52 to 54%), 70,400 cells, 1,311,514 um2 of them and 1,155,200 um2 of
   macros over the 4,612,354 um2 core; local density at most 65% in every region, pass

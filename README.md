@@ -72,7 +72,11 @@ the rebuilt check found the committed abstract and timing models equal to run 60
 Of run 60's project checks, utilization (53.48%) and clock_slew pass, as do scan shift, four-state, grid report,
 model check, the proof on mutant 93 and the eight-carrier testbench; the clock report fails on the spread budgets
 (open, above). Run 60 read release 1.5's signoff/pending, whose row `scripts:utilization` then stood under a passing
-check, so its checks ended in `PROJECT CHECKS FAIL: utilization`. RUN63
+check, so its checks ended in `PROJECT CHECKS FAIL: utilization`. Run 63 took 0f08eed, whose signoff/pending has
+no utilization row, in run 60's folder and build and ran `make signoff_checks SIGNOFF_CHECKS="utilization
+clock_slew clock_report"`, which ended with exit status 0:
+
+    PROJECT CHECKS OPEN (signoff/pending): clock_report
 
 Release 1.5 (runs record Release 1.5) is commit e770cc0 and release 1.4 (runs record Release 1.4) commit cbbbdc7.
 Revision 1 (release 1.3) was a metal-only ECO on release 1.2's final database. Its scripts, patches and sign-off
