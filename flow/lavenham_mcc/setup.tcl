@@ -57,7 +57,7 @@ set place_timing_driven 1
 set cell_padding 1
 # Tie cells are shared after global placement by inputs within the radius (um) of a group's first, at most so many a
 # cell: two under the Liberty fanout limit of 8, for a later change.
-set tie_share_radius 20.0
+set tie_share_radius 10.0
 set tie_share_loads 6
 
 # SCAN
