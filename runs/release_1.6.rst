@@ -81,7 +81,9 @@ Runs
 
 Run 60's build is the one that a clean clone of fdd8db1 gives at six threads: the stages before the
 clock tree rounds have the same inputs at a5cfac8 and fdd8db1, and make rebuilt every stage whose
-inputs changed.
+inputs changed. The release commit differs from fdd8db1's flow in one comment of flow/lib/place.tcl,
+which said that the ties take 0.9 points off, their figure at 20 um; make rebuilds from placement on
+when that file changes, and the comment changes no command.
 
 Run 60
 ------

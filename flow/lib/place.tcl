@@ -203,7 +203,7 @@ foreach bterm [$block getBTerms] {
 puts "port registers: $moved moved in front of their pins"
 
 # TIE CELLS
-# Shared once the loads are placed (ties.tcl), which takes 0.9 points off the utilization.
+# Shared once the loads are placed (ties.tcl), by the radius and count of setup.tcl.
 source flow/lib/ties.tcl
 share_ties [lindex $tie_high 0] [lindex $tie_high 1] $tie_share_radius $tie_share_loads
 share_ties [lindex $tie_low 0] [lindex $tie_low 1] $tie_share_radius $tie_share_loads

@@ -60,7 +60,8 @@ The late discard's loop clear closes F43 of the design review of the repairs (de
 Revision 2); F44 (a TIME or START write before CORE_READY is lost) stays open and is stated in the interface.
 
 Run 60 cloned a5cfac8 into an empty folder beside a copy of the locked limits and built it with an empty build
-folder at six threads; it then took fdd8db1, whose flow is release 1.6's, in the same folder, and `make views
+folder at six threads; it then took fdd8db1, whose flow is release 1.6's (a later commit rewrote one comment in
+flow/lib/place.tcl), in the same folder, and `make views
 NUM_THREADS=6` rebuilt every stage from the clock tree rounds on (the earlier stages' inputs are the same at both
 commits). It then took 22f6e8b, which adds only its views, and ran `make signoff RECORD=1 NUM_THREADS=6`:
 
