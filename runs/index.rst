@@ -536,3 +536,20 @@ Release 1.3, Release 1.4, Release 1.5, Release 1.6).
      - 0
      - -
      - -
+   * - run 63, 0f08eed on run 60's folder and build, make signoff_checks (utilization, clock_slew,
+       clock_report)
+     - project checks open on the spreads alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,466,714
+   * - run 64, 0f08eed on run 60's folder and build, signoff run with the record judged
+     - sign-off run: SIGNOFF PASS, 31 passed, record 18 of 18
+     - +0.116 (sign-off)
+     - 0
+     - +0.014 (fast, sign-off)
+     - 0
+     - 0 (router), clean (sign-off)
+     - 2,466,714

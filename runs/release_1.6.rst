@@ -78,6 +78,10 @@ Runs
      - run 60's folder and build at 0f08eed (utilization row removed from signoff/pending), ``make
        signoff_checks SIGNOFF_CHECKS="utilization clock_slew clock_report"``
      - ``PROJECT CHECKS OPEN (signoff/pending): clock_report``
+   * - 64
+     - run 60's folder and build at 0f08eed (run 60's figures committed), ``signoff run
+       signoff/lavenham_mcc.toml``
+     - ``SIGNOFF PASS lavenham_mcc: 31 passed``, record judged (18 of 18)
 
 Run 60's build is the one that a clean clone of fdd8db1 gives at six threads: the stages before the
 clock tree rounds have the same inputs at a5cfac8 and fdd8db1, and make rebuilt every stage whose
@@ -134,7 +138,11 @@ RECORD=1 NUM_THREADS=6``; make rebuilt no stage::
   SIGNOFF PASS lavenham_mcc: 30 passed; not applicable: frozen, levels, faults, record
 
 The lock check compared the locked limits, the rebuilt check found the committed abstract and timing models
-equal to run 60's, and the record check wrote the figures to runs/signoff.csv.
+equal to run 60's, and the record check wrote the figures to runs/signoff.csv. Run 64 took 0f08eed, which
+commits them, in run 60's folder and build, and ran ``signoff run signoff/lavenham_mcc.toml``; its record
+check judged them (18 of 18)::
+
+  SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,11 @@ commits). It then took 22f6e8b, which adds only its views, and ran `make signoff
     SIGNOFF PASS lavenham_mcc: 30 passed; not applicable: frozen, levels, faults, record
 
 Its final setup slack is +0.116 ns at slow and hold +0.014 ns at fast. The record check wrote runs/signoff.csv, and
-the rebuilt check found the committed abstract and timing models equal to run 60's.
+the rebuilt check found the committed abstract and timing models equal to run 60's. Run 64 took 0f08eed, which
+commits those figures, in run 60's folder and build, and ran `signoff run signoff/lavenham_mcc.toml`, whose record
+check judged them (18 of 18):
+
+    SIGNOFF PASS lavenham_mcc: 31 passed; not applicable: frozen, levels, faults
 
 Of run 60's project checks, utilization (53.48%) and clock_slew pass, as do scan shift, four-state, grid report,
 model check, the proof on mutant 93 and the eight-carrier testbench; the clock report fails on the spread budgets
